@@ -1,0 +1,295 @@
+Cordierite-PVF specification
+============================
+
+Cordierite-PVF is the primary-vertex finder of a Level-1 track-trigger correlator ASIC. It takes one event of up to
+256 tracks at a time, groups tracks that lie close in z and time into vertices, and sends the eight vertices with
+the highest summed weight to the global trigger, in a fixed slot 1536 cycles after the event's first track. It is
+one flat block in ASAP7 at 800 MHz with about 50,000 standard cells and twelve SRAM macros.
+
+The ports, registers, word formats and the exact result of an event are in the interface document
+(*Cordierite-PVF interface*). This document describes how the block produces them.
+
+Structure
+---------
+
+The work is split into ``NUM_LANES`` identical lanes (3; the trial synthesis chose between 2 and 3), and events are
+dealt to them round robin. Each lane sorts its event by z bin, links neighbouring tracks into connected
+components, fits each component and keeps the best eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``pvf_track_in``
+     - core
+     - captures the track port beside the west pins, drives ``trk_ready``, admits events, stamps the start edge,
+       deals events to lanes
+   * - ``pvf_lane``
+     - core
+     - one lane: the units below and its four memories
+   * - ``pvf_zsort``
+     - core
+     - quality cuts, ingest into the raw store, 64-bin histogram, prefix sum, scatter into the sorted store
+   * - ``pvf_edges``
+     - core
+     - eight-track window over the sorted store, link tests against ``ZWIN`` and ``TWIN``
+   * - ``pvf_unionfind``
+     - core
+     - union of roots while edges are built, find with path halving during the fit, root flags
+   * - ``pvf_fit``
+     - core
+     - weights and products, eight open-component registers, accumulator writes
+   * - ``pvf_select``
+     - core
+     - top-8 list and readback of the winners
+   * - ``pvf_divide``
+     - core
+     - weighted means of z and t
+   * - ``pvf_lane_ctrl``
+     - core
+     - phase sequence, deadline, hand-off to the output unit
+   * - ``pvf_vtx_out``
+     - core
+     - one result buffer for each lane, sends each list in its slot from flops beside the east pins
+   * - ``pvf_apb_regs``
+     - APB
+     - APB slave, register file, configuration snapshot and status request
+   * - ``pvf_cfg_sync``, ``pvf_status_sync``
+     - both
+     - core side of the configuration and status crossings
+   * - ``pvf_sram_sp256x64``, ``pvf_sram_2p64x64``
+     - core
+     - wrappers of the SRAM macros
+   * - ``pvf_clock_gate``, ``pvf_sync``, ``pvf_reset_sync``
+     -
+     - wrappers of the ICG cell, the two-flop synchronizer and the reset synchronizer
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Word
+     - Written by
+     - Read by
+   * - raw track store
+     - ``fakeram_256x64``
+     - the track word, at the arrival number of accepted tracks
+     - ingest
+     - scatter
+   * - sorted track store
+     - ``fakeram_256x64``
+     - the track word, at its index
+     - scatter
+     - edges, fit
+   * - parent array
+     - ``fakeregfile_64x64``
+     - four 16-bit entries; entry ``i`` is word ``i[7:2]``, bits ``16*i[1:0] +: 16``; bits 7:0 hold the parent
+       index and bits 15:8 are zero
+     - union, path halving
+     - find
+   * - accumulator
+     - ``fakeram_256x64``
+     - ``sum_w`` in 63:44, ``sum_z`` in 43:22, ``sum_t`` in 21:0, at the component's root
+     - fit, once for each component
+     - readback of the winners
+
+Every macro sits behind a wrapper. The single-port macros return read data in the cycle after a read, and that data
+is only used in that cycle. The register file's write mask selects one or more 16-bit entries. The kit's
+behavioural model of the register file has the wrong ports, so the testbench uses its own model written from the
+macro's LEF and Liberty. That model reports an error when a read and a write meet on one word in the same cycle,
+because the macro's views do not define the read data then. No location is read before it has been written in the
+same event, so the memories need no clearing.
+
+The macros have only a typical timing view, so they carry a 10% derate on top of the 5% OCV derate.
+
+Lane schedule
+-------------
+
+Cycles count from the event's start edge. The table gives each phase's length for 256 accepted tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Units
+     - Memories
+     - Cycles
+     - Ends by cycle
+   * - ingest, quality cuts, z histogram
+     - ``pvf_zsort``
+     - raw write
+     - 256
+     - 258
+   * - prefix sum of the histogram
+     - ``pvf_zsort``
+     -
+     - 16
+     - 274
+   * - scatter into index order
+     - ``pvf_zsort``
+     - raw read, sorted write
+     - 260
+     - 534
+   * - edges against the 8 predecessors, union
+     - ``pvf_edges``, ``pvf_unionfind``
+     - sorted read, parent write
+     - 420
+     - 954
+   * - find each track's root, accumulate, top 8
+     - ``pvf_unionfind``, ``pvf_fit``, ``pvf_select``
+     - sorted read, parent read and write, accumulator write
+     - 330
+     - 1284
+   * - read back the winners, divide
+     - ``pvf_select``, ``pvf_divide``
+     - accumulator read
+     - 100
+     - 1384
+   * - hand-off to the output unit
+     - ``pvf_lane_ctrl``
+     -
+     - 8
+     - 1392
+
+The deadline is at cycle 1420. A phase before readback that is still running then is cut, readback and division
+(never cut) run on the top-8 list as it stands, and the header is flagged truncated. Readback, division and
+hand-off take at most 108 cycles, so the hand-off ends by cycle 1528, before the slot at 1536.
+
+Events start at least 1440 / ``NUM_LANES`` cycles apart, so each lane gets a new event at most every 1440 cycles.
+A lane's next event may start ingest while the previous one is still in readback, division or hand-off, or while
+the previous list waits in the output unit. Two rules keep them apart:
+
+- The next event's fit waits until the previous event's hand-off has ended, because both use the accumulator and
+  the top-8 list.
+- The next event's hand-off waits until the previous list has been sent, because the lane has one result buffer.
+
+A full event reaches its fit long after both waits have ended, so neither costs a full event any time. A short
+event behind a truncated one can wait up to about 110 cycles.
+
+Z sort
+~~~~~~
+
+Ingest writes each accepted track to the raw store at its arrival number and counts it in its z bin (64 counters
+of 9 bits, in a clock-gated bank). The prefix sum turns the counts into the first index of each bin, four bins a
+cycle. Scatter reads the raw store in order and writes each track to the sorted store at its bin's next index,
+which makes the sort stable.
+
+Edges and union
+~~~~~~~~~~~~~~~
+
+The edge builder reads the sorted store in index order and keeps the last eight tracks in a register window, with
+each one's current root label. The new track ``j`` is compared with the window in parallel. The set of roots to
+join is the labels of the linked window entries plus ``j`` itself. The smallest of them becomes the root of all,
+and every other root ``r`` in the set is written as ``parent[r] = min`` and loses its root flag. The window's
+labels that equal any joined root are changed to the new root in the same cycle. Because the window always holds
+current roots, the edge phase needs no find.
+
+The parent array takes one write a cycle. A track that joins ``k`` separate roots needs ``k`` writes, so it holds
+the window for ``k - 1`` extra cycles. Linked window entries with separate roots lie more than a window apart from
+each other in z or t, so ``k`` is at most 4 with box windows, and the total number of writes is below the number of
+tracks. A 256-bit root flag vector in flops records which indices are roots.
+
+Find and fit
+~~~~~~~~~~~~
+
+The fit reads the sorted store again in index order. For each track it walks the parent array to the root, one
+step a cycle, and ends the walk as soon as the root flag of the entry read is set. Each step is a loop from the
+register file's read data back to its read address, which cannot be registered without halving the lane's rate.
+Path halving writes each visited entry's grandparent back, except when that write would meet the next read on one
+word, in which case the write is dropped. Dropping it changes the number of steps, never a root.
+
+Consecutive members of a component are at most eight indices apart, since the edge that joins the two sides of
+any gap spans at most eight. The fit therefore sums in eight open-component registers (root, ``sum_w``, ``sum_z``,
+``sum_t``, ``count``). When track ``j``'s root is not open, ``j`` starts a component, and the component whose last
+member is ``j - 8`` is complete and gives up its register in the same cycle. A complete component is written to
+the accumulator once, at its root, and offered to the top-8 list. After the last track the open registers are
+written out one a cycle.
+
+The weight register feeds two-stage pipelined multipliers for ``w * z0`` and ``w * time``. The accumulate step,
+from an open-component register through the saturating adder and back, is a single-cycle loop beside the
+accumulator.
+
+Top 8, readback and division
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top-8 list holds root, ``sum_w`` and ``count`` for the eight best components seen so far, ordered by rank.
+An offer is compared with all eight entries at once and inserted in one cycle. After the fit, the winners are read
+back from the accumulator in rank order and divided. The dividers compute the magnitude of the quotient and then
+its sign, so that the result rounds toward zero, and clip it to 16 bits. Results are collected in the lane and
+handed to the output unit as one header word and up to eight vertex words.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With three lanes the block takes one event every 480 cycles (1.67 MHz at 800 MHz), and each list leaves 1536
+cycles (1.92 us) after its first track.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, functional
+     - Period, scan shift
+     - Domain
+   * - ``core_clk``
+     - 1.25 ns
+     - 10 ns
+     - track input, lanes, vertex output, core side of the crossings
+   * - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - APB slave and register file
+
+The two clocks are asynchronous. The crossings are:
+
+- Configuration: the APB side holds ``ZWIN`` and ``TWIN`` and flips a toggle on each write. The core synchronizes
+  the toggle with ``pvf_sync`` and loads the snapshot when the synchronized toggle differs from the last one it
+  saw. While its own reset is asserted the core loads the snapshot on every cycle, and the toggle's synchronizer
+  and edge detector keep running through the core reset, so a write that lands while the reset ends causes a
+  reload. The core returns the toggle it last loaded as an acknowledge, and the APB side holds a further write
+  until that acknowledge arrives or the core is in reset. When the APB reset ends, the APB side flips the toggle
+  once, and its toggle flop is not reset, so the core always sees that change.
+- Status: a status read flips a request toggle. The core synchronizes it, captures its counters into a holding
+  register and flips its acknowledge toggle. The APB side synchronizes the acknowledge, copies the held value into
+  its own register and completes the read. The core's reset flag crosses into the APB domain through ``pvf_sync``
+  so that a read during a core reset completes at once with the APB side's copy.
+
+``core_rst_n`` and ``apb_rst_n`` pass through two-flop synchronizers (``pvf_reset_sync``) on both edges, so every
+flop sees its reset synchronously. The ASAP7 scan flop has no asynchronous reset. In the core the synchronized
+reset first stops ``trk_ready`` and ``vtx_valid`` from their flops and resets the other logic one cycle later, so
+no track is taken while the logic behind the port is in reset. Each clock gate's enable is forced on while its
+domain is in reset, so that gated banks see the reset edges. The minimum reset length in the interface document
+covers the synchronizer, the gated banks and both crossings' handshakes with margin.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
+``test_mode`` bypasses the reset synchronizers and forces the clock gates open.
+
+Clock gates
+~~~~~~~~~~~
+
+``pvf_clock_gate`` wraps an ICG cell. It gates each register bank that holds still for most of an event: the
+histogram, the edge window, the open-component registers, the top-8 list, the dividers and the output buffers.
+
+Test
+----
+
+The block uses full scan. Every flop but those of the reset synchronizers becomes an ASAP7 scan flop, swapped after
+the floorplan and stitched by location after the first global placement. There are eight chains, seven on
+``core_clk`` and one on ``apb_clk``, so no chain crosses domains and no lockup latch is needed. The scan ports
+stand in the RTL, with ``scan_out`` tied low until stitching. ``scan_en`` gets its own buffer tree.
+
+Late change
+-----------
+
+The weight-saturation change adds a compare and a multiplexer on the weight register in each lane's fit unit and
+one APB enable bit, ``CTRL`` bit 0, which resets to 1 and which the base design leaves reserved. Placement in the
+south channels is kept loose enough to take about 400 cells near the fit units.
