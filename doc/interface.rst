@@ -192,10 +192,12 @@ We call the edge that transfers an event's first track the event's start edge, `
 after each core reset, and event ``k`` is given to lane ``k mod NUM_LANES`` (``NUM_LANES`` is 3).
 
 - ``trk_ready`` stays high from an event's first transfer up to and including the edge that transfers its last
-  track, and is low in the cycle after that edge. The source never waits inside an event.
-- The first track of the next event is not taken before edge ``S + 1440 / NUM_LANES`` (``S + 480``). Between
-  events ``trk_ready`` rises in the cycle before the first edge at which a new event may start, so a source that
-  always has a track ready starts an event exactly every 480 cycles when each event lasts fewer than 480 cycles.
+  track, and is low in the cycle after that edge. The block never holds the source off inside an event, while the
+  source may pause inside an event by holding ``trk_valid`` low. An event ends only with ``trk_last``.
+- The first track of the next event is taken at the earliest on edge ``max(S + 1440 / NUM_LANES, L + 2)``, where
+  ``S + 1440 / NUM_LANES`` is ``S + 480`` and ``L`` is the edge that took the previous event's last track.
+  ``trk_ready`` is high in the cycle that ends with that edge, so a source that always has a track ready starts an
+  event exactly every 480 cycles when each event lasts fewer than 479 cycles.
 - ``trk_ready`` is low while the core is in reset and for at least 8 cycles after the core reset ends.
 - A track with ``trk_valid`` low is ignored. ``trk_data`` and ``trk_last`` are don't-care then.
 
@@ -229,8 +231,9 @@ The result of an event is defined here exactly, so that a model can predict ever
 5. Components are ranked by ``sum_w``, highest first, and on equal ``sum_w`` by the lower root. The first eight
    (fewer if there are fewer components) are the event's vertices, in rank order.
 6. For each vertex, ``z = trunc(sum_z * 64 / sum_w)`` and ``t = trunc(sum_t * 64 / sum_w)``, where ``trunc``
-   rounds toward zero, each clipped to the signed 16-bit range. ``sum_w`` is at least 8, because the cut on
-   ``pt`` gives every accepted track a weight of 8 or more.
+   rounds toward zero. ``sum_w`` is at least 8, because the cut on ``pt`` gives every accepted track a weight of 8
+   or more. Every product lies within ``512 * w`` of zero and saturation only reduces a sum, so
+   ``|sum_z| <= 512 * sum_w`` and both quotients always fit the signed 16-bit field.
 
 An event with no accepted track has no vertices.
 
@@ -239,7 +242,8 @@ Deadline and truncation
 
 Each lane has a deadline at edge ``S + 1420``. If the lane has not completed vertex finding by then, it is cut:
 
-- Tracks of the event that arrive from the deadline on are dropped.
+- Tracks of the event that arrive from the deadline on are dropped. The header's ``accepted`` count is the number
+  of tracks accepted before the deadline.
 - Components whose sums were complete before the deadline keep their place in the ranking; the others are lost.
   Which components are complete depends on the lane's progress, so the list is the ranking, steps 5 and 6, of a
   subset of the event's components, each with its exact sums. If sorting or edge building was still running, the

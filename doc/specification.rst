@@ -154,12 +154,14 @@ Cycles count from the event's start edge. The table gives each phase's length fo
    * - hand-off to the output unit
      - ``pvf_lane_ctrl``
      -
-     - 8
-     - 1392
+     - 9
+     - 1393
 
 The deadline is at cycle 1420. A phase before readback that is still running then is cut, readback and division
 (never cut) run on the top-8 list as it stands, and the header is flagged truncated. Readback, division and
-hand-off take at most 108 cycles, so the hand-off ends by cycle 1528, before the slot at 1536.
+hand-off take at most 109 cycles, so the hand-off ends by cycle 1529, before the slot at 1536. The phase lengths
+of the table are typical. An event of unusual shape, with many separate roots joined late and long find walks, can
+still reach the deadline at full rate and is then flagged, as the interface document allows.
 
 Events start at least 1440 / ``NUM_LANES`` cycles apart, so each lane gets a new event at most every 1440 cycles.
 A lane's next event may start ingest while the previous one is still in readback, division or hand-off, or while
@@ -201,15 +203,17 @@ Find and fit
 The fit reads the sorted store again in index order. For each track it walks the parent array to the root, one
 step a cycle, and ends the walk as soon as the root flag of the entry read is set. Each step is a loop from the
 register file's read data back to its read address, which cannot be registered without halving the lane's rate.
-Path halving writes each visited entry's grandparent back, except when that write would meet the next read on one
-word, in which case the write is dropped. Dropping it changes the number of steps, never a root.
+Path halving: whenever a step reads the parent ``p`` of an entry ``x`` that is not a root, and the next step
+reads ``p``'s parent ``g``, ``g`` is written into ``x``'s entry in the cycle after it is read. The write is dropped
+when it would meet that cycle's read on one word. Dropping it changes the number of steps, never a root.
 
 Consecutive members of a component are at most eight indices apart, since the edge that joins the two sides of
 any gap spans at most eight. The fit therefore sums in eight open-component registers (root, ``sum_w``, ``sum_z``,
-``sum_t``, ``count``). When track ``j``'s root is not open, ``j`` starts a component, and the component whose last
-member is ``j - 8`` is complete and gives up its register in the same cycle. A complete component is written to
-the accumulator once, at its root, and offered to the top-8 list. After the last track the open registers are
-written out one a cycle.
+``sum_t``, ``count``, last member). At every track ``j``, the component whose last member is ``j - 8`` is complete
+unless ``j`` belongs to it, and it gives up its register in that cycle. When ``j``'s root is not open, ``j`` starts
+a component in a free register, and there always is one. A complete component is written to the accumulator once,
+at its root, and offered to the top-8 list. After the last track the open registers are written out one a cycle,
+in any order.
 
 The weight register feeds two-stage pipelined multipliers for ``w * z0`` and ``w * time``. The accumulate step,
 from an open-component register through the saturating adder and back, is a single-cycle loop beside the
@@ -221,7 +225,7 @@ Top 8, readback and division
 The top-8 list holds root, ``sum_w`` and ``count`` for the eight best components seen so far, ordered by rank.
 An offer is compared with all eight entries at once and inserted in one cycle. After the fit, the winners are read
 back from the accumulator in rank order and divided. The dividers compute the magnitude of the quotient and then
-its sign, so that the result rounds toward zero, and clip it to 16 bits. Results are collected in the lane and
+its sign, so that the result rounds toward zero. The quotient always fits 16 bits, so no clipping is needed. Results are collected in the lane and
 handed to the output unit as one header word and up to eight vertex words.
 
 Throughput and latency
