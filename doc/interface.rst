@@ -410,7 +410,7 @@ Timing of a core reset at the ports:
   transferred on those edges belong to an interrupted event and are discarded with it. From then until the end of
   the reset no track is transferred and no vertex word is sent.
 - After ``core_rst_n`` rises, ``trk_ready`` stays low for at least 8 cycles after the core logic leaves reset,
-  which itself happens 2 or 3 edges after ``core_rst_n`` rises.
+  which itself happens 3 or 4 edges after ``core_rst_n`` rises.
 - After a core reset the source must discard the rest of the event it was sending and resume with the first track
   of its next event. The block takes the first track transferred after the reset as the first track of an event.
 

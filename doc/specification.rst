@@ -260,8 +260,9 @@ The two clocks are asynchronous. The crossings are:
   saw. While its own reset is asserted the core loads the snapshot on every cycle, and the toggle's synchronizer
   and edge detector keep running through the core reset, so a write that lands while the reset ends causes a
   reload. The core returns the toggle it last loaded as an acknowledge, and the APB side holds a further write
-  until that acknowledge arrives or the core is in reset. When the APB reset ends, the APB side flips the toggle
-  once, and its toggle flop is not reset, so the core always sees that change.
+  until that acknowledge arrives or the core is in reset. The APB reset clears the toggle together with the
+  registers, and the toggle flips once more when that reset ends, so the core sees a change and loads the reset
+  values whatever toggle it saw last.
 - Status: a status read flips a request toggle. The core synchronizes it, captures its counters into a holding
   register and flips its acknowledge toggle. The APB side synchronizes the acknowledge, copies the held value into
   its own register and completes the read. The core's reset flag crosses into the APB domain through ``pvf_sync``
