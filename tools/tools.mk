@@ -1,0 +1,14 @@
+# SYNTHESIS
+# The SDC sources the sign-off helper, so synthesis may read from its folder.
+SYNTH_TOOL = gatesyn
+SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
+
+# LAYOUT
+# The router runs plain OpenROAD Tcl. A run ends non-zero when a script stops on an error.
+PNR_TOOL = laypnr
+PNR_CMD = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+
+# A stage script runs as: $(call pnr,SCRIPT,LOG)
+pnr = $(PNR_CMD) -log $(2) $(1) > /dev/null
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version
