@@ -1,0 +1,51 @@
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set site_width 0.054
+
+# LANE SLICES
+# The raw store and parent array are mirrored so that their pins face east, into the slice. Slices meet back to
+# back at the macros' pinless edges.
+set macro_roles {
+    u_raw_store    {edge north side west orient MY}
+    u_sorted_store {edge north side east orient R0}
+    u_parent       {edge south side west orient MY}
+    u_accum        {edge south side east orient R0}
+}
+
+set lanes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} { error "macro $name belongs to no lane" }
+    set role ""
+    foreach candidate [dict keys $macro_roles] {
+        if {[string match "*${candidate}\[./\]u_ram" $name]} { set role $candidate }
+    }
+    if {$role eq ""} { error "macro $name has no known role" }
+    dict set lanes $lane $role $inst
+}
+set lane_count [dict size $lanes]
+set slice_width [expr {($core_right - $core_left) / $lane_count}]
+
+dict for {lane roles} $lanes {
+    set slice_left [expr {$core_left + $lane * $slice_width}]
+    set slice_right [expr {$slice_left + $slice_width}]
+    dict for {role inst} $roles {
+        set master [$inst getMaster]
+        set width [ord::dbu_to_microns [$master getWidth]]
+        set height [ord::dbu_to_microns [$master getHeight]]
+        set rule [dict get $macro_roles $role]
+        if {[dict get $rule side] eq "west"} {
+            set x [expr {ceil(($slice_left - $core_left) / $site_width - 1e-6) * $site_width + $core_left}]
+        } else {
+            set x [expr {floor(($slice_right - $width - $core_left) / $site_width + 1e-6) * $site_width + $core_left}]
+        }
+        set y [expr {[dict get $rule edge] eq "north" ? $core_top - $height : $core_bottom}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $rule orient] -exact
+        puts [format "macro %-40s lane %d %-5s %-4s at %.3f %.3f" [$inst getName] $lane [dict get $rule edge] \
+                  [dict get $rule side] $x $y]
+    }
+}

@@ -1,0 +1,43 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 to M7, and a mesh on M8 and M9. M7 straps are 5.4 um apart so that every
+# macro, the 8.36 um parent array too, has a strap of each net over it. The M9 straps of each net are 25 um apart, so a
+# bump every 50 um lands on a strap of its own net, with the other net 12.5 um away.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+set bump_pitch $::env(BUMP_PITCH)
+set strap_pitch [expr {$bump_pitch / 2.0}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
+    -offset [expr {$strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
+    -offset [expr {$strap_pitch / 2}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias between M6 and M7 straps need the wider cut pitch, or V6 spacing fails in the deck.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+# Vias between M8 and M9 need the wider cut pitch, or the GDS check of the wires fails.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRID
+# M5 and M6 straps over each macro reach its M4 supply pins and meet the core grid's M7 straps.
+lassign $::env(MACRO_HALO) halo_x halo_y
+define_pdn_grid -name macros -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE \
+    -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen

@@ -1,0 +1,63 @@
+# DESIGN
+DESIGN_TOP ?= pvf_top
+DESIGN_JSON ?= design.json
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+
+# LIBRARIES
+# Setup is closed at the slow corner. LVT and RVT only, so the SLVT share stays at zero for now.
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS ?= RVT LVT
+SS_LIBS = $(foreach vt,$(VT_FLAVOURS), \
+            $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_NAMES = fakeram_256x64 fakeregfile_64x64
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# Flops map to DFFHQN only, because DFFHQx4 has no scan twin. Scan flops come in by the swap after the floorplan.
+DONT_USE_CELLS ?= *DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF*
+FLOW_DONT_USE_CELLS ?= *DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*
+
+# SYNTHESIS
+SYNTH_SDC = constraints/pvf_func.sdc
+
+# FLOORPLAN
+# CORE_CELL_AREA empty takes the cell area that synthesis reports. Set it to freeze the outline.
+CORE_CELL_AREA ?=
+CORE_UTILIZATION ?= 0.52
+CORE_ASPECT ?= 1.6
+# Die margin and outline step: 2.16 um is a whole number of rows (0.27) and of M4 tracks (0.048), so macros flush
+# with the core edge keep their pins on track.
+CORE_MARGIN ?= 2.16
+CORE_GRID ?= 2.16
+MACRO_HALO ?= 2.16 1.08
+TAP_DISTANCE ?= 25
+SCAN_EXCLUDE ?= *u_core_reset_sync.* *u_apb_reset_sync.*
+
+# POWER GRID
+# Bumps of each rail every 50 um, so M9 straps of one net every 25 um put a strap under every bump.
+BUMP_PITCH ?= 50
+
+# PLACEMENT
+PLACE_DENSITY ?= 0.62
+# Cells, taps and macros over the core, after placement repairs
+PLACE_UTILIZATION_MAX ?= 0.70
+SCAN_CHAINS_CORE ?= 7
+SCAN_CHAINS_APB ?= 1
+
+# ROUTING
+SIGNAL_LAYERS ?= M2-M7
+CLOCK_LAYERS ?= M4-M7
+SUPPLY_TOP_LAYER ?= M9
+
+# REPORTS
+# The open-component sum registers within a lane, for the accumulate loop report
+ACCUMULATE_REGISTERS ?= u_fit.slot_sum_*
+
+export

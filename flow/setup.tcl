@@ -1,0 +1,32 @@
+set_thread_count $::env(THREADS)
+
+# LIBRARIES AND DESIGN
+if {[info exists ::load_db]} {
+    read_db $::load_db
+} else {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+}
+foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+if {![info exists ::load_db]} {
+    read_verilog $::env(NETLIST)
+    link_design $::env(DESIGN_TOP)
+}
+
+# CONSTRAINTS
+if {![info exists ::sdc_file]} {
+    set sdc_file $::env(FLOW_SDC)
+}
+read_sdc $sdc_file
+# The flow leaves scan_en and test_mode free, so that shift and bypass paths are repaired too. Sign-off holds
+# them by case analysis in each mode, and so do the reports.
+if {![info exists ::functional_mode]} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE_CELLS)
+
+# ROUTING LAYERS
+if {[info exists ::load_db]} {
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}

@@ -1,0 +1,314 @@
+read_db $::env(CHECK_DB)
+
+# A bad input from tests/cases edits the design before it is checked.
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    puts "floorplan case [file tail $::env(CHECK_CASE)] applied"
+    source $::env(CHECK_CASE)
+}
+set block [ord::get_db_block]
+set failures 0
+
+proc verdict {name faults detail} {
+    global failures
+    if {[llength $faults]} {
+        incr failures
+        puts [format "floorplan %-18s FAIL  %d: %s" $name [llength $faults] [join [lrange $faults 0 7] "; "]]
+    } else {
+        puts [format "floorplan %-18s PASS  %s" $name $detail]
+    }
+}
+proc microns {value} { ord::dbu_to_microns $value }
+proc box_microns {box} { lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value } }
+proc near {a b {tolerance 0.06}} { expr {abs($a - $b) <= $tolerance} }
+
+lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+# OUTLINE AND UTILIZATION
+set faults {}
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - $::env(CORE_ASPECT)) > 0.05} { lappend faults [format "aspect %.3f, not %s" $aspect $::env(CORE_ASPECT)] }
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set sized_for $::env(CORE_CELL_AREA)
+if {$sized_for eq ""} {
+    set figures [open $::env(SYNTH_DIR)/figures.txt]
+    set sized_for [dict get [read $figures] cell_area_um2]
+    close $figures
+}
+set planned [expr {($sized_for + $macro_area) / ($core_width * $core_height)}]
+if {abs($planned - $::env(CORE_UTILIZATION)) > 0.02} {
+    lappend faults [format "core sized for %.1f%%, not %.0f%%" [expr {100 * $planned}] [expr {100 * $::env(CORE_UTILIZATION)}]]
+}
+if {$utilization > $::env(PLACE_UTILIZATION_MAX)} {
+    lappend faults [format "placed utilization %.1f%% over %.0f%%" [expr {100 * $utilization}] [expr {100 * $::env(PLACE_UTILIZATION_MAX)}]]
+}
+verdict utilization $faults [format "core %.2f x %.2f um, sized for %.1f%%, placed %.1f%% (cells, taps and macros)" \
+                                $core_width $core_height [expr {100 * $planned}] [expr {100 * $utilization}]]
+
+# MACROS
+# Lane L owns the slice [L, L+1) x width/lanes. Track stores on the north edge, parent array and accumulator on
+# the south edge; raw store and parent array MY at the slice's west side, the others R0 at its east side.
+set rules {
+    u_raw_store    {edge north side west orient MY}
+    u_sorted_store {edge north side east orient R0}
+    u_parent       {edge south side west orient MY}
+    u_accum        {edge south side east orient R0}
+}
+set faults {}
+set lanes {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} { lappend faults "$name: no lane"; continue }
+    set role ""
+    dict for {candidate rule} $rules { if {[string match "*${candidate}\[./\]u_ram" $name]} { set role $candidate } }
+    if {$role eq ""} { lappend faults "$name: no role"; continue }
+    dict set lanes $lane $role $inst
+    lappend macros $inst
+}
+set lane_count [dict size $lanes]
+if {$lane_count != 3} { lappend faults "$lane_count lanes, not 3" }
+set slice_width [expr {$core_width / max($lane_count, 1)}]
+dict for {lane roles} $lanes {
+    if {[dict size $roles] != 4} { lappend faults "lane $lane has [dict size $roles] macros" }
+    set slice_left [expr {$core_left + $lane * $slice_width}]
+    set slice_right [expr {$slice_left + $slice_width}]
+    dict for {role inst} $roles {
+        set rule [dict get $rules $role]
+        lassign [box_microns [$inst getBBox]] left bottom right top
+        set name [$inst getName]
+        if {[$inst getOrient] ne [dict get $rule orient]} { lappend faults "$name is [$inst getOrient], not [dict get $rule orient]" }
+        if {[dict get $rule edge] eq "north" && ![near $top $core_top]} { lappend faults "$name is not flush with the north edge" }
+        if {[dict get $rule edge] eq "south" && ![near $bottom $core_bottom]} { lappend faults "$name is not flush with the south edge" }
+        if {[dict get $rule side] eq "west" && ![near $left $slice_left]} { lappend faults [format "%s is not at its slice's west side (%.2f, not %.2f)" $name $left $slice_left] }
+        if {[dict get $rule side] eq "east" && ![near $right $slice_right]} { lappend faults [format "%s is not at its slice's east side (%.2f, not %.2f)" $name $right $slice_right] }
+    }
+}
+foreach inst $macros {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend faults "[$inst getName] is [$inst getPlacementStatus], not fixed" }
+}
+verdict macros $faults "[llength $macros] macros in $lane_count slices of [format %.2f $slice_width] um, by role and orientation"
+
+# KEEP-OUTS
+lassign $::env(MACRO_HALO) halo_x halo_y
+set faults {}
+set keepouts [lmap inst $macros {
+    lassign [box_microns [$inst getBBox]] left bottom right top
+    list [expr {$left - $halo_x}] [expr {$bottom - $halo_y}] [expr {$right + $halo_x}] [expr {$top + $halo_y}] [$inst getName]
+}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [box_microns [$inst getBBox]] left bottom right top
+    foreach keepout $keepouts {
+        lassign $keepout keep_left keep_bottom keep_right keep_top owner
+        if {$left < $keep_right - 0.001 && $keep_left < $right - 0.001 && $bottom < $keep_top - 0.001 && $keep_bottom < $top - 0.001} {
+            lappend faults "[$inst getName] in the halo of $owner"
+        }
+    }
+}
+verdict keepouts $faults "no cell within $halo_x x $halo_y um of a macro"
+
+# PINS
+# The centre band lies between the south macros' tops and the north macros' bottoms, less the halo. The south
+# channels lie between each lane's parent array and accumulator.
+set band_bottom $core_bottom
+set band_top $core_top
+set channels {}
+dict for {lane roles} $lanes {
+    foreach role {u_parent u_accum u_raw_store u_sorted_store} {
+        if {![dict exists $roles $role]} continue
+        lassign [box_microns [[dict get $roles $role] getBBox]] left bottom right top
+        if {$role in {u_parent u_accum}} { set band_bottom [expr {max($band_bottom, $top)}] } else { set band_top [expr {min($band_top, $bottom)}] }
+        if {$role eq "u_parent"} { dict set channels $lane left $right }
+        if {$role eq "u_accum"} { dict set channels $lane right $left }
+    }
+}
+lassign [box_microns [$block getDieArea]] die_left die_bottom die_right die_top
+set faults {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr counted
+    set pins [$bterm getBPins]
+    if {![llength $pins]} { lappend faults "$name has no pin"; continue }
+    lassign [box_microns [lindex [[lindex $pins 0] getBoxes] 0]] left bottom right top
+    set x [expr {($left + $right) / 2}]
+    set y [expr {($bottom + $top) / 2}]
+    if {[string match trk_* $name]} {
+        if {![near $left $die_left] || $y < $band_bottom || $y > $band_top} { lappend faults [format "%s at %.2f %.2f, not west in the band" $name $x $y] }
+    } elseif {[string match vtx_* $name]} {
+        if {![near $right $die_right] || $y < $band_bottom || $y > $band_top} { lappend faults [format "%s at %.2f %.2f, not east in the band" $name $x $y] }
+    } else {
+        set inside 0
+        dict for {lane channel} $channels {
+            if {$x > [dict get $channel left] && $x < [dict get $channel right]} { set inside 1 }
+        }
+        if {![near $bottom $die_bottom] || !$inside} { lappend faults [format "%s at %.2f %.2f, not south in a channel" $name $x $y] }
+    }
+}
+verdict pins $faults [format "%d pins: track west and vertex east within %.2f to %.2f um, the rest in the south channels" \
+                          $counted $band_bottom $band_top]
+
+# SCAN CHAINS
+# Eight chains from scan_in[i] to scan_out[i], SI fed from the previous QN: 0 to 6 on core_clk, 7 on apb_clk.
+# Every flop but the reset synchronizers' is a scan flop, and no chain ends on a synchronizer's first stage.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set next ""
+        foreach candidate [$net getITerms] {
+            if {![$candidate isOutputSignal]} continue
+            foreach pin {CLK A} {
+                set input [[$candidate getInst] findITerm $pin]
+                if {$input ne "NULL"} { set next $input; break }
+            }
+        }
+        if {$next eq ""} { return "" }
+        set net [$next getNet]
+    }
+    return ""
+}
+proc driver_flop {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
+        if {$driver eq ""} { return "" }
+        if {[$driver findITerm CLK] ne "NULL" && [$driver findITerm QN] ne "NULL"} { return $driver }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [llength [[$driver getMaster] getMTerms]] > 4} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+# The scan flop whose SI the net reaches, through buffers and inverters that repairs put in
+proc scan_load {net} {
+    set nets [list $net]
+    for {set depth 0} {[llength $nets] && $depth < 16} {incr depth} {
+        set further {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+                if {[[$iterm getMTerm] getName] eq "A" && [llength [[$inst getMaster] getMTerms]] == 4} {
+                    set output [$inst findITerm Y]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
+                }
+            }
+        }
+        set nets $further
+    }
+    return ""
+}
+proc reaches_port {net port} {
+    set nets [list $net]
+    for {set depth 0} {[llength $nets] && $depth < 16} {incr depth} {
+        set further {}
+        foreach net $nets {
+            if {[lsearch -exact [$net getBTerms] $port] >= 0} { return 1 }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "A" && [llength [[$inst getMaster] getMTerms]] == 4} {
+                    set output [$inst findITerm Y]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
+                }
+            }
+        }
+        set nets $further
+    }
+    return 0
+}
+set faults {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    set synchronizer [expr {[string match *u_core_reset_sync?* $name] || [string match *u_apb_reset_sync?* $name]}]
+    if {[string match SDFH* $master]} {
+        dict set scan_flops $inst 0
+        if {$synchronizer} { lappend faults "reset synchronizer flop $name is scanned" }
+    } elseif {[regexp {^(DFF|ASYNC_DFF|SDF)} $master] && !$synchronizer} {
+        lappend faults "$name ($master) is not a scan flop"
+    }
+}
+set chain_count 0
+set lengths {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    incr chain_count
+    set expected [expr {$index < 7 ? "core_clk" : "apb_clk"}]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set end [$block findBTerm "scan_out\[$index\]"]
+    set length 0
+    set last ""
+    while {$net ne "NULL" && ![reaches_port $net $end]} {
+        set next [scan_load $net]
+        if {$next eq ""} { lappend faults "chain $index breaks at net [$net getName]"; break }
+        if {![dict exists $scan_flops $next]} { lappend faults "chain $index reaches [$next getName], no scan flop"; break }
+        if {[dict get $scan_flops $next]} { lappend faults "chain $index meets [$next getName] twice"; break }
+        dict set scan_flops $next 1
+        set domain [clock_source [$next findITerm CLK]]
+        if {$domain ne $expected} { lappend faults "chain $index holds [$next getName] on '$domain', not $expected" }
+        set last $next
+        incr length
+        set net [[$next findITerm QN] getNet]
+    }
+    if {$last ne ""} {
+        set source [driver_flop [[$last findITerm D] getNet]]
+        if {$source ne "" && [clock_source [$source findITerm CLK]] ne [clock_source [$last findITerm CLK]]} {
+            lappend faults "chain $index ends on [$last getName], a synchronizer's first stage"
+        }
+    }
+    lappend lengths $length
+}
+if {$chain_count != 8} { lappend faults "$chain_count chains, not 8" }
+set loose [llength [lmap {inst seen} $scan_flops { if {$seen} continue; set inst }]]
+if {$loose} { lappend faults "$loose scan flops on no chain" }
+verdict scan_chains $faults "$chain_count chains of [join $lengths {, }] flops, domains apart"
+
+# ROUTING LAYERS
+# Signals on M1 to M7; M8 and M9 carry supply only.
+set tech [ord::get_db_tech]
+set faults {}
+proc layer_number {name} { regexp {M(\d+)} $name -> number; return $number }
+foreach setting {SIGNAL_LAYERS CLOCK_LAYERS} {
+    lassign [split $::env($setting) -] low high
+    if {[layer_number $high] > 7} { lappend faults "$setting reaches $high" }
+}
+if {[layer_number $::env(SUPPLY_TOP_LAYER)] > 9} { lappend faults "supply reaches $::env(SUPPLY_TOP_LAYER)" }
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            set layer [$wire getTechLayer]
+            if {$layer eq "NULL"} continue
+            set number [layer_number [$layer getName]]
+            if {!$supply && $number > 7} { lappend faults "signal net [$net getName] on [$layer getName]" }
+            if {$supply && $number > 9} { lappend faults "supply net [$net getName] on [$layer getName]" }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set number [layer_number [[$box getTechLayer] getName]]
+            if {[$bterm getSigType] ni {POWER GROUND} && $number > 7} { lappend faults "pin [$bterm getName] on M$number" }
+        }
+    }
+}
+verdict routing_layers $faults "signal $::env(SIGNAL_LAYERS), clock $::env(CLOCK_LAYERS), supply up to $::env(SUPPLY_TOP_LAYER)"
+
+if {$failures} {
+    puts "floorplan check FAILED: $failures"
+    exit 1
+}

@@ -1,0 +1,3 @@
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_input_delay -clock core_clk 810 [get_ports {trk_valid trk_last trk_data[*] trk_sideband}]
