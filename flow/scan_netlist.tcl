@@ -34,8 +34,11 @@ proc next_stage {net chain} {
     return $found
 }
 
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
+if {$chain_count == 0} { error "no scan_in ports" }
 set report [open $::env(SCAN_CHAINS) w]
-for {set chain 0} {$chain < $::env(SCAN_CHAINS_TOTAL)} {incr chain} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "scan_in\[$chain\] is not connected" }
     set net [$port getNet]
