@@ -1,0 +1,53 @@
+Runs
+====
+
+One line for each run that decided something. Timing is at SS in functional mode, setup WNS and TNS in ps; hold
+is the worst hold slack over SS and FF. Records of the runs are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+     - Record
+   * - trial synthesis, 3 lanes
+     - 806a1e0
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,429.7
+     - 57,221
+     - 01-trial-synthesis
+   * - trial synthesis, 2 lanes
+     - 806a1e0
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,686.4
+     - 38,353
+     - 01-trial-synthesis
+   * - placement
+     - 806a1e0
+     - placement
+     - +40.1
+     - 0
+     -
+     -
+     -
+     - 9,666.1
+     - 60,318
+     - 02-placement
