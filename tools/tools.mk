@@ -12,3 +12,10 @@ PNR_CMD = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 pnr = $(PNR_CMD) -log $(2) $(1) > /dev/null
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version
+
+# ROUTER OPTIONS AND HOOKS
+# The tree builder bounds skew only when told, and spends it on timing otherwise.
+CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+# Repair on extracted wires, sourced by flow/route.tcl after detailed routing
+ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
+export CTS_TOOL_OPTIONS ROUTED_REPAIR_HOOK
