@@ -1,21 +1,24 @@
 include flow/settings.mk
 include tools/tools.mk
 
-BUILD ?= build/flow
+VARIANT ?= base
+BUILD ?= build/$(VARIANT)
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 LOGS = $(BUILD)/logs
 HASHES = $(BUILD)/hash
+FINAL = $(BUILD)/final
+VIEWS = $(BUILD)/views
 
 DESIGN_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SDC = constraints/pvf_func.sdc
 SHIFT_SDC = constraints/pvf_shift.sdc
 export BUILD SYNTH_DIR NETLIST LOGS DESIGN_FILES FLOW_SDC SHIFT_SDC
 
-.PHONY: all synth floorplan place check check_flow check_floorplan test_checks early versions clean FORCE
+.PHONY: all synth floorplan place cts route final views picture power_sources clock_report check check_flow check_floorplan test_checks early versions clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 # CONTENT HASHES
 # A stage runs again only when the content of its inputs or settings changes. Each stamp is rewritten only when
@@ -40,6 +43,15 @@ $(HASHES)/floorplan.sum: $(NETLIST) FORCE
 $(HASHES)/place.sum: $(BUILD)/floorplan.odb FORCE
 	$(call content_hash,$(PLACE_INPUTS),"$(PLACE_DENSITY)" "$(SCAN_CHAINS_CORE)" "$(SCAN_CHAINS_APB)" \
 	  "$(ACCUMULATE_REGISTERS)")
+CTS_INPUTS = $(BUILD)/place.odb $(FLOW_SDC) flow/setup.tcl flow/cts.tcl flow/find_loop.tcl
+$(HASHES)/cts.sum: $(BUILD)/place.odb FORCE
+	$(call content_hash,$(CTS_INPUTS),"$(CTS_ROOT_BUFFER)" "$(CTS_BUFFERS)" "$(CTS_CLUSTER_SIZE)" \
+	  "$(CTS_CLUSTER_DIAMETER)" "$(CTS_TOOL_OPTIONS)" "$(CTS_MACRO_BUFFER)" "$(SETUP_MARGIN)" "$(HOLD_MARGIN)")
+
+ROUTE_INPUTS = $(BUILD)/cts.odb $(FLOW_SDC) flow/setup.tcl flow/route.tcl flow/find_loop.tcl $(ROUTED_REPAIR_HOOK)
+$(HASHES)/route.sum: $(BUILD)/cts.odb FORCE
+	$(call content_hash,$(ROUTE_INPUTS),"$(GRT_LAYERS)" "$(GRT_ADJUSTMENT)" "$(ROUTE_SETUP_LIMIT)" \
+	  "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" "$(HOLD_MARGIN)" "$(ROUTED_REPAIR_HOOK)")
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -64,6 +76,76 @@ $(BUILD)/place.odb: $(HASHES)/place.sum
 	$(call pnr,flow/place.tcl,$(LOGS)/3_place.log) || { tail -20 $(LOGS)/3_place.log; exit 1; }
 	$(call pnr,flow/reports.tcl,$(LOGS)/3_place_reports.log) || { tail -20 $(LOGS)/3_place_reports.log; exit 1; }
 	@cat $(BUILD)/reports/place_summary.txt
+
+# CLOCK TREE: macro clock pins off, trees, macros on the register tree, setup and hold repair at SS and FF
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(HASHES)/cts.sum
+	@mkdir -p $(LOGS)
+	$(call pnr,flow/cts.tcl,$(LOGS)/4_cts.log) || { tail -20 $(LOGS)/4_cts.log; exit 1; }
+
+# ROUTING: global route and its judgement, repair, detailed route, fill, extraction at SS and FF
+route: $(BUILD)/fill.odb
+$(BUILD)/fill.odb: $(HASHES)/route.sum
+	@mkdir -p $(LOGS)
+	$(call pnr,flow/route.tcl,$(LOGS)/5_route.log) || { tail -20 $(LOGS)/5_route.log; exit 1; }
+	@cat $(BUILD)/reports/route_summary.txt
+
+# FINISH: final DEF and database, GDS, hand-off views and the timing of each mode at SS and FF
+final: $(FINAL)/$(DESIGN_TOP).gds views $(BUILD)/reports/final_func.txt $(BUILD)/reports/final_shift.txt
+	@cat $(BUILD)/reports/final_func.txt $(BUILD)/reports/final_shift.txt
+views: $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib
+
+$(FINAL)/$(DESIGN_TOP).def: $(BUILD)/fill.odb flow/finish.tcl
+	@mkdir -p $(LOGS)
+	$(call pnr,flow/finish.tcl,$(LOGS)/6_finish.log) || { tail -20 $(LOGS)/6_finish.log; exit 1; }
+
+# KLayout merges the DEF with the cells' GDS. The macros have no layout and stay empty.
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_ALLOW_EMPTY = fake(ram|regfile)_.*
+$(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def scripts/gds_merge.py
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd def_file=$< -rd gds_files="$(GDS_CELLS)" -rd top=$(DESIGN_TOP) -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  -rd out=$@ -r scripts/gds_merge.py > $(LOGS)/6_gds_merge.log 2>&1 || { tail -20 $(LOGS)/6_gds_merge.log; exit 1; }
+$(VIEWS)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).gds
+	cp $< $@
+
+# Timing views: one corner a session, from constraints without the input driving cell, which the integrating
+# level sets itself.
+MODEL_SDC = $(VIEWS)/$(DESIGN_TOP)_model.sdc
+$(MODEL_SDC): $(FLOW_SDC) $(FINAL)/$(DESIGN_TOP).def
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(MODEL_SDC) flow/timing_model.tcl
+	VIEW_CORNER=$* MODEL_SDC=$(MODEL_SDC) $(call pnr,flow/timing_model.tcl,$(LOGS)/6_model_$*.log) || \
+	  { tail -20 $(LOGS)/6_model_$*.log; exit 1; }
+
+$(BUILD)/reports/final_%.txt: $(FINAL)/$(DESIGN_TOP).def flow/final_timing.tcl constraints/pvf_%.sdc
+	TIMING_MODE=$* $(call pnr,flow/final_timing.tcl,$(LOGS)/6_timing_$*.log) || { tail -20 $(LOGS)/6_timing_$*.log; exit 1; }
+
+# PICTURES: doc/images/pvf_layout.png and pvf_placed.png. OpenROAD draws at 0.05 um a pixel, where the cells still
+# show, and KLayout scales the picture down.
+PICTURE_WIDTH ?= 800
+picture: doc/images/pvf_layout.png doc/images/pvf_placed.png
+define draw_picture
+	@mkdir -p $(@D) $(LOGS)
+	PICTURE_DEF=$(1) PICTURE_FILE=$(BUILD)/$(@F) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+	  -log $(LOGS)/7_$(basename $(@F)).log scripts/layout_picture.tcl > /dev/null
+	klayout -zz -rd source=$(BUILD)/$(@F) -rd width=$(PICTURE_WIDTH) -rd out=$@ -r scripts/picture_scale.py
+endef
+doc/images/pvf_layout.png: $(FINAL)/$(DESIGN_TOP).def scripts/layout_picture.tcl scripts/picture_scale.py
+	$(call draw_picture,$<)
+doc/images/pvf_placed.png: $(BUILD)/place.def scripts/layout_picture.tcl scripts/picture_scale.py
+	$(call draw_picture,$<)
+
+# POWER SOURCES: feed points of the bumps on the M9 straps, for the sign-off drop analysis
+power_sources: $(FINAL)/$(DESIGN_TOP).def
+	SOURCES_DB=$(FINAL)/$(DESIGN_TOP).odb SOURCES_FILE=signoff/power_sources.toml \
+	  $(call pnr,scripts/power_sources.tcl,$(LOGS)/7_power_sources.log) || { tail -20 $(LOGS)/7_power_sources.log; exit 1; }
+	@grep "power sources" $(LOGS)/7_power_sources.log
+
+clock_report: $(FINAL)/$(DESIGN_TOP).def
+	CLOCK_DB=$(FINAL)/$(DESIGN_TOP).odb CLOCK_SPEF_DIR=$(BUILD) $(call pnr,scripts/clock_report.tcl,$(LOGS)/4_clock_report.log) || \
+	  { tail -20 $(LOGS)/4_clock_report.log; exit 1; }
+	@cat $(BUILD)/reports/clock_summary.txt
 
 # CHECKS
 # check_flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
@@ -99,6 +181,28 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LOGS) $(HASHES) $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def
+	rm -rf $(SYNTH_DIR) $(LOGS) $(HASHES) $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.spef \
+	  $(BUILD)/*.png $(FINAL) $(VIEWS)
 
 FORCE:
+
+# OWN CHECKS
+# The reset check, the scan shift check and the equivalence jobs name their tools, so their rules stand in tools/.
+include tools/xprop.mk
+include tools/equiv.mk
+
+# SIGN-OFF
+SIGNOFF_CONFIG = signoff/pvf.toml
+CI_OUT = build/ci
+
+.PHONY: bench ci
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# CONTINUOUS INTEGRATION
+# Function and mutants first, then the flow through placement with its checks, equivalence of the placed netlist,
+# the reset check and the early pass of the sign-off command on the placed DEF.
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
+	$(MAKE) place check test_checks equiv equiv-selftest xprop xprop-selftest
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early

@@ -48,7 +48,10 @@ set_output_delay {*}$apb_reference -min 0 $apb_outputs
 # each reset's clock.
 set_input_delay {*}$core_reference 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_reference 0 [get_ports apb_rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+# The bound ends at the registers. A reset that reaches an output port combinationally (trk_ready, and
+# apb_prdata through the shift-mode bypass) keeps that port's own budget, which the bound less the output
+# delay would turn negative.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] -to [all_registers -data_pins]
 # Asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 

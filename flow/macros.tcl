@@ -4,6 +4,7 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set site_width 0.054
+set obstruction_spacing 0.072
 
 # LANE SLICES
 # The raw store and parent array are mirrored so that their pins face east, into the slice. Slices meet back to
@@ -42,6 +43,12 @@ dict for {lane roles} $lanes {
             set x [expr {ceil(($slice_left - $core_left) / $site_width - 1e-6) * $site_width + $core_left}]
         } else {
             set x [expr {floor(($slice_right - $width - $core_left) / $site_width + 1e-6) * $site_width + $core_left}]
+            # Back to back with the next slice's macro, the two full-height M4 obstructions need the wide-metal
+            # spacing, which one site more than the snapping leaves gives.
+            if {$lane < $lane_count - 1} {
+                set neighbour [expr {ceil(($slice_right - $core_left) / $site_width - 1e-6) * $site_width + $core_left}]
+                while {$neighbour - ($x + $width) < $obstruction_spacing - 1e-6} { set x [expr {$x - $site_width}] }
+            }
         }
         set y [expr {[dict get $rule edge] eq "north" ? $core_top - $height : $core_bottom}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $rule orient] -exact

@@ -7,6 +7,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 # SCAN STITCH
 source flow/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every switching port meets a buffer first, so that the outside drive and load see one cell.
+buffer_ports
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

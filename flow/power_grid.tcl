@@ -30,12 +30,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
-# M5 and M6 straps over each macro reach its M4 supply pins and meet the core grid's M7 straps.
+# M5 and M6 straps over each macro reach its M4 supply pins and meet the core grid's M7 straps. They stand at
+# twice the core grid's density, because the 8.36 um parent array otherwise gets only two M5 straps of each net
+# over its thin M4 pins, and its own drop dominated the rail's.
 lassign $::env(MACRO_HALO) halo_x halo_y
 define_pdn_grid -name macros -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE \
     -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -14,6 +14,13 @@ SS_LIBS = $(foreach vt,$(VT_FLAVOURS), \
             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+# Hold is repaired at the slow and the fast corner together. The macros have one typical view, read at both.
+FF_LIBS = $(foreach vt,$(VT_FLAVOURS), \
+            $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 MACRO_NAMES = fakeram_256x64 fakeregfile_64x64
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -43,6 +50,12 @@ SCAN_EXCLUDE ?= *u_core_reset_sync.* *u_apb_reset_sync.*
 # POWER GRID
 # Bumps of each rail every 50 um, so M9 straps of one net every 25 um put a strap under every bump.
 BUMP_PITCH ?= 50
+# First bump of each rail in die coordinates, on an M9 strap of its own net, and the pad over it
+BUMP_ORIGIN_VDD ?= 27.16 27.16
+BUMP_ORIGIN_VSS ?= 39.66 52.16
+BUMP_PAD ?= 16
+# Feed points along the strap under each pad
+BUMP_POINT_STEP ?= 2
 
 # PLACEMENT
 PLACE_DENSITY ?= 0.62
@@ -51,10 +64,30 @@ PLACE_UTILIZATION_MAX ?= 0.70
 SCAN_CHAINS_CORE ?= 7
 SCAN_CHAINS_APB ?= 1
 
+# CLOCK TREE
+# LVT buffers for the tree, with the skew bounded so that the port registers stay near the mean arrival.
+CTS_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
+CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_CLUSTER_SIZE ?= 24
+CTS_CLUSTER_DIAMETER ?= 40
+CTS_MAX_SKEW ?= 30
+# Leaf buffer of each macro, sized for its 25 fF clock pins
+CTS_MACRO_BUFFER ?= BUFx8_ASAP7_75t_L
+SETUP_MARGIN ?= 10
+# The macros need 50 ps of hold at every corner. A small margin covers the routed wires to come.
+HOLD_MARGIN ?= 5
+
 # ROUTING
+# M1 holds the cell pins only, so signals route on M2 to M7 and reach M1 through the pins.
 SIGNAL_LAYERS ?= M2-M7
 CLOCK_LAYERS ?= M4-M7
 SUPPLY_TOP_LAYER ?= M9
+GRT_LAYERS ?= M2-M7
+GRT_ADJUSTMENT ?= 0.25
+# Detailed routing starts only within this setup miss at global route (1% of the core_clk period).
+ROUTE_SETUP_LIMIT ?= 12
+DROUTE_END_ITER ?= 64
+FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 # REPORTS
 # The open-component sum registers within a lane, for the accumulate loop report

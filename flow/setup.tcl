@@ -7,7 +7,15 @@ if {[info exists ::load_db]} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 }
-foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+if {[info exists ::corners]} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        set corner_libs [dict get {slow SS_LIBS fast FF_LIBS} $corner]
+        foreach lib [concat $::env($corner_libs) $::env(MACRO_LIBS)] { read_liberty -corner $corner $lib }
+    }
+} else {
+    foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+}
 if {![info exists ::load_db]} {
     read_verilog $::env(NETLIST)
     link_design $::env(DESIGN_TOP)
@@ -22,8 +30,13 @@ read_sdc $sdc_file
 # them by case analysis in each mode, and so do the reports.
 if {![info exists ::functional_mode]} {
     unset_case_analysis [get_ports {scan_en test_mode}]
+    # test_mode is static in every mode, so a path that starts at its port is never timed. Left free, it pairs
+    # core_clk's input budget with apb_clk's output budget across the crossing bound.
+    set_false_path -from [get_ports test_mode]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's clock wire estimate (51 ohm/um) is far above M5, where the tree is routed.
+set_wire_rc -clock -layer M5
 set_dont_use $::env(FLOW_DONT_USE_CELLS)
 
 # ROUTING LAYERS
