@@ -206,3 +206,36 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
 	$(MAKE) place check test_checks equiv equiv-selftest xprop xprop-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early
+
+# TARGETS CHECKS
+# The Vt mix and the pin sides of the routed block, which the sign-off command does not measure. The Vt mix counts
+# standard cells only, without fill, tap and decap cells.
+SLVT_SHARE_MAX ?= 0.28
+PIN_ORDER = $(VIEWS)/$(DESIGN_TOP).pins
+
+.PHONY: vt_share pin_order targets-selftest
+vt_share: $(FINAL)/$(DESIGN_TOP).def
+	@mkdir -p $(LOGS)
+	CHECK_DB=$(FINAL)/$(DESIGN_TOP).odb $(call pnr,scripts/vt_share.tcl,$(LOGS)/7_vt_share.log) || \
+	  { grep -h "FAIL\|Error" $(LOGS)/7_vt_share.log; exit 1; }
+	@grep -h "^vt_share" $(LOGS)/7_vt_share.log
+
+pin_order: $(PIN_ORDER)
+	@grep -h "^pin_order" $(LOGS)/7_pin_order.log
+$(PIN_ORDER): $(FINAL)/$(DESIGN_TOP).def scripts/pin_order.tcl
+	@mkdir -p $(@D) $(LOGS)
+	CHECK_DB=$(FINAL)/$(DESIGN_TOP).odb PINS_FILE=$@ $(call pnr,scripts/pin_order.tcl,$(LOGS)/7_pin_order.log) || \
+	  { grep -h "FAIL\|Error" $(LOGS)/7_pin_order.log; exit 1; }
+views: $(PIN_ORDER)
+
+# Each bad input must fail on the figure it spoils, not on an error of its own.
+targets-selftest: $(FINAL)/$(DESIGN_TOP).def
+	@mkdir -p $(LOGS)
+	@if CHECK_DB=$(FINAL)/$(DESIGN_TOP).odb CHECK_CASE=tests/cases/vt_share_slvt_swap.tcl \
+	  $(call pnr,scripts/vt_share.tcl,$(LOGS)/7_case_slvt_swap.log); then \
+	  echo "vt_share passed an SLVT share over the limit"; exit 1; fi
+	@grep -h "^vt_share slvt .*FAIL" $(LOGS)/7_case_slvt_swap.log
+	@if CHECK_DB=$(FINAL)/$(DESIGN_TOP).odb CHECK_CASE=tests/cases/pin_order_ready_south.tcl \
+	  PINS_FILE=$(LOGS)/7_case_ready_south.pins $(call pnr,scripts/pin_order.tcl,$(LOGS)/7_case_ready_south.log); then \
+	  echo "pin_order passed trk_ready on the south edge"; exit 1; fi
+	@grep -h "^pin_order edges .*FAIL.*trk_ready" $(LOGS)/7_case_ready_south.log

@@ -1,0 +1,76 @@
+Integration notes
+=================
+
+Cordierite-PVF is delivered as a hard block with its own power grid up to M9. These notes say what the chip level
+must provide and what it can rely on. The ports, registers and reset behaviour are specified in the interface
+document (*Cordierite-PVF interface*).
+
+Views
+-----
+
+``make`` builds the hand-off views of the base revision under ``build/base/views``: GDS, abstract LEF, Liberty at
+the slow and fast corners, the routed netlist, SPEF at each corner and the SDC of each mode. The late change builds
+the same set under ``build/eco/views``. The macros' Liberty is typical only and carries a 10% derate inside the
+block, so the block's own Liberty is an estimate at the macro paths.
+
+Clocks and resets
+-----------------
+
+- ``core_clk`` runs at 800 MHz in functional mode and 100 MHz in scan shift. ``apb_clk`` runs at 100 MHz and is
+  asynchronous to ``core_clk``. The block contains both clock trees, rooted at their south pins, so the chip level
+  balances to the block's insertion delay as given in its Liberty.
+- Both resets are asynchronous inputs, bounded to 1.25 ns at the block's edge and synchronized inside on both
+  edges. Each clock must run during its reset, and each reset must stay low for at least 40 ns.
+- After a core reset the track source discards the rest of the event it was sending and resumes with the first
+  track of its next event.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Budget outside the block
+   * - track input
+     - ``trk_valid``, ``trk_data``, ``trk_last`` in, ``trk_ready`` out
+     - 810 ps input delay, 810 ps output delay on ``trk_ready``
+   * - vertex output
+     - ``vtx_valid``, ``vtx_data``, ``vtx_last``
+     - 560 ps output delay
+   * - APB
+     - ``apb_*``
+     - 4 ns input and output delay on ``apb_clk``
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 40% of the period of their clock
+
+Every input is specified against a ``BUFx4_ASAP7_75t_L`` driver, and every output against a 10 fF load. The
+track-input registers stand beside the west pins and the vertex-output registers beside the east pins, so the
+block's side of each budget is one flop and a short wire.
+
+Pins and floorplan
+------------------
+
+The track input is on the west edge and the vertex output on the east edge, both within the centre band between
+the macro rows. APB, clocks, resets and test ports are on the south edge. The pin order file written by
+``make pin_order`` lists every pin with its edge and position.
+
+Power
+-----
+
+The block's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh, with M9 straps of each net every 50 um. The
+static IR-drop target of 2% of the supply was met with the chip's bumps modelled as one of each rail every 50 um in
+x and y, each spread over a 16 um pad. At the chip level the drops of the package, the chip grid and the block
+add, so the chip's own grid must stay within its share of the total budget, and the block's figure is the share it
+takes.
+
+Test
+----
+
+The block has eight scan chains: chains 0 to 6 on ``core_clk`` and chain 7 on ``apb_clk``, each from
+``scan_in[i]`` to ``scan_out[i]``. In shift mode ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
+at 100 MHz. The ASAP7 scan flop has only an inverting output, so a chain inverts or not according to its length.
