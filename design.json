@@ -49,13 +49,27 @@
   "bench": {
     "top": "pvf_tb",
     "files": [
+      "tb/pvf_scoreboard.sv",
       "tb/pvf_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/vectors_tracks.hex",
+      "tests/cases/vectors_expect.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short",
+      "+test=cuts",
+      "+test=deadline",
+      "+test=isolated",
+      "+test=apb",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=vectors"
     ]
   },
   "spec": "doc/specification.rst",
