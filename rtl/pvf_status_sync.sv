@@ -21,15 +21,17 @@ module pvf_status_sync (
     .q   (request_sync)
   );
 
-  assign capture = !rst && request_sync != status_ack;
+  assign capture = rst || request_sync != status_ack;
 
   // The acknowledge follows the request through the reset, so both toggles agree when it ends.
   always_ff @(posedge clk) begin
-    if (rst || capture)
+    if (capture)
       status_ack <= request_sync;
   end
 
-  // Not reset, because the APB side may still be copying the held value when the core reset starts.
+  // Captured throughout the core reset as well, so that an acknowledge never hands the APB side a value that no
+  // capture wrote. The counters are zero after the reset's first cycle, so the held value settles long before
+  // the APB side copies it.
   always_ff @(posedge clk) begin
     if (capture) begin
       events_hold <= events_sent;
