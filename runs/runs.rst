@@ -51,3 +51,14 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 9,666.1
      - 60,318
      - 02-placement
+   * - routed, first sign-off timing
+     - 24a0fb3
+     - GDS
+     - +67.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 10,011.8
+     - 63,626
+     - 03-clock-tree-and-routing
