@@ -34,7 +34,7 @@ unexport cell_aliases check_run xprop_run scan_plusargs scan_run
 
 # FOUR-STATE RESET CHECK
 XPROP_BENCH = tests/xprop/pvf_xprop_tb.sv
-XPROP_NETLIST ?= $(or $(NETLIST),build/flow/synth/pvf_top.v)
+XPROP_NETLIST ?= $(or $(NETLIST),$(BUILD)/synth/pvf_top.v)
 xprop_run = $(call check_run,pvf_xprop_tb,xprop,$(1),$(2),$(3))
 
 xprop:
@@ -64,7 +64,7 @@ xprop-selftest:
 # The netlist and the chain lengths are both written from the placed database. The lengths go to the bench as
 # plusargs, so that a fault put into a copy of the netlist does not change what is expected.
 SCAN_DIR ?= build/checks/scan
-SCAN_DB ?= $(or $(BUILD),build/flow)/place.odb
+SCAN_DB ?= $(BUILD)/place.odb
 SCAN_BENCH = tests/xprop/pvf_scan_shift_tb.sv
 scan_plusargs = $$(awk '/^scan_chain /{printf "+length%d=%d +inversions%d=%d ", $$2, $$3, $$2, $$4}' $(SCAN_DIR)/chains.txt)
 # The macros are stubs here, as shift mode drives their pins with whatever the chains hold.
