@@ -203,7 +203,7 @@ bench:
 # Function and mutants first, then the flow through placement with its checks, equivalence of the placed netlist,
 # the reset check and the early pass of the sign-off command on the placed DEF.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) place check test_checks equiv equiv-selftest xprop xprop-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early
 
@@ -239,3 +239,15 @@ targets-selftest: $(FINAL)/$(DESIGN_TOP).def
 	  PINS_FILE=$(LOGS)/7_case_ready_south.pins $(call pnr,scripts/pin_order.tcl,$(LOGS)/7_case_ready_south.log); then \
 	  echo "pin_order passed trk_ready on the south edge"; exit 1; fi
 	@grep -h "^pin_order edges .*FAIL.*trk_ready" $(LOGS)/7_case_ready_south.log
+
+# SIGN-OFF RUN
+# From a clean checkout: the layout, then the sign-off command, then the project's own checks of what the command
+# does not measure. Every part runs, and the target fails if any part failed.
+OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_order clock_report targets-selftest
+
+.PHONY: signoff
+signoff: all
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k xprop-netlist NETLIST=$(VIEWS)/$(DESIGN_TOP).v $(OWN_CHECKS) || status=1; \
+	exit $$status

@@ -43,17 +43,12 @@ set_output_delay {*}$apb_reference -max 4000 $apb_outputs
 set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 # RESETS
-# The resets are asserted asynchronously. In shift the synchronizer bypass also carries them to every register,
-# so the same bound holds there, in place of a port budget, and no hold check. The zero input delay only names
-# each reset's clock.
-set_input_delay {*}$core_reference 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_reference 0 [get_ports apb_rst_n]
-# The bound ends at the registers. A reset that reaches an output port combinationally (trk_ready, and
-# apb_prdata through the shift-mode bypass) keeps that port's own budget, which the bound less the output
-# delay would turn negative.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] -to [all_registers -data_pins]
-# Asynchronous assertion has no hold relation to either clock.
-set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+# In shift the synchronizer bypass carries each reset straight into its domain's logic, and apb_rst_n on to
+# apb_pready, so the resets are timed there as ordinary test inputs with the budget of every shift-mode port.
+set_input_delay {*}$core_reference -max 4000 [get_ports core_rst_n]
+set_input_delay {*}$core_reference -min 0 [get_ports core_rst_n]
+set_input_delay {*}$apb_reference -max 4000 [get_ports apb_rst_n]
+set_input_delay {*}$apb_reference -min 0 [get_ports apb_rst_n]
 
 # CROSSINGS
 # core_clk and apb_clk are asynchronous. Every crossing ends in a two-flop synchronizer or in data held stable

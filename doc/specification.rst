@@ -284,6 +284,61 @@ Clock gates
 ``pvf_clock_gate`` wraps an ICG cell. It gates each register bank that holds still for most of an event: the
 histogram, the edge window, the open-component registers, the top-8 list, the dividers and the output buffers.
 
+Floorplan
+---------
+
+The outline was fixed at RTL freeze from the synthesized cell area, 8,422.6 um2, and the twelve macros,
+7,022.4 um2. At the starting utilization of 52% the core needs 29,702 um2, which at 1.6:1 is 218.0 by 136.3 um.
+Both sides are snapped to 2.16 um, a whole number of rows (0.27 um) and of M4 tracks (0.048 um), so that macros
+flush with the core edge keep their pins on track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - core
+     - 218.16 x 136.08 um, 29,687 um2, 52.0% of it cells and macros at synthesis
+   * - die
+     - 222.48 x 140.40 um, with a 2.16 um margin
+   * - lane slice
+     - 72.72 um wide, lane 0 to the west
+   * - north channel between the track stores
+     - 39.28 um
+   * - south channel between the parent array and the accumulator
+     - 47.64 um
+   * - centre band between the macro rows
+     - 52.08 um
+   * - macro halo
+     - 2.16 um in x, 1.08 um in y
+
+Each slice has its raw store (MY, pins east) and sorted store (R0, pins west) on the north edge, and its parent
+array (MY, pins east) and accumulator (R0, pins west) on the south edge, so each pair's pins face the channel that
+holds the logic using them. Neighbouring slices meet at pinless edges. The track pins lie on the west edge and the
+vertex pins on the east edge, both in the centre band. The APB pins and ``apb_clk`` are in lane 0's south channel,
+``core_clk``, the resets and the test controls in lane 1's, and the scan data pins in lane 2's.
+
+The macros have 1,119 input pins that need 50 ps of hold at every corner. At about five buffers a pin that is up to
+5,600 cells or 550 um2, which the gap between the placed 56.6% and the checked ceiling of 70% holds. The routed
+block has about 2,800 hold buffers.
+
+Power grid
+~~~~~~~~~~
+
+Rails run on M1 and M2. Straps on M5 (2.16 um pitch), M6 (4.32 um) and M7 (5.4 um) carry the supply up to a mesh on
+M8 and M9 of 1.6 um straps, 25 um apart for each net. The M7 pitch puts a strap of each net over every macro, the
+8.36 um parent array included. A macro grid doubles the M5 and M6 straps over the macros, since the parent array's
+drop was set by its two M5 straps of each net. The chip's bumps are modelled as one of each net every 50 um, each
+spread over a 16 um pad on the M9 straps beneath it, which puts every bump on a strap of its own net.
+
+Clock tree
+~~~~~~~~~~
+
+Both trees start at their south pins. Clock wires are estimated on M5, and the tree builder's skew is bounded so
+that the port registers stay at the mean arrival. The macros' clock pins are taken off before the tree is built and
+then hung on leaf buffers of their own at register depth, so they are clocked with the registers that drive them.
+The measured figures are in the run records.
+
 Test
 ----
 

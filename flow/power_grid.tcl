@@ -6,20 +6,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 to M7, and a mesh on M8 and M9. M7 straps are 5.4 um apart so that every
-# macro, the 8.36 um parent array too, has a strap of each net over it. The M9 straps of each net are 25 um apart, so a
-# bump every 50 um lands on a strap of its own net, with the other net 12.5 um away.
+# macro, the 8.36 um parent array too, has a strap of each net over it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+# M8 and M9 carry no signals, so they take straps of the widest allowed 2 um, four of each net per bump pitch:
+# M9's sheet resistance set the drop with one 1.6 um strap of each net every 25 um.
 set bump_pitch $::env(BUMP_PITCH)
-set strap_pitch [expr {$bump_pitch / 2.0}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
-    -offset [expr {$strap_pitch / 2}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
-    -offset [expr {$strap_pitch / 2}]
+set strap_pitch [expr {$bump_pitch / 4.0}]
+set mesh_width 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$strap_pitch / 2 - $mesh_width}] \
+    -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$strap_pitch / 2 - $mesh_width}] \
+    -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -35,24 +35,28 @@ FLOW_DONT_USE_CELLS ?= *DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_SDC = constraints/pvf_func.sdc
 
 # FLOORPLAN
-# CORE_CELL_AREA empty takes the cell area that synthesis reports. Set it to freeze the outline.
-CORE_CELL_AREA ?=
+# The outline was frozen at RTL freeze with the cell area that synthesis then reported. Left empty, the
+# outline follows the area that synthesis reports.
+CORE_CELL_AREA ?= 8422.6
 CORE_UTILIZATION ?= 0.52
 CORE_ASPECT ?= 1.6
 # Die margin and outline step: 2.16 um is a whole number of rows (0.27) and of M4 tracks (0.048), so macros flush
-# with the core edge keep their pins on track.
-CORE_MARGIN ?= 2.16
+# with the core edge keep their pins on track. Two steps of margin make the die 144.72 um high, which takes three
+# rows of 16 um bump pads of each rail at the 50 um pitch.
+CORE_MARGIN ?= 4.32
 CORE_GRID ?= 2.16
 MACRO_HALO ?= 2.16 1.08
 TAP_DISTANCE ?= 25
 SCAN_EXCLUDE ?= *u_core_reset_sync.* *u_apb_reset_sync.*
 
 # POWER GRID
-# Bumps of each rail every 50 um, so M9 straps of one net every 25 um put a strap under every bump.
+# Bumps of each rail every 50 um in x and y, each over a 16 um pad on the M9 straps of its rail.
 BUMP_PITCH ?= 50
 # First bump of each rail in die coordinates, on an M9 strap of its own net, and the pad over it
-BUMP_ORIGIN_VDD ?= 27.16 27.16
-BUMP_ORIGIN_VSS ?= 39.66 52.16
+# A checkerboard: each VSS row lies 25 um above a VDD row, and the first VDD row next to the south edge, where
+# the parent arrays and accumulators draw most current. Five columns and three rows of each rail fit the die.
+BUMP_ORIGIN_VDD ?= 16.82 10
+BUMP_ORIGIN_VSS ?= 10.57 35
 BUMP_PAD ?= 16
 # Feed points along the strap under each pad
 BUMP_POINT_STEP ?= 2
