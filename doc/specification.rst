@@ -300,7 +300,7 @@ flush with the core edge keep their pins on track.
    * - core
      - 218.16 x 136.08 um, 29,687 um2, 52.0% of it cells and macros at synthesis
    * - die
-     - 222.48 x 140.40 um, with a 2.16 um margin
+     - 226.80 x 144.72 um, 32,823 um2, with a 4.32 um margin
    * - lane slice
      - 72.72 um wide, lane 0 to the west
    * - north channel between the track stores
@@ -329,7 +329,10 @@ Rails run on M1 and M2. Straps on M5 (2.16 um pitch), M6 (4.32 um) and M7 (5.4 u
 M8 and M9 of 1.6 um straps, 25 um apart for each net. The M7 pitch puts a strap of each net over every macro, the
 8.36 um parent array included. A macro grid doubles the M5 and M6 straps over the macros, since the parent array's
 drop was set by its two M5 straps of each net. The chip's bumps are modelled as one of each net every 50 um, each
-spread over a 16 um pad on the M9 straps beneath it, which puts every bump on a strap of its own net.
+spread over a 16 um pad on the M9 straps beneath it. The two rails form a checkerboard: VDD rows at y = 10, 60
+and 110 um, VSS rows 25 um above them, five columns of each. The die margin of two 2.16 um steps is what lets three
+rows of pads of each rail fit the die's height. M8 and M9 carry four 2 um straps of each net per 50 um, the widest
+that the layers allow, since the mesh set the drop with thinner and fewer straps.
 
 Clock tree
 ~~~~~~~~~~
@@ -346,6 +349,53 @@ The block uses full scan. Every flop but those of the reset synchronizers become
 the floorplan and stitched by location after the first global placement. There are eight chains, seven on
 ``core_clk`` and one on ``apb_clk``, so no chain crosses domains and no lockup latch is needed. The scan ports
 stand in the RTL, with ``scan_out`` tied low until stitching. ``scan_en`` gets its own buffer tree.
+
+Verification
+------------
+
+The block is signed off by the ``signoff`` command on ``signoff/pvf.toml``. It runs the testbench on the RTL and
+on both netlists, coverage, mutants, equivalence, crossings, timing in both modes at SS, TT and FF with extracted
+parasitics, the electrical and clock checks, placement, routing, the grid, power and static IR drop, DRC and LVS.
+The project's own checks cover what the command does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Make target
+   * - no control output unknown after reset
+     - four-state simulation of the RTL and of the routed netlist from an unknown start
+     - ``xprop``, ``xprop-netlist``
+   * - scan chains
+     - a pattern shifted through each of the eight chains of the placed netlist
+     - ``scan-shift``
+   * - SLVT at most 28% of cells
+     - share of each Vt flavour in the routed block
+     - ``vt_share``
+   * - 52% starting utilization, floorplan and scan targets
+     - utilization, macro roles and orientations, keep-outs, pin sides, chains and layers of the placed block
+     - ``check_floorplan``
+   * - pin order
+     - the pin order file, with each pin on its edge
+     - ``pin_order``
+   * - skew and insertion delay
+     - clock arrivals at every register and macro at SS and FF
+     - ``clock_report``
+   * - equivalence in CI
+     - the placed, stitched netlist proved equal to the RTL
+     - ``equiv``
+
+Each of these checks has a deliberate bad case under ``tests/`` on which it was seen to fail. Timing is flat, so
+flat timing across a hierarchy does not apply: the block has no hardened partition.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 1ddcb06, with ``NUM_LANES`` at 3. Synthesis then gave 57,118 cells and 8,422.6 um2,
+and the routed block has 63,551 cells. The outline of the floorplan section follows from that area and is fixed
+in the flow's settings. A later change to the RTL needs a reason from a report, a review or a failing test, given
+in its commit.
 
 Late change
 -----------

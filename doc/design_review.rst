@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and
+the plan. Each worked concrete cases through the plan and reported faults that they could show. A second round of
+cases was worked later from the plan and the requirements alone. The table keeps each fault that held, its fix and
+the bench run or layout run that covers it. Bench runs are named by their plusargs.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 20 12
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - R1
+     - serious
+     - The back-end deadline sat 72 cycles before the slot, but readback, division and hand-off take 108 cycles, so
+       an event cut at cycle 1464 handed off at 1572, after its slot.
+     - The lane is cut at cycle 1420. Readback and division are never cut, so the hand-off ends by 1528.
+     - ``test=deadline``: the list leaves at S + 1536, flagged truncated, with exact components of the event.
+     - ``test=deadline`` passed: four truncated lists, each at S + 1536 with exact components.
+   * - R2
+     - serious
+     - With admission tied only to the next lane's front end, lane 0 took event 3 while event 0's fit still read
+       the sorted store, and one-track events overfilled a one-entry result buffer.
+     - Event starts are at least 1440 / ``NUM_LANES`` cycles apart, 480 with three lanes.
+     - ``test=workload`` (``FIGURE event_interval_cycles`` at most 480) and ``test=short``.
+     - ``test=workload`` passed with an interval of 480 and latency 1536 for all 14 events. ``test=short`` passed.
+   * - R3
+     - serious
+     - A single-port accumulator needs two port cycles for each read-modify-write, 512 for 256 isolated tracks
+       against a 330-cycle fit.
+     - The fit sums in eight open-component registers and writes each component once, nine positions after its
+       last member.
+     - ``test=isolated`` (256 isolated tracks, two interleaved vertices), and an RTL assertion that no component is
+       written twice in one event.
+     - ``test=isolated`` passed, with the assertion on in every run.
+   * - R4
+     - serious
+     - The accumulator word had no room for the track count that the vertex word carries.
+     - Open-component registers and top-8 entries keep the count.
+     - ``test=isolated`` (a vertex split by pile-up in z).
+     - ``test=isolated`` passed.
+   * - R5
+     - serious
+     - ``trk_ready`` came from a flop that could not see ``trk_last`` in time, so the next event's first track
+       was taken one cycle after the previous last one, whatever the admission rule.
+     - The ready flop's next state sees ``trk_valid`` and ``trk_last`` at the pins through one gate level.
+     - ``test=short`` checks every start edge. Placed timing reports the path from ``trk_last`` to the ready flop.
+     - ``test=short`` passed. The port paths met setup and hold at SS, TT and FF in the whole sign-off run.
+   * - R6
+     - serious
+     - Gated banks saw no clock edge during a synchronous reset, so a stale result was sent after a core reset and
+       ``vtx_valid`` stayed unknown at power-up.
+     - Each clock gate's enable is forced on during its domain's reset, and the minimum reset length covers the
+       gated banks.
+     - ``test=core_reset`` (no stale list leaves) and the four-state simulation after reset.
+     - ``test=core_reset`` and the four-state check passed.
+   * - R7
+     - serious
+     - A core reset falling between edges left ``trk_ready`` high at the next edge, and the source counted a
+       transfer that the logic in reset dropped.
+     - Changed by the second round (case 2): the reset is synchronized on both edges, ``trk_ready`` falls before
+       the logic behind it is reset, and tracks taken before that belong to a discarded event.
+     - ``test=core_reset`` checks that transfers happen only on the edges that the interface allows.
+     - ``test=core_reset`` passed.
+   * - R8
+     - serious
+     - The configuration reloaded only on a toggle change, so a reset of one domain left the copies apart, and a
+       status read waited forever during a core reset.
+     - The core loads the snapshot throughout its reset and after it, the APB side toggles once after its reset,
+       and status reads during a core reset complete at once.
+     - ``test=apb_reset``, ``test=core_reset`` and ``test=reset_sweep``.
+     - All three runs passed.
+   * - R9
+     - minor
+     - The find loop's budget was taken before the 5% late derate, and hold cells for the macros' 50 ps hold could
+       land inside the loop.
+     - About 0.83 ns of library delay is budgeted, and hold cells go on the start-address branch ahead of the
+       loop's multiplexer.
+     - Placed timing report of the find loop at SS. Hold at the parent array's pins at FF after the clock tree.
+     - Routed find loop +220 ps at SS, parent array read address hold +27 ps at FF, no hold cell in the loop.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 20 12
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - C1
+     - serious
+     - A one-track event behind a full one reached its fit and hand-off while the earlier event's list still
+       waited for its slot, or while its readback after a cut still used the accumulator and top-8 list.
+     - The next event's fit waits for the previous hand-off, and its hand-off waits until the previous list has
+       been sent.
+     - ``test=isolated`` (a short event right behind a truncated one) and ``test=short``.
+     - ``test=short`` passed. No bench run yet puts a short event behind a truncated one on the same lane.
+   * - C2
+     - serious
+     - An asynchronously asserted reset reached synchronous-reset flops with the skew of its tree, so a vertex
+       word could be corrupted while ``vtx_valid`` stayed high, and ``trk_ready`` could fall too late for the
+       receiver's 810 ps budget.
+     - Both edges of each reset are synchronized. ``trk_ready`` and ``vtx_valid`` fall from their flops a cycle
+       before the other logic is reset.
+     - ``test=core_reset``.
+     - ``test=core_reset`` passed.
+   * - C3
+     - serious
+     - An unconditional load at the end of a core reset could capture a snapshot that an APB write was changing,
+       and a toggle synchronizer cleared by the reset would never see that write.
+     - The toggle synchronizer and edge detector run through the core reset, and the core loads on every cycle of
+       its reset and on each toggle change.
+     - ``test=reset_sweep``.
+     - ``test=reset_sweep`` passed after the status fix below.
+   * - C4
+     - serious
+     - A path-halving write could meet a find read on the same parent word, whose read data the macro's views do
+       not define.
+     - The halving write is dropped when it would meet a read on the same word. The register file's simulation
+       model reports an error on such a collision.
+     - Every bench run, through the model's error.
+     - No collision in any run.
+   * - C5
+     - serious
+     - After a core reset in mid-event the rest of the event was taken as a complete new event, while the source
+       took it as the rest of the old one.
+     - The interface states the rule: after a core reset the source discards the rest of the interrupted event and
+       resumes with the next event's first track.
+     - ``test=core_reset``.
+     - ``test=core_reset`` passed.
+
+Found by the bench
+------------------
+
+The reset sweep found one fault that neither round had named. A status read whose access edge met the start of a
+core reset returned a value that no capture had written, because the core's acknowledge followed the request
+through the reset while the holding register kept its power-up content. The holding register now captures on
+every cycle of a core reset, so an acknowledge always hands over a captured value. ``test=reset_sweep`` passes
+from random start states since then.
