@@ -33,6 +33,9 @@ if {![info exists ::functional_mode]} {
     # test_mode is static in every mode, so a path that starts at its port is never timed. Left free, it pairs
     # core_clk's input budget with apb_clk's output budget across the crossing bound.
     set_false_path -from [get_ports test_mode]
+    # Shift mode times hold from the reset pins into the first stage of their synchronizers, which the functional
+    # constraints cut, so the flow times it too and pads that path for both modes.
+    unset_path_exceptions -hold -from [get_ports {core_rst_n apb_rst_n}]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform's clock wire estimate (51 ohm/um) is far above M5, where the tree is routed.

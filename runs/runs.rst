@@ -62,3 +62,25 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,011.8
      - 63,626
      - 03-clock-tree-and-routing
+   * - first whole sign-off
+     - 1ddcb06
+     - sign-off
+     - +68.7
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 10,070.9
+     - 64,004
+     - 04-first-signoff
+   * - second whole sign-off
+     - c2bd516
+     - sign-off
+     - +69.0
+     - 0
+     - -36.8
+     - 0
+     - 0
+     - 10,028.5
+     - 63,551
+     - 05-second-signoff
