@@ -243,11 +243,12 @@ targets-selftest: $(FINAL)/$(DESIGN_TOP).def
 # SIGN-OFF RUN
 # From a clean checkout: the layout, then the sign-off command, then the project's own checks of what the command
 # does not measure. Every part runs, and the target fails if any part failed.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_order clock_report targets-selftest
 
 .PHONY: signoff
 signoff: all
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k xprop-netlist NETLIST=$(VIEWS)/$(DESIGN_TOP).v $(OWN_CHECKS) || status=1; \
 	exit $$status
