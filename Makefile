@@ -203,9 +203,9 @@ bench:
 # Function and mutants first, then the flow through placement with its checks, equivalence of the placed netlist,
 # the reset check and the early pass of the sign-off command on the placed DEF.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 	$(MAKE) place check test_checks equiv equiv-selftest xprop xprop-selftest
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early -j $(THREADS)
 
 # TARGETS CHECKS
 # The Vt mix and the pin sides of the routed block, which the sign-off command does not measure. The Vt mix counts
@@ -250,5 +250,5 @@ OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_or
 signoff: all
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k xprop-netlist NETLIST=$(VIEWS)/$(DESIGN_TOP).v $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k xprop-netlist XPROP_NETLIST=$(VIEWS)/$(DESIGN_TOP).v $(OWN_CHECKS) || status=1; \
 	exit $$status
