@@ -389,6 +389,26 @@ The project's own checks cover what the command does not measure:
 Each of these checks has a deliberate bad case under ``tests/`` on which it was seen to fail. Timing is flat, so
 flat timing across a hierarchy does not apply: the block has no hardened partition.
 
+Known gaps
+~~~~~~~~~~
+
+These were found by the bench's authors, by the mutant draw or by reasoning, and are not yet closed.
+
+- Six mutants of the sign-off's draw survive, each shown by hand to change no port output under the interface's
+  rules: an MVA bit of the sorted store that nothing reads (``pvf_zsort``), a reload of the output buffer's slot
+  time with the value it already holds (``pvf_vtx_out``), three clears of fields of a closed open-component
+  register that an allocation always rewrites before use (``pvf_fit``), and the header word's clock gate on the
+  inverted clock, which shows only for a core reset shorter than two clock periods, below the specified minimum.
+- No bench run puts a short event behind a truncated one on the same lane, because an event slow enough to be cut
+  delays the events behind it. The lane's own harness covered it during design, but that harness is not kept.
+- For a truncated event the bench checks that every vertex is an exact, ranked component of the event, but not
+  which subset survived the cut. Dropped counts of tracks after the 256th or after the deadline are checked as a
+  range, since the hand-off time is not seen at the ports.
+- Not reached by the bench: saturation of the status counters, wrapping of ``EVENTS`` and of the event number,
+  and ``test_mode`` in functional operation.
+- The block's Liberty views are written by the layout tool's timing-model writer, which leaves out exceptions
+  that end with ``-to``, so those views may be tighter than the block.
+
 RTL freeze
 ----------
 

@@ -84,3 +84,14 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,028.5
      - 63,551
      - 05-second-signoff
+   * - sign-off from a clean checkout
+     - edd2b7b
+     - sign-off, PASS
+     - +63.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 10,022.8
+     - 63,641
+     - 06-clean-signoff

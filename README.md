@@ -13,43 +13,40 @@ arrays and accumulators on the south edge).
 
 ## Status
 
-The base revision is **not signed off**. The last whole sign-off run ended SIGNOFF FAIL, and what it failed stands
-in `signoff/pending` with its figure. The table gives each target of the specification against the result of the
-run named under it.
-
-Figures come from the whole sign-off run of the layout at commit c2bd516 (run 05 in `runs/`), except the shift-mode
-hold line, which comes from the timing run after it (run 06).
+The base revision passes sign-off: the whole `signoff run signoff/pvf.toml`, made by `make signoff` from a clean
+checkout of commit edd2b7b, ended **SIGNOFF PASS** with 28 checks passed (run 06 in `runs/`). The project's own
+checks after it are in run 07. The table gives each target of the specification against that run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 800 MHz, 1.25 ns | 1.25 ns in func, 10 ns in shift | run 05 |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +68.9 ps (func), +853 ps (shift) | run 05 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.7 ps (func, FF); shift: see run 06 | runs 05, 06 |
-| Track input | 810 ps in, 810 ps out on ready | met at every corner | run 05 |
-| Vertex output | 560 ps out | met at every corner | run 05 |
-| APB | 4 ns in and out | met at every corner | run 05 |
-| Throughput | one event every 480 cycles at most | 480 | run 05, `test=workload` |
-| Fixed latency | list leaves 1,536 cycles after the first track | 1,536 for every event | run 05, `test=workload` |
-| Truncated events in the workload | 0 | 0 | run 05 |
-| Static IR drop, each rail | 2% | 1.60% (11.2 mV), an estimate on abstract macros | run 05 |
-| SLVT share | at most 28% of cells | 0% (LVT 8.6%, RVT 91.4%) | `make vt_share` on c2bd516 |
-| Outline | about 1.6:1, long side east-west | core 218.16 x 136.08 um (1.60:1), die 226.80 x 144.72 um | run 05 |
-| Starting utilization | 52% | 52.0% at synthesis, 57.8% routed with taps | `check_floorplan`, run 05 |
-| Signal layers | M1 to M7, supply M8 and M9 | signals M2 to M7, supply up to M9 | run 05 |
-| DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS clean | run 05 |
-| Clock skew and port skew | port registers within 30 ps of the mean | skew 24.5 ps, port skew 11.9 ps | run 05 |
-| Cells | about 50,000 planned, 100,000 at most | 57,106 at synthesis, 63,551 routed | run 05 |
-| Testbench, coverage, mutants | all runs pass, 90% lines and branches | 11 runs pass, 100% lines, 99.0% branches, 28 of 30 and 16 of 20 mutants | run 05 |
-| Equivalence | netlists equal to the RTL | equiv and rtl pass | run 05 |
+| Clock | 800 MHz, 1.25 ns | 1.25 ns in func, 10 ns in shift | run 06 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +63.8 ps (func), +851 ps (shift) | run 06 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.2 ps, worst of both modes and all corners | run 06 |
+| Track input | 810 ps in, 810 ps out on ready | met at every corner | run 06 |
+| Vertex output | 560 ps out | met at every corner | run 06 |
+| APB | 4 ns in and out | met at every corner | run 06 |
+| Throughput | one event every 480 cycles at most | 480 | run 06, `test=workload` |
+| Fixed latency | list leaves 1,536 cycles after the first track | 1,536 for every event | run 06, `test=workload` |
+| Truncated events in the workload | 0 | 0 | run 06 |
+| Static IR drop, each rail | 2% | VDD 1.60% (11.2 mV), VSS 1.59%, an estimate on abstract macros | run 06 |
+| SLVT share | at most 28% of cells | 0% (LVT 8.6%, RVT 91.4%) | `make vt_share`, run 07 |
+| Outline | about 1.6:1, long side east-west | core 218.16 x 136.08 um (1.60:1), die 226.80 x 144.72 um | run 06 |
+| Starting utilization | 52% | 52.0% at synthesis, 57.8% routed with taps | `check_floorplan`, run 06 |
+| Signal layers | M1 to M7, supply M8 and M9 | signals M2 to M7, supply up to M9 | run 06 |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS clean | run 06 |
+| Clock skew and port skew | port registers within 30 ps of the mean | skew 23.5 ps, port skew 11.9 ps | run 06 |
+| Cells | about 50,000 planned, 100,000 at most | 57,106 at synthesis, 63,641 routed | run 06 |
+| Testbench, coverage, mutants | all runs pass, 90% lines and branches | 11 runs pass, 100% lines, 99.0% branches, 28 of 30 and 16 of 20 mutants caught | run 06 |
+| Equivalence | netlists equal to the RTL | equiv and rtl pass | run 06 |
 
-Power on the workload is 63.2 mW, of which 54.8 mW is the macros: the command adds the specification's 2.0 and
+Power on the workload is 63.2 mW, of which 54.8 mW is the macros. The command adds the specification's 2.0 and
 1.0 mW for each macro to what the macros' Liberty already gives, so the IR figure rests on about twice the
-specified macro power.
+specified macro power. Figures on the macros rest on their abstract, typical-only views and are estimates.
 
 RTL freeze: the RTL is frozen at commit 1ddcb06 with three lanes (`NUM_LANES` = 3), 57,118 cells at synthesis
 and the outline above. Later RTL changes need a reason from a report, a review or a failing test.
 
-The late change (weight saturation) is not started.
+The late change (weight saturation) is not started, so its revision has no layout or sign-off yet.
 
 ## Building and checking
 
