@@ -95,3 +95,14 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,022.8
      - 63,641
      - 06-clean-signoff
+   * - make signoff from a clean checkout
+     - 93a6636
+     - sign-off, PASS, own checks pass
+     - +63.8
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 10,022.8
+     - 63,641
+     - 07-clean-make-signoff

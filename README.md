@@ -13,9 +13,10 @@ arrays and accumulators on the south edge).
 
 ## Status
 
-The base revision passes sign-off: the whole `signoff run signoff/pvf.toml`, made by `make signoff` from a clean
-checkout of commit edd2b7b, ended **SIGNOFF PASS** with 28 checks passed (run 06 in `runs/`). The project's own
-checks after it are in run 07. The table gives each target of the specification against that run.
+The base revision is signed off: `make signoff` from a clean checkout of commit 93a6636 ended **SIGNOFF PASS**
+with 29 checks passed, and every one of the project's own checks passed after it (run 07 in `runs/`). Run 06,
+from a clean checkout of edd2b7b, gave the same layout figure for figure and recorded them. The table gives each
+target of the specification against those runs.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -29,12 +30,12 @@ checks after it are in run 07. The table gives each target of the specification 
 | Fixed latency | list leaves 1,536 cycles after the first track | 1,536 for every event | run 06, `test=workload` |
 | Truncated events in the workload | 0 | 0 | run 06 |
 | Static IR drop, each rail | 2% | VDD 1.60% (11.2 mV), VSS 1.59%, an estimate on abstract macros | run 06 |
-| SLVT share | at most 28% of cells | 0% (LVT 8.6%, RVT 91.4%) | `make vt_share`, run 07 |
+| SLVT share | at most 28% of cells | 0% (LVT 9.8%, RVT 90.2%) | `make vt_share`, run 07 |
 | Outline | about 1.6:1, long side east-west | core 218.16 x 136.08 um (1.60:1), die 226.80 x 144.72 um | run 06 |
 | Starting utilization | 52% | 52.0% at synthesis, 57.8% routed with taps | `check_floorplan`, run 06 |
 | Signal layers | M1 to M7, supply M8 and M9 | signals M2 to M7, supply up to M9 | run 06 |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS clean | run 06 |
-| Clock skew and port skew | port registers within 30 ps of the mean | skew 23.5 ps, port skew 11.9 ps | run 06 |
+| Clock skew and port skew | port registers within 30 ps of the mean | skew 23.5 ps, port skew 11.9 ps, insertion 210 ps mean at SS | runs 06, 07 |
 | Cells | about 50,000 planned, 100,000 at most | 57,106 at synthesis, 63,641 routed | run 06 |
 | Testbench, coverage, mutants | all runs pass, 90% lines and branches | 11 runs pass, 100% lines, 99.0% branches, 28 of 30 and 16 of 20 mutants caught | run 06 |
 | Equivalence | netlists equal to the RTL | equiv and rtl pass | run 06 |
