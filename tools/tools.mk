@@ -1,5 +1,5 @@
 # SYNTHESIS
-# The SDC sources the sign-off helper, so synthesis may read from its folder.
+# The SDC sources the sign-off command's SDC procedures, so synthesis may read from their folder.
 SYNTH_TOOL = gatesyn
 SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
 
