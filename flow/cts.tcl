@@ -93,10 +93,7 @@ detailed_placement
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean register arrival, so the SDC is read again.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
-# Same reason as in the setup: test_mode is static, and its port starts no timed path.
-set_false_path -from [get_ports test_mode]
+read_flow_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1

@@ -22,13 +22,12 @@ if {![info exists ::load_db]} {
 }
 
 # CONSTRAINTS
-if {![info exists ::sdc_file]} {
-    set sdc_file $::env(FLOW_SDC)
-}
-read_sdc $sdc_file
 # The flow leaves scan_en and test_mode free, so that shift and bypass paths are repaired too. Sign-off holds
-# them by case analysis in each mode, and so do the reports.
-if {![info exists ::functional_mode]} {
+# them by case analysis in each mode, and so do the reports. The clock-tree stage reads the constraints again
+# through the same procedure.
+proc read_flow_constraints {sdc_file} {
+    read_sdc $sdc_file
+    if {[info exists ::functional_mode]} return
     unset_case_analysis [get_ports {scan_en test_mode}]
     # test_mode is static in every mode, so a path that starts at its port is never timed. Left free, it pairs
     # core_clk's input budget with apb_clk's output budget across the crossing bound.
@@ -37,6 +36,11 @@ if {![info exists ::functional_mode]} {
     # constraints cut, so the flow times it too and pads that path for both modes.
     unset_path_exceptions -hold -from [get_ports {core_rst_n apb_rst_n}]
 }
+
+if {![info exists ::sdc_file]} {
+    set sdc_file $::env(FLOW_SDC)
+}
+read_flow_constraints $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform's clock wire estimate (51 ohm/um) is far above M5, where the tree is routed.
 set_wire_rc -clock -layer M5
