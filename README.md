@@ -32,7 +32,7 @@ target of the specification against those runs.
 | Static IR drop, each rail | 2% | VDD 1.60% (11.2 mV), VSS 1.59%, an estimate on abstract macros | run 06 |
 | SLVT share | at most 28% of cells | 0% (LVT 9.8%, RVT 90.2%) | `make vt_share`, run 07 |
 | Outline | about 1.6:1, long side east-west | core 218.16 x 136.08 um (1.60:1), die 226.80 x 144.72 um | run 06 |
-| Starting utilization | 52% | 52.0% at synthesis, 57.8% routed with taps | `check_floorplan`, run 06 |
+| Starting utilization | 52% | 52.0% at synthesis, 57.8% routed with taps | `check_floorplan` in the CI run of run 07, and run 06 |
 | Signal layers | M1 to M7, supply M8 and M9 | signals M2 to M7, supply up to M9 | run 06 |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS clean | run 06 |
 | Clock skew and port skew | port registers within 30 ps of the mean | skew 23.5 ps, port skew 11.9 ps, insertion 210 ps mean at SS | runs 06, 07 |
