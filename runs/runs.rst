@@ -106,3 +106,14 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,022.8
      - 63,641
      - 07-clean-make-signoff
+   * - make signoff after the constraint procedure
+     - ce32c17
+     - sign-off, PASS, own checks pass
+     - +69.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 10,068.7
+     - 63,837
+     - 08-final-signoff

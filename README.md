@@ -13,34 +13,33 @@ arrays and accumulators on the south edge).
 
 ## Status
 
-The base revision is signed off: `make signoff` from a clean checkout of commit 93a6636 ended **SIGNOFF PASS**
-with 29 checks passed, and every one of the project's own checks passed after it (run 07 in `runs/`). Run 06,
-from a clean checkout of edd2b7b, gave the same layout figure for figure and recorded them. The table gives each
-target of the specification against those runs.
+The base revision is signed off: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit ce32c17
+ended **SIGNOFF PASS** with 28 checks passed and the figures recorded, and every one of the project's own checks
+passed after it (run 08 in `runs/`). The table gives each target of the specification against that run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 800 MHz, 1.25 ns | 1.25 ns in func, 10 ns in shift | run 06 |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +63.8 ps (func), +851 ps (shift) | run 06 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.2 ps, worst of both modes and all corners | run 06 |
-| Track input | 810 ps in, 810 ps out on ready | met at every corner | run 06 |
-| Vertex output | 560 ps out | met at every corner | run 06 |
-| APB | 4 ns in and out | met at every corner | run 06 |
-| Throughput | one event every 480 cycles at most | 480 | run 06, `test=workload` |
-| Fixed latency | list leaves 1,536 cycles after the first track | 1,536 for every event | run 06, `test=workload` |
-| Truncated events in the workload | 0 | 0 | run 06 |
-| Static IR drop, each rail | 2% | VDD 1.60% (11.2 mV), VSS 1.59%, an estimate on abstract macros | run 06 |
-| SLVT share | at most 28% of cells | 0% (LVT 9.8%, RVT 90.2%) | `make vt_share`, run 07 |
-| Outline | about 1.6:1, long side east-west | core 218.16 x 136.08 um (1.60:1), die 226.80 x 144.72 um | run 06 |
-| Starting utilization | 52% | 52.0% at synthesis, 57.8% routed with taps | `check_floorplan` in the CI run of run 07, and run 06 |
-| Signal layers | M1 to M7, supply M8 and M9 | signals M2 to M7, supply up to M9 | run 06 |
-| DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS clean | run 06 |
-| Clock skew and port skew | port registers within 30 ps of the mean | skew 23.5 ps, port skew 11.9 ps, insertion 210 ps mean at SS | runs 06, 07 |
-| Cells | about 50,000 planned, 100,000 at most | 57,106 at synthesis, 63,641 routed | run 06 |
-| Testbench, coverage, mutants | all runs pass, 90% lines and branches | 11 runs pass, 100% lines, 99.0% branches, 28 of 30 and 16 of 20 mutants caught | run 06 |
-| Equivalence | netlists equal to the RTL | equiv and rtl pass | run 06 |
+| Clock | 800 MHz, 1.25 ns | 1.25 ns in func, 10 ns in shift | run 08 |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +69.8 ps (func), +859 ps (shift) | run 08 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.1 ps, worst of both modes and all corners | run 08 |
+| Track input | 810 ps in, 810 ps out on ready | met at every corner | run 08 |
+| Vertex output | 560 ps out | met at every corner | run 08 |
+| APB | 4 ns in and out | met at every corner | run 08 |
+| Throughput | one event every 480 cycles at most | 480 | run 08, `test=workload` |
+| Fixed latency | list leaves 1,536 cycles after the first track | 1,536 for every event | run 08, `test=workload` |
+| Truncated events in the workload | 0 | 0 | run 08 |
+| Static IR drop, each rail | 2% | VDD 1.60% (11.2 mV), VSS 1.59%, an estimate on abstract macros | run 08 |
+| SLVT share | at most 28% of cells | 0% (LVT 10.0%, RVT 90.0%) | `make vt_share`, run 08 |
+| Outline | about 1.6:1, long side east-west | core 218.16 x 136.08 um (1.60:1), die 226.80 x 144.72 um | run 08 |
+| Starting utilization | 52% | 52.0% at synthesis, 57.9% routed with taps | `check_floorplan` in the CI run of run 07, and run 08 |
+| Signal layers | M1 to M7, supply M8 and M9 | signals M2 to M7, supply up to M9 | run 08 |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS clean | run 08 |
+| Clock skew and port skew | port registers within 30 ps of the mean | skew 23.8 ps, port skew 11.9 ps, insertion 210 ps mean at SS | run 08 |
+| Cells | about 50,000 planned, 100,000 at most | 57,106 at synthesis, 63,837 routed | run 08 |
+| Testbench, coverage, mutants | all runs pass, 90% lines and branches | 11 runs pass, 100% lines, 99.0% branches, 28 of 30 and 16 of 20 mutants caught | run 08 |
+| Equivalence | netlists equal to the RTL | equiv and rtl pass | run 08 |
 
-Power on the workload is 63.2 mW, of which 54.8 mW is the macros. The command adds the specification's 2.0 and
+Power on the workload is 63.2 mW (run 08), of which 54.8 mW is the macros. The command adds the specification's 2.0 and
 1.0 mW for each macro to what the macros' Liberty already gives, so the IR figure rests on about twice the
 specified macro power. Figures on the macros rest on their abstract, typical-only views and are estimates.
 
