@@ -30,7 +30,7 @@ passed after it (run 08 in `runs/`). The table gives each target of the specific
 | Truncated events in the workload | 0 | 0 | run 08 |
 | Static IR drop, each rail | 2% | VDD 1.60% (11.2 mV), VSS 1.59%, an estimate on abstract macros | run 08 |
 | SLVT share | at most 28% of cells | 0% (LVT 10.0%, RVT 90.0%) | `make vt_share`, run 08 |
-| Outline | about 1.6:1, long side east-west | core 218.16 x 136.08 um (1.60:1), die 226.80 x 144.72 um | run 08 |
+| Outline (die_area_um2 goal) | 32,400 to 33,200 um2, about 1.6:1, long side east-west | die 226.80 x 144.72 um = 32,822 um2, core 218.16 x 136.08 um (1.60:1) | run 08 |
 | Starting utilization | 52% | 52.0% at synthesis, 57.9% routed with taps | `check_floorplan` in the CI run of run 07, and run 08 |
 | Signal layers | M1 to M7, supply M8 and M9 | signals M2 to M7, supply up to M9 | run 08 |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS clean | run 08 |
