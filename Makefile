@@ -15,7 +15,7 @@ FLOW_SDC = constraints/pvf_func.sdc
 SHIFT_SDC = constraints/pvf_shift.sdc
 export BUILD SYNTH_DIR NETLIST LOGS DESIGN_FILES FLOW_SDC SHIFT_SDC
 
-.PHONY: all synth floorplan place cts route final views picture power_sources clock_report check check_flow check_floorplan test_checks early versions clean FORCE
+.PHONY: all synth floorplan place cts route final views picture power_sources clock_report path_groups check check_flow check_floorplan test_checks early versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -146,6 +146,12 @@ clock_report: $(FINAL)/$(DESIGN_TOP).def
 	CLOCK_DB=$(FINAL)/$(DESIGN_TOP).odb CLOCK_SPEF_DIR=$(BUILD) $(call pnr,scripts/clock_report.tcl,$(LOGS)/4_clock_report.log) || \
 	  { tail -20 $(LOGS)/4_clock_report.log; exit 1; }
 	@cat $(BUILD)/reports/clock_summary.txt
+
+# Worst path of each loop and interface at SS setup and FF hold, and the block's worst endpoints
+path_groups: $(FINAL)/$(DESIGN_TOP).def scripts/path_groups.tcl
+	PATHS_DB=$(FINAL)/$(DESIGN_TOP).odb PATHS_SPEF_DIR=$(BUILD) PATHS_FILE=$(BUILD)/reports/path_groups.txt \
+	  $(call pnr,scripts/path_groups.tcl,$(LOGS)/7_path_groups.log) || { tail -20 $(LOGS)/7_path_groups.log; exit 1; }
+	@cat $(BUILD)/reports/path_groups.txt
 
 # CHECKS
 # check_flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
