@@ -3,6 +3,13 @@ include tools/tools.mk
 
 VARIANT ?= base
 BUILD ?= build/$(VARIANT)
+BASE_BUILD = build/base
+
+# The ECO revision is synthesized from a patched copy of the sources, which eco-src writes.
+ECO_SRC = build/eco/src
+ifeq ($(VARIANT),eco)
+DESIGN_JSON = build/eco/design.json
+endif
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 LOGS = $(BUILD)/logs
@@ -191,6 +198,20 @@ clean:
 	  $(BUILD)/*.png $(FINAL) $(VIEWS)
 
 FORCE:
+
+# ECO REVISION
+# The patch in eco/ holds the RTL, model, testbench and document changes of the late change. It is applied to a
+# copy of the checkout's sources, so the base revision's files stay as they are and still rebuild the base.
+ECO_SOURCES = rtl tb model doc/*.rst tests/cases design.json
+ECO_PATCH = eco/pvf_eco.patch
+
+.PHONY: eco-src
+eco-src: build/eco/design.json
+build/eco/design.json: $(ECO_PATCH) scripts/eco_design.py $(shell git ls-files $(ECO_SOURCES))
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@git ls-files -z $(ECO_SOURCES) | xargs -0 cp --parents -t $(ECO_SRC)
+	patch -s -p1 -d $(ECO_SRC) --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
 
 # OWN CHECKS
 # The reset check, the scan shift check and the equivalence jobs name their tools, so their rules stand in tools/.
