@@ -1,4 +1,4 @@
-include = ["signoff/pvf.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/pvf.limits.toml", "signoff/power_sources.toml", "signoff/pvf_common.toml"]
 name = "pvf-$variant"
 design = "design.json"
 patience = 3
@@ -10,58 +10,3 @@ variant = "base"
 synth = "build/$variant/synth/pvf_top.v"
 def = "build/$variant/final/pvf_top.def"
 gds = "build/$variant/final/pvf_top.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/pvf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pvf_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.v"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["func"]
-reason = "outside resets, asynchronous by the specification and synchronized on both edges in their own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.cfg_toggle", "u_cfg_sync.cfg_ack", "u_apb_regs.status_req", "u_status_sync.status_ack", "core_rst"]
-reason = "toggles of the configuration and status handshakes, and the core's reset flag seen by the APB side"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.zwin", "u_apb_regs.twin"]
-to = ["u_cfg_sync.zwin", "u_cfg_sync.twin"]
-reason = "configuration snapshot held by the APB side until the core acknowledges the toggle that announced it"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_status_sync.events_hold", "u_status_sync.truncated_hold", "u_status_sync.dropped_hold"]
-to = ["u_apb_regs.events_copy", "u_apb_regs.truncated_copy", "u_apb_regs.dropped_copy"]
-reason = "status captured by the core on a request and held until the next request, copied on the synchronized acknowledge"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are word aligned, and no writable register has bits above 15"
