@@ -151,3 +151,72 @@ core reset returned a value that no capture had written, because the core's ackn
 through the reset while the holding register kept its power-up content. The holding register now captures on
 every cycle of a core reset, so an acknowledge always hands over a captured value. ``test=reset_sweep`` passes
 from random start states since then.
+
+Late change
+-----------
+
+The weight-saturation change was reviewed from its section in the specification and its RTL patch, before the
+ECO script was written, by a reviewer who had written neither. The reviewer linted both revisions and re-timed the
+base database, and worked the crossing, the resets, the event boundary, scan, hold near the macros and the cell
+budget cycle by cycle. The crossing, the reset cases, the event boundary and the function held. These faults
+were found in what surrounds the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 20 12
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - E1
+     - serious
+     - The enable's copy from ``u_apb_regs`` to ``u_cfg_sync`` is a new clock-domain crossing that no entry of the
+       sign-off configuration named, so the crossing check would fail it.
+     - The ECO configuration lists it as a qualified crossing, loaded with the windows.
+     - Sign-off crossing check of the ECO revision.
+     - open
+   * - E2
+     - serious
+     - The ``CTRL`` read path ends at the output ``apb_prdata[0]`` without a register. An ECO that copies only the
+       cones of changed registers would read ``CTRL`` as 0 while the enable is 1.
+     - Changed outputs are copied like changed registers.
+     - Equivalence of the ECO netlist with the patched RTL, and a ``CTRL`` read after an APB reset.
+     - open
+   * - E3
+     - serious
+     - With the enable on from reset, the base bench's register checks (``CTRL`` reads 0, also after writing all
+       ones) and every event with a track above 100 GeV no longer match, and nothing tests that the block equals
+       the base revision with the enable clear.
+     - The patched bench and model follow the enable. A run clears ``CTRL`` first and checks the base vectors.
+     - ECO bench runs, on the RTL and the routed netlist.
+     - open
+   * - E4
+     - minor
+     - No run made a weight of exactly 400 or 401, and only a ``CTRL`` write during a fit shows whether
+       ``saturate`` is loaded at the fit's start alone.
+     - Directed tracks at pt 6399 to 6431 and 65535 in one component, and ``CTRL`` toggled during full events,
+       each list equal to the all-capped or the all-uncapped result.
+     - ECO bench runs.
+     - open
+   * - E5
+     - minor
+     - The plan had the new flops both behind their neighbours' clock gate and on ungated leaves.
+     - Each new flop takes an ungated leaf of its own clock, as its RTL has no gate.
+     - Clock report of the ECO revision and the frozen check.
+     - open
+   * - E6
+     - minor
+     - Resets that do not overlap leave the core's copy at its old value until the toggle after the APB reset.
+     - The specification states the case and asks for overlapping resets at power-up.
+     - ECO bench run with a core reset, then an APB reset later.
+     - open
+   * - E7
+     - minor
+     - The new short paths into the flops (``saturate`` to ``weight``, the new scan hops) can miss hold at FF,
+       where the base block's worst hold slack is about 11 ps.
+     - The ECO's repair is limited to its own endpoints, and its hold buffers count in the 400-cell budget.
+     - ECO sign-off timing at FF in both modes.
+     - open

@@ -420,6 +420,96 @@ in its commit.
 Late change
 -----------
 
-The weight-saturation change adds a compare and a multiplexer on the weight register in each lane's fit unit and
-one APB enable bit, ``CTRL`` bit 0, which resets to 1 and which the base design leaves reserved. Placement in the
-south channels is kept loose enough to take about 400 cells near the fit units.
+The weight-saturation change caps the weight of a track above 100 GeV at 100 GeV in all three sums (``sum_w``,
+``sum_z`` and ``sum_t``). It is enabled by ``CTRL`` bit 0, which resets to 1 and which the base revision leaves
+reserved. Commissioning silicon ships without the change, so both revisions are delivered: the base revision as
+frozen, and the ECO revision made from its routed database by a script. The RTL, model, testbench and document
+changes stand as a patch in ``eco/``, which make applies to a copy of the checkout.
+
+Function
+~~~~~~~~
+
+A weight of 400 is 100 GeV (``w = pt[15:4]`` in units of 0.25 GeV). With the enable set, the fit uses
+``min(w, 400)`` for every track of the event, in ``sum_w`` and in both products. A track of ``pt`` 6401 to 6415
+already has ``w = 400``, so "above 100 GeV" and ``w > 400`` agree. With the enable clear the block behaves exactly
+as the base revision. The quality cuts, the edges and everything else that reads ``pt`` are unchanged.
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Addition
+     - Clock
+   * - ``pvf_apb_regs``
+     - ``saturate_enable``, ``CTRL`` bit 0, reset to 1 by the APB reset, written like ``ZWIN`` and read back
+     - ``apb_clk``
+   * - ``pvf_cfg_sync``
+     - ``saturate_enable``, loaded with ``zwin`` and ``twin`` from the same snapshot
+     - ``core_clk``
+   * - ``pvf_fit``, each lane
+     - ``saturate``, loaded from the snapshot when the lane's fit starts, and a compare with 400 and a multiplexer
+       on the input of the ``weight`` register
+     - ``core_clk``
+
+The compare and multiplexer sit between the sorted store's read data and the ``weight`` register, ahead of the
+two-stage multipliers, so the multiplier stages and the accumulate loop keep their timing and their placement.
+The path from the sorted store's read data to ``weight`` gains about two gate levels. At sign-off of the base
+revision (run 08) that path has hundreds of picoseconds of slack, while ``weight`` to the first product stage is
+among the block's worst paths, which is why the cap goes ahead of the register and not after it.
+
+The enable travels in the existing configuration snapshot. A write to ``CTRL`` already flips the snapshot toggle
+in the base revision, so the handshake is unchanged: the core loads ``saturate_enable`` together with the windows,
+on every cycle of its reset and on each toggle change. Each lane takes the snapshot's value into ``saturate`` in the
+cycle its fit starts, so all tracks of an event are weighted with one value. The rule for software is the one for
+the windows: an event whose first track arrives at least 8 ``core_clk`` cycles after the write's completing edge
+plus 2 ``apb_clk`` cycles uses the new value, and an earlier event uses either value for all of its tracks.
+
+``saturate`` has no reset. It is loaded before its first use in every event, and a core reset that cuts an event
+also cuts its fit, so no stale value reaches a result.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Effect on the enable
+   * - core reset alone
+     - The APB copy keeps its value. The core reloads the snapshot in every cycle of its reset, and the next fit
+       of each lane takes it. With the enable cleared before the reset, the next event runs unsaturated.
+   * - APB reset alone
+     - The APB copy returns to 1, the toggle flips as the reset ends, and the core loads 1. Events whose first
+       track arrives after that snapshot is taken are saturated. A fit already running keeps its value.
+   * - both resets, overlapping
+     - The core loads the APB copy while both are in reset (1, the reset value) and again on the toggle that
+       follows the APB reset, so the first event after the resets is saturated. Resets that do not overlap act
+       one after the other as the rows above say, so at power-up both resets must overlap.
+
+Test
+~~~~
+
+The five new flops are scan flops like every other. ``saturate_enable`` of ``pvf_apb_regs`` joins the
+``apb_clk`` chain, and the other four join ``core_clk`` chains near them. None of them is behind a clock gate in
+the RTL, so each takes an existing ungated clock leaf of its own clock: ``saturate`` the leaf of its lane's
+``weight`` register, and the two copies of the enable the leaves of their units' handshake flops. In shift mode
+they behave like every other chain element.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The ECO script starts from the base revision's routed database. It synthesizes the patched RTL with the base
+revision's script, copies the fan-in cones of the changed and new registers and of the changed outputs (the
+``CTRL`` read path ends at ``apb_prdata[0]`` without a register) into the database, places the new
+cells beside each lane's fit unit and sorted store, joins the new flops to clock leaves and scan chains, routes
+the changed nets incrementally, repairs only what the change broke and fills again. Macros, the clock tree and
+the base placement are frozen. At most 400 cells may be added or moved. About 120 cells are expected: 12
+multiplexer gates and a compare of about 10 gates in each lane, five flops with their load multiplexers, the
+``CTRL`` read path, and buffers for the enable's nets to the three lanes.
+
+The figures before and after the change come from the same timing script run on both databases. The compare
+``w > 400`` could be written ``w >= 400`` with the same result, since a weight of 400 is replaced by 400, so a
+mutant that makes that change cannot be caught by any test.
