@@ -100,7 +100,8 @@ $(BUILD)/fill.odb: $(HASHES)/route.sum
 # FINISH: final DEF and database, GDS, hand-off views and the timing of each mode at SS and FF
 final: $(FINAL)/$(DESIGN_TOP).gds views $(BUILD)/reports/final_func.txt $(BUILD)/reports/final_shift.txt
 	@cat $(BUILD)/reports/final_func.txt $(BUILD)/reports/final_shift.txt
-views: $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib
+views: $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib \
+       $(BUILD)/reports/final_func.txt $(BUILD)/reports/final_shift.txt
 
 $(FINAL)/$(DESIGN_TOP).def: $(BUILD)/fill.odb flow/finish.tcl
 	@mkdir -p $(LOGS)

@@ -8,6 +8,9 @@ source flow/setup.tcl
 foreach corner $corners { read_spef -corner $corner $::env(BUILD)/$corner.spef }
 set reports $::env(BUILD)/reports
 
+# Constraints of this mode as applied to the layout, for the hand-off views
+write_sdc -map_hpins $::env(BUILD)/views/$::env(DESIGN_TOP)_$mode.sdc
+
 proc worst {corner side args} {
     set slacks [lmap path [find_timing_paths -scenes $corner -path_delay $side {*}$args] { get_property $path slack }]
     if {![llength $slacks]} { error "no $side path at $corner for '$args'" }

@@ -12,11 +12,10 @@ write_db $final/$::env(DESIGN_TOP).odb
 write_def $final/$::env(DESIGN_TOP).def
 
 # HAND-OFF VIEWS
-# Netlist without fill and taps, the abstract, and the functional constraints as applied to this layout
+# Netlist without fill and taps, the abstract and the parasitics. The constraints of each mode are written by the
+# final timing of that mode.
 write_verilog -remove_cells {FILLER* TAPCELL*} $views/$::env(DESIGN_TOP).v
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_TOP).lef
 foreach corner $corners {
     file copy -force $::env(BUILD)/$corner.spef $views/$::env(DESIGN_TOP)_$corner.spef
 }
-foreach corner $corners { read_spef -corner $corner $::env(BUILD)/$corner.spef }
-write_sdc -map_hpins $views/$::env(DESIGN_TOP).sdc
