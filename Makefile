@@ -9,6 +9,9 @@ BASE_BUILD = build/base
 ECO_SRC = build/eco/src
 ifeq ($(VARIANT),eco)
 DESIGN_JSON = build/eco/design.json
+XPROP_DIR = build/checks/eco/xprop
+SCAN_DIR = build/checks/eco/scan
+SCAN_DB = build/eco/final/pvf_top.odb
 endif
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -271,12 +274,19 @@ targets-selftest: $(FINAL)/$(DESIGN_TOP).def
 # SIGN-OFF RUN
 # From a clean checkout: the layout, then the sign-off command, then the project's own checks of what the command
 # does not measure. Every part runs, and the target fails if any part failed.
+# Both revisions are built and judged, base first. The ECO revision's checks run the same scripts on its own build;
+# the self-tests, which show that each check can fail, run once.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_order clock_report targets-selftest
+ECO_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report
 
 .PHONY: signoff
 signoff: all
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k xprop-netlist XPROP_NETLIST=$(VIEWS)/$(DESIGN_TOP).v $(OWN_CHECKS) || status=1; \
+	signoff run signoff/pvf.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k xprop-netlist XPROP_NETLIST=build/base/views/$(DESIGN_TOP).v $(OWN_CHECKS) || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/pvf_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k VARIANT=eco xprop-netlist XPROP_NETLIST=build/eco/views/$(DESIGN_TOP).v $(ECO_OWN_CHECKS) || status=1; \
+	echo "make signoff: exit $$status"; \
 	exit $$status
