@@ -232,11 +232,14 @@ bench:
 
 # CONTINUOUS INTEGRATION
 # Function and mutants first, then the flow through placement with its checks, equivalence of the placed netlist,
-# the reset check and the early pass of the sign-off command on the placed DEF.
+# the reset check and the early pass of the sign-off command on the placed DEF, then the ECO revision's bench on
+# the patched sources.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 	$(MAKE) place check test_checks equiv equiv-selftest xprop xprop-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early -j $(THREADS)
+	$(MAKE) eco-src
+	signoff run signoff/pvf_eco.toml --only design,bench --out $(CI_OUT)/eco-function -j $(THREADS)
 
 # TARGETS CHECKS
 # The Vt mix and the pin sides of the routed block, which the sign-off command does not measure. The Vt mix counts
