@@ -217,6 +217,35 @@ build/eco/design.json: $(ECO_PATCH) scripts/eco_design.py $(shell git ls-files $
 	patch -s -p1 -d $(ECO_SRC) --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
 
+# The ECO revision's routed database is the base revision's, changed by flow/eco.tcl to the logic of the patched
+# netlist. Its stamp stands in the route stamp, and it has no floorplan, placement or clock-tree stage of its own,
+# so those targets are empty for it.
+ECO_EDITS = $(BUILD)/eco_edits.tcl
+ECO_CELLS_MAX ?= 400
+ECO_INPUTS = $(BASE_BUILD)/fill.odb $(BASE_BUILD)/slow.spef $(BASE_BUILD)/fast.spef $(BASE_BUILD)/synth/$(DESIGN_TOP).v \
+             $(NETLIST) $(FLOW_SDC) flow/setup.tcl flow/eco.tcl scripts/eco_cones.py
+export ECO_EDITS ECO_CELLS_MAX
+
+.PHONY: eco
+eco:
+	$(MAKE) final
+	$(MAKE) eco-src
+	$(MAKE) VARIANT=eco final
+
+ifeq ($(VARIANT),eco)
+$(HASHES)/route.sum: $(NETLIST) FORCE
+	$(call content_hash,$(ECO_INPUTS),"$(GRT_LAYERS)" "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" \
+	  "$(HOLD_MARGIN)" "$(ECO_CELLS_MAX)")
+$(BUILD)/fill.odb:
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	python3 scripts/eco_cones.py --base $(BASE_BUILD)/synth/$(DESIGN_TOP).v --eco $(NETLIST) \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(filter %.gz,$(SS_LIBS)) --max-cells $(ECO_CELLS_MAX) \
+	  --tcl $(ECO_EDITS) --report $(BUILD)/reports/eco_endpoints.txt
+	ECO_BASE_BUILD=$(BASE_BUILD) $(call pnr,flow/eco.tcl,$(LOGS)/5_eco.log) || { tail -20 $(LOGS)/5_eco.log; exit 1; }
+	@cat $(BUILD)/reports/eco_summary.txt
+$(BUILD)/floorplan.odb $(HASHES)/place.sum $(BUILD)/place.odb $(HASHES)/cts.sum $(BUILD)/cts.odb: ;
+endif
+
 # OWN CHECKS
 # The reset check, the scan shift check and the equivalence jobs name their tools, so their rules stand in tools/.
 include tools/xprop.mk

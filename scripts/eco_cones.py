@@ -1,0 +1,358 @@
+#!/usr/bin/env python3
+"""Edits that give a routed database the logic of a new synthesized netlist.
+
+Changed endpoints are found by comparing the two netlists: an endpoint (a register or clock gate input, a macro
+input or an output port) changes when the structure of its fan-in cone, down to register outputs, macro outputs,
+input ports and constants, differs between the base and the new netlist, or when it exists in the new netlist
+only. The cones of those endpoints are written out for flow/eco.tcl, which copies them into the database.
+"""
+
+import argparse
+import gzip
+import random
+import re
+import sys
+from collections import Counter, defaultdict
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+
+
+# LIBRARY PINS
+def read_directions(lef_files):
+    directions = {}
+    for path in lef_files:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    directions.setdefault(macro, {})
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1].lower()
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = pin = None
+    return directions
+
+
+def read_functions(liberty_files):
+    """Output functions of the combinational cells, as Python expressions over pin names."""
+    functions = {}
+    for path in liberty_files:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as liberty:
+            for line in liberty:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    text = match.group(1).strip()
+                    if text in ("0", "1"):
+                        expression = "ONES" if text == "1" else "0"
+                    else:
+                        expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions[(cell, pin)] = compile(expression, f"{cell}.{pin}", "eval")
+    return functions
+
+
+# NETLIST
+class Netlist:
+    def __init__(self, path, directions):
+        self.ports = {}        # bit name -> input or output
+        self.cells = {}        # instance -> master
+        self.pins = {}         # instance -> {pin bit: net}
+        self.driver = {}       # net -> (instance, pin), or (None, port) for an input port
+        self.loads = defaultdict(list)
+        self.directions = directions
+        self.read(path)
+
+    def read(self, path):
+        with open(path) as source:
+            text = re.sub(r"/\*.*?\*/", "", source.read(), flags=re.S)
+        widths = {}
+        for statement in text.split(";"):
+            statement = statement.strip()
+            if not statement or statement.startswith(("module", "endmodule", "wire")):
+                continue
+            declaration = re.match(r"^(input|output)\s+(\[(\d+):(\d+)\]\s*)?(.+)$", statement, re.S)
+            if declaration:
+                direction, _, msb, lsb, names = declaration.groups()
+                for name in re.split(r"\s*,\s*", names.strip()):
+                    if msb is None:
+                        self.ports[name] = direction
+                        widths[name] = None
+                    else:
+                        bits = range(int(lsb), int(msb) + 1) if int(msb) >= int(lsb) else range(int(msb), int(lsb) + 1)
+                        widths[name] = (int(msb), int(lsb))
+                        for bit in bits:
+                            self.ports[f"{name}[{bit}]"] = direction
+                continue
+            instance = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+            if not instance:
+                sys.exit(f"eco_cones: cannot read '{statement[:80]}'")
+            master, name, connections = instance.groups()
+            name = name.lstrip("\\")
+            self.cells[name] = master
+            pins = {}
+            for pin, expression in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", connections, re.S):
+                nets = self.expand(expression, widths)
+                if len(nets) == 1 and not expression.startswith("{"):
+                    pins[pin] = nets[0]
+                else:
+                    for index, net in enumerate(nets):
+                        pins[f"{pin}[{len(nets) - 1 - index}]"] = net
+            self.pins[name] = pins
+        for port, direction in self.ports.items():
+            if direction == "input":
+                self.driver[port] = (None, port)
+        for name, pins in self.pins.items():
+            for pin, net in pins.items():
+                if net is None:
+                    continue
+                if self.direction(name, pin) == "output":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    @staticmethod
+    def expand(expression, widths):
+        expression = expression.strip()
+        if expression.startswith("{"):
+            parts = [part.strip() for part in expression[1:-1].split(",")]
+        else:
+            parts = [expression]
+        nets = []
+        for part in parts:
+            if part == "":
+                nets.append(None)
+            elif re.match(r"^\d+'b[01]+$", part):
+                nets.extend(f"const_{bit}" for bit in part.split("'b")[1])
+            elif part in widths and widths[part] is not None:
+                msb, lsb = widths[part]
+                step = -1 if msb >= lsb else 1
+                nets.extend(f"{part}[{bit}]" for bit in range(msb, lsb + step, step))
+            else:
+                nets.append(part)
+        return nets
+
+    def direction(self, instance, pin):
+        master = self.cells[instance]
+        base_pin = pin.split("[")[0]
+        pins = self.directions.get(master)
+        if pins is None:
+            sys.exit(f"eco_cones: no LEF for {master}")
+        if pin in pins:
+            return pins[pin]
+        if f"{base_pin}[0]" in pins or base_pin in pins:
+            return pins.get(f"{base_pin}[0]", pins.get(base_pin))
+        sys.exit(f"eco_cones: {master} has no pin {pin}")
+
+    def is_macro(self, instance):
+        return self.cells[instance].startswith("fake")
+
+    # ENDPOINTS
+    def endpoints(self):
+        found = {}
+        for name, pins in self.pins.items():
+            sequential = SEQUENTIAL.match(self.cells[name])
+            if not (sequential or self.is_macro(name)):
+                continue
+            for pin, net in pins.items():
+                if pin in ("CLK", "clk", "rclk", "wclk") or self.direction(name, pin) == "output" or net is None:
+                    continue
+                found[(name, pin)] = net
+        for port, direction in self.ports.items():
+            if direction == "output":
+                found[(None, port)] = port
+        return found
+
+    # SIMULATION
+    def leaf_value(self, net, width):
+        if net.startswith("const_"):
+            return (1 << width) - 1 if net == "const_1" else 0
+        if net not in self.driver:
+            return 0
+        instance, pin = self.driver[net]
+        key = f"port:{pin}" if instance is None else f"pin:{instance}/{pin}"
+        draw = random.Random(key).getrandbits
+        # Quarters of the patterns with ones at a density of 1/2, 1/8, 7/8 and 1/32, so that decoders of
+        # addresses and states find their rare values too
+        quarter = width // 4
+        sparse = draw(quarter) & draw(quarter) & draw(quarter)
+        dense = draw(quarter) | draw(quarter) | draw(quarter)
+        rare = sparse & draw(quarter) & draw(quarter)
+        return draw(quarter) | sparse << quarter | dense << 2 * quarter | rare << 3 * quarter
+
+    def is_leaf_net(self, net):
+        if net.startswith("const_") or net not in self.driver:
+            return True
+        instance, _ = self.driver[net]
+        return instance is None or bool(SEQUENTIAL.match(self.cells[instance])) or self.is_macro(instance)
+
+    def simulate(self, nets, functions, width):
+        """Values of nets for the same random values at the leaves of both netlists, one bit a pattern."""
+        mask = (1 << width) - 1
+        values = {}
+        for start in nets:
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in values:
+                    stack.pop()
+                    continue
+                if self.is_leaf_net(net):
+                    values[net] = self.leaf_value(net, width)
+                    stack.pop()
+                    continue
+                instance, output = self.driver[net]
+                inputs = {pin: input_net for pin, input_net in self.pins[instance].items()
+                          if self.direction(instance, pin) != "output"}
+                pending = [input_net for input_net in inputs.values() if input_net is not None and input_net not in values]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                function = functions.get((self.cells[instance], output))
+                if function is None:
+                    sys.exit(f"eco_cones: no function for {self.cells[instance]} {output}")
+                arguments = {pin: values[input_net] if input_net is not None else 0 for pin, input_net in inputs.items()}
+                for pin in self.pins[instance]:
+                    if self.direction(instance, pin) == "output" and self.pins[instance][pin] is not None:
+                        pin_function = functions[(self.cells[instance], pin)]
+                        values[self.pins[instance][pin]] = eval(pin_function, {"ONES": mask}, arguments) & mask
+                stack.pop()
+        return values
+
+    def cone(self, nets):
+        gates = set()
+        stack = list(nets)
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or self.is_leaf_net(net):
+                continue
+            seen.add(net)
+            instance, _ = self.driver[net]
+            gates.add(instance)
+            for pin, input_net in self.pins[instance].items():
+                if input_net is not None and self.direction(instance, pin) != "output":
+                    stack.append(input_net)
+        return gates
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="synthesized netlist of the base revision")
+    parser.add_argument("--eco", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--patterns", type=int, default=1 << 16)
+    parser.add_argument("--tcl", required=True, help="edits for flow/eco.tcl")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--max-cells", type=int, default=400)
+    arguments = parser.parse_args()
+
+    directions = read_directions(arguments.lef)
+    base = Netlist(arguments.base, directions)
+    eco = Netlist(arguments.eco, directions)
+
+    # CHANGED ENDPOINTS
+    base_endpoints = base.endpoints()
+    eco_endpoints = eco.endpoints()
+    functions = read_functions(arguments.liberty)
+    base_values = base.simulate(base_endpoints.values(), functions, arguments.patterns)
+    eco_values = eco.simulate(eco_endpoints.values(), functions, arguments.patterns)
+    removed = sorted(set(base_endpoints) - set(eco_endpoints), key=str)
+    if removed:
+        sys.exit(f"eco_cones: endpoints missing from the new netlist: {removed[:10]}")
+    changed = []
+    for key, net in sorted(eco_endpoints.items(), key=str):
+        if key not in base_endpoints:
+            changed.append((key, "new"))
+        elif eco_values[net] != base_values[base_endpoints[key]]:
+            changed.append((key, "changed"))
+
+    # NEW REGISTERS
+    new_registers = sorted(name for name, master in eco.cells.items()
+                           if SEQUENTIAL.match(master) and name not in base.cells)
+    for name in new_registers:
+        if not eco.cells[name].startswith("DFFHQN"):
+            sys.exit(f"eco_cones: new register {name} is a {eco.cells[name]}, not a plain flop")
+        clock = eco.pins[name]["CLK"]
+        if eco.driver.get(clock, (0, 0))[0] is not None:
+            sys.exit(f"eco_cones: new register {name} is clocked through {eco.driver.get(clock)}")
+
+    # CONES
+    roots = [eco_endpoints[key] for key, _ in changed]
+    gates = sorted(eco.cone(roots))
+    if any(SEQUENTIAL.match(eco.cells[gate]) or eco.is_macro(gate) for gate in gates):
+        sys.exit("eco_cones: a cone holds a register or macro")
+    if len(gates) + len(new_registers) > arguments.max_cells:
+        sys.exit(f"eco_cones: {len(gates)} gates and {len(new_registers)} registers, over {arguments.max_cells}")
+
+    changed_keys = {key for key, _ in changed}
+
+    # A net of the new netlist becomes a net of the database: an existing pin's net at a leaf, a changed output
+    # port's net, or a new net named after its source.
+    def reference(net):
+        if net.startswith("const_"):
+            sys.exit(f"eco_cones: constant {net} at a cone's edge")
+        if (None, net) in changed_keys:
+            return f"net {tcl_word('eco_net_' + re.sub(r'[^0-9A-Za-z]+', '_', net).strip('_'))}"
+        instance, pin = eco.driver[net]
+        if instance is None:
+            return f"port {tcl_word(pin)}"
+        if eco.is_leaf_net(net):
+            return f"pin {tcl_word(instance)} {pin}"
+        return f"net {tcl_word('eco_net_' + net.strip('_'))}"
+
+    with open(arguments.tcl, "w") as tcl:
+        tcl.write(f"# Written by scripts/eco_cones.py from {arguments.base} and {arguments.eco}\n")
+        tcl.write("set eco_registers {\n")
+        for name in new_registers:
+            tcl.write(f"    {{{tcl_word(name)} {eco.cells[name]} {eco.pins[name]['CLK']}}}\n")
+        tcl.write("}\nset eco_gates {\n")
+        for gate in gates:
+            connections = " ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(eco.pins[gate].items())
+                                   if net is not None and eco.direction(gate, pin) != "output")
+            outputs = " ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(eco.pins[gate].items())
+                               if net is not None and eco.direction(gate, pin) == "output")
+            tcl.write(f"    {{eco_{gate.strip('_')} {eco.cells[gate]} {{{connections}}} {{{outputs}}}}}\n")
+        tcl.write("}\nset eco_endpoints {\n")
+        for (instance, pin), kind in changed:
+            net = eco_endpoints[(instance, pin)]
+            if instance is None:
+                tcl.write(f"    {{port {tcl_word(pin)} {{{reference(net)}}} {kind}}}\n")
+            else:
+                tcl.write(f"    {{pin {tcl_word(instance)} {pin} {{{reference(net)}}} {kind}}}\n")
+        tcl.write("}\n")
+
+    with open(arguments.report, "w") as report:
+        report.write(f"endpoints compared {len(eco_endpoints)}\n")
+        report.write(f"endpoints changed {sum(1 for _, kind in changed if kind == 'changed')}\n")
+        report.write(f"endpoints new {sum(1 for _, kind in changed if kind == 'new')}\n")
+        report.write(f"registers new {len(new_registers)}\n")
+        report.write(f"cone gates {len(gates)}\n")
+        masters = Counter(re.sub(r"_ASAP7.*$", "", eco.cells[gate]) for gate in gates)
+        report.write("cone masters " + " ".join(f"{master}:{count}" for master, count in sorted(masters.items())) + "\n")
+        for (instance, pin), kind in changed:
+            report.write(f"endpoint {kind} {instance + '/' + pin if instance else pin}\n")
+    print(open(arguments.report).read(), end="")
+
+
+if __name__ == "__main__":
+    main()
