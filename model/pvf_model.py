@@ -27,7 +27,6 @@ SCATTER_TAIL = 4
 EDGES_TAIL = 4
 READBACK_CYCLES = 100
 HANDOFF_CYCLES = 9  # one header and eight vertex words, one a cycle
-DEADLINE_MARGIN = 100  # below this the cycle estimate cannot decide truncation
 
 NEVER = 1 << 30
 
@@ -256,12 +255,8 @@ class Schedule:
     extra_writes: int
     timeline: Timeline
     flush: int
-    completion: dict  # root to the cycle by which its sums are written
     truncated: bool
     margin: int  # deadline less fit end
-
-    def completed(self):
-        return {root for root, cycle in self.completion.items() if cycle <= DEADLINE}
 
 
 def lane_schedule(finding, intake_end, fit_gate=0, output_gate=0, splitting=True):
@@ -269,10 +264,7 @@ def lane_schedule(finding, intake_end, fit_gate=0, output_gate=0, splitting=True
     timeline = fit_timeline(finding, splitting)
     extra = sum(max(0, joins - 1) for joins in finding.joins)
 
-    # flush order of the open registers
-    open_at_end = sorted(root for root, component in finding.components.items()
-                         if component.last + WINDOW >= count)
-    flush = len(open_at_end)
+    flush = sum(component.last + WINDOW >= count for component in finding.components.values())
 
     lengths = {
         "ingest": NEVER if intake_end is None else intake_end + 1,
@@ -292,15 +284,7 @@ def lane_schedule(finding, intake_end, fit_gate=0, output_gate=0, splitting=True
     truncated = ends["fit"] > DEADLINE
     ends["readback"] = min(ends["fit"], DEADLINE) + lengths["readback"]
     ends["handoff"] = max(ends["readback"], output_gate) + lengths["handoff"]
-
-    completion = {}
-    for root, component in finding.components.items():
-        successor = component.last + WINDOW
-        if successor < count:
-            completion[root] = fit_start + timeline.track_slot[successor] + 1
-        else:
-            completion[root] = fit_start + timeline.slots + open_at_end.index(root) + 1
-    return Schedule(lengths, ends, extra, timeline, flush, completion, truncated, DEADLINE - ends["fit"])
+    return Schedule(lengths, ends, extra, timeline, flush, truncated, DEADLINE - ends["fit"])
 
 
 def literal_open_peak(finding):
@@ -319,6 +303,176 @@ def literal_open_peak(finding):
     return peak
 
 
+# LANE CYCLES
+# Cycles are named by the edge that ends them, counted from the start edge S of the event.
+
+EVENT_START_CYCLE = 2  # the lane sees a track two edges after its transfer
+CUT_CYCLE = DEADLINE  # offers of this cycle on are lost
+LAST_TRACK_OFFSET = DEADLINE - 1  # latest transfer that can be a candidate
+
+
+@dataclasses.dataclass
+class LaneCycles:
+    sort_start: int
+    edges_start: int
+    fit_start: int  # NEVER when the cut comes first
+    found: list  # cycle in which each track's root leaves the find loop
+    find_steps: int  # parent reads after each walk's first
+    offers: dict  # root to the cycle in which it is written and offered
+    done: int  # cycle in which the fit would finish without the cut
+    take: int  # cycle in which the lane finishes or is cut
+    cut: bool
+
+    def completed(self):
+        return {root for root, cycle in self.offers.items() if not self.cut or cycle < CUT_CYCLE}
+
+
+def find_cycles(finding):
+    # The find loop of the lane, one cycle at a time. Returns the cycle, counted from the first loop cycle, in
+    # which each track's root is found, and the number of extra parent reads.
+    count = len(finding.tracks)
+    parent = list(finding.parent)
+    is_root = list(finding.is_root)
+
+    def root_flag(index):
+        return index < count and is_root[index]
+
+    found = [None] * count
+    start = 0
+    start_valid = count > 0
+    second_valid = count > 1
+    start_is_root = root_flag(0)
+    second_is_root = root_flag(1)
+    walking = False
+    current = read_node = prior_node = 0
+    prior_valid = False
+    read_value = None
+    steps = 0
+    cycle = 0
+    while start_valid or walking:
+        entry = read_value
+        entry_is_root = walking and is_root[entry]
+        continue_walk = walking and not entry_is_root
+        finish = walking and entry_is_root
+        resolve = not walking and start_valid and start_is_root
+        launch_index = start + 1 if resolve else start
+        launch_ready = (second_valid and not second_is_root) if resolve else (start_valid and not start_is_root)
+        launch = launch_ready and (not walking or entry_is_root)
+
+        if finish:
+            found[current] = cycle
+        if resolve:
+            found[start] = cycle
+
+        # read, and the grandparent write unless it meets the read on one word
+        read_value = None
+        if continue_walk:
+            read_value = parent[entry]
+            steps += 1
+        elif launch:
+            read_value = parent[launch_index]
+        if walking and prior_valid:
+            conflict = (launch_ready and launch_index >> 2 == prior_node >> 2) if entry_is_root \
+                else entry >> 2 == prior_node >> 2
+            if not conflict:
+                parent[prior_node] = entry
+
+        consumed = int(resolve) + int(launch)
+        if consumed:
+            third = root_flag(start + 2)
+            fourth = root_flag(start + 3)
+            if consumed == 1:
+                start_is_root, second_is_root = second_is_root, third
+            else:
+                start_is_root, second_is_root = third, fourth
+            start += consumed
+            start_valid = start < count
+            second_valid = start + 1 < count
+        if continue_walk:
+            prior_node, read_node = read_node, entry
+        elif launch:
+            read_node = current = launch_index
+        prior_valid = continue_walk
+        walking = continue_walk or launch
+        cycle += 1
+    return found, steps
+
+
+def lane_cycles(finding, last_candidate, fit_gate=0):
+    # last_candidate is the transfer offset of the event's last candidate, None while ingest is still open at the
+    # deadline. fit_gate is the first cycle in which the lane's previous hand-off has ended.
+    count = len(finding.tracks)
+    extra = sum(max(0, joins - 1) for joins in finding.joins)
+    if last_candidate is None:
+        return LaneCycles(NEVER, NEVER, NEVER, [], 0, {}, NEVER, CUT_CYCLE + 2, True)
+
+    sort_start = last_candidate + EVENT_START_CYCLE + 1
+    if count:
+        edges_start = sort_start + 21 + count
+        wait_start = edges_start + 5 + count + extra
+    else:
+        edges_start = sort_start + 19
+        wait_start = edges_start + 2
+    fit_start = max(wait_start, fit_gate) + 1
+    if fit_start > CUT_CYCLE:
+        return LaneCycles(sort_start, edges_start, NEVER, [], 0, {}, NEVER, max(CUT_CYCLE, sort_start), True)
+
+    found, steps = find_cycles(finding)
+    loop_start = fit_start + 1
+    sums = [loop_start + cycle + 5 for cycle in found]  # found, read, weight, products, accumulate
+
+    # open-component registers, lowest free register first
+    root_of = [find_root(finding.parent, finding.is_root, index) for index in range(count)]
+    offers = {}
+    slots = {}
+    last = {}
+    for index in range(count):
+        root = root_of[index]
+        for slot, held in list(slots.items()):
+            if last[held] == index - WINDOW and held != root:
+                offers[held] = sums[index] + 1
+                del slots[slot]
+        if root == index:
+            slots[min(set(range(WINDOW)) - set(slots))] = root
+        last[root] = index
+    flush = (sums[-1] if count else fit_start) + 1
+    for slot in sorted(slots):
+        offers[slots[slot]] = flush + 1
+        flush += 1
+    done = flush + 2 if count else fit_start + 2
+
+    cut = done > CUT_CYCLE
+    return LaneCycles(sort_start, edges_start, fit_start, found, steps, offers, done, CUT_CYCLE if cut else done, cut)
+
+
+def handoff_cycles(take, vertex_count, free_from):
+    # Readback, division and hand-off after the cycle that takes the list. free_from is the first cycle in which
+    # the lane's result buffer is free. Returns the cycle in which the header is handed over and the first cycle
+    # in which the back phases are idle again.
+    reading, read_rank, load_valid = True, 0, False
+    operand_valid, busy, step, finishing = False, False, 7, False
+    result_count = 0
+    cycle = take + 2
+    while True:
+        accum_ren = reading and read_rank < vertex_count and not operand_valid and not load_valid
+        take_divider = operand_valid and not busy
+        if result_count == vertex_count and not finishing:
+            break
+        reading = reading and (accum_ren or read_rank < vertex_count)
+        read_rank += accum_ren
+        operand_valid = True if load_valid else operand_valid and not take_divider
+        load_valid = accum_ren
+        result_count += finishing
+        finishing = busy and step == 7
+        if take_divider:
+            busy, step = True, 0
+        elif busy:
+            busy, step = step != 7, step + 1 if step != 7 else step
+        cycle += 1
+    wait = max(cycle + 2, free_from)
+    return wait + 1, wait + 2 + vertex_count
+
+
 # INPUT STREAM
 
 @dataclasses.dataclass
@@ -329,12 +483,12 @@ class EventRecord:
     transfers: list = dataclasses.field(default_factory=list)  # (edge, track)
     closed: bool = False
     finding: Finding = None
-    schedule: Schedule = None
+    cycles: LaneCycles = None
+    handoff: int = 0  # cycle in which the header is handed to the output unit
     accepted: int = 0
     dropped: int = 0
     vertices: list = dataclasses.field(default_factory=list)
     truncated: bool = False
-    exact: bool = True
     words: list = dataclasses.field(default_factory=list)  # (edge, last, data)
 
 
@@ -367,53 +521,39 @@ def admit(entries, ready_from=0):
     return events
 
 
-def run_stream(entries, zwin=ZWIN_RESET, twin=TWIN_RESET, sat_en=False, ready_from=0, completed=None,
-               splitting=True):
+def run_stream(entries, zwin=ZWIN_RESET, twin=TWIN_RESET, sat_en=False, ready_from=0):
     events = admit(entries, ready_from)
-    completed = completed or {}
-    handoff_end = [-NEVER] * NUM_LANES
-    list_end = [-NEVER] * NUM_LANES
+    back_idle = [-NEVER] * NUM_LANES
+    buffer_free = [-NEVER] * NUM_LANES
     previous_list_end = -NEVER
 
     for event in events:
         start = event.start
-        in_time = [(edge, track) for edge, track in event.transfers if edge - start < DEADLINE]
+        in_time = [(edge, track) for edge, track in event.transfers if edge - start <= LAST_TRACK_OFFSET]
         candidates = [track for _, track in in_time[:MAX_CANDIDATES]]
 
         # intake ends on the 256th candidate or on trk_last
         if len(in_time) >= MAX_CANDIDATES:
-            intake_end = in_time[MAX_CANDIDATES - 1][0] - start
+            last_candidate = in_time[MAX_CANDIDATES - 1][0] - start
         elif event.closed and len(in_time) == len(event.transfers):
-            intake_end = event.transfers[-1][0] - start
+            last_candidate = event.transfers[-1][0] - start
         else:
-            intake_end = None
+            last_candidate = None
 
         finding = find_vertices(candidates, zwin, twin, sat_en)
-        schedule = lane_schedule(finding, intake_end, handoff_end[event.lane] - start,
-                                 list_end[event.lane] - start, splitting)
+        cycles = lane_cycles(finding, last_candidate, back_idle[event.lane] - start)
         event.finding = finding
-        event.schedule = schedule
+        event.cycles = cycles
         event.accepted = len(finding.tracks)
-        handoff = start + schedule.ends["handoff"]
+        event.truncated = cycles.cut
+        event.vertices = finding.vertices(cycles.completed())
 
-        # truncation as observed, else as estimated
-        if event.number in completed:
-            event.truncated = True
-            event.vertices = finding.vertices(completed[event.number])
-            handoff = start + DEADLINE + READBACK_CYCLES + HANDOFF_CYCLES
-        elif schedule.truncated:
-            event.truncated = True
-            event.vertices = finding.vertices(schedule.completed())
-            event.exact = False
-        else:
-            event.vertices = finding.vertices()
-            event.exact = schedule.margin >= DEADLINE_MARGIN
-
-        # drops are counted up to the hand-off
-        counted = [edge for edge, _ in event.transfers if edge < handoff]
+        # drops are counted until the header is handed over
+        header, idle = handoff_cycles(start + cycles.take, len(event.vertices), buffer_free[event.lane])
+        event.handoff = header - start
+        counted = [edge for edge, _ in event.transfers if edge <= header - 3]
         event.dropped = len(counted) - event.accepted
-        if event.transfers[-1][0] >= handoff - DEADLINE_MARGIN:
-            event.exact = False
+        back_idle[event.lane] = idle
 
         header_edge = start + SLOT
         words = [header_word(event.number, event.lane, len(event.vertices), event.truncated, event.dropped,
@@ -424,8 +564,7 @@ def run_stream(entries, zwin=ZWIN_RESET, twin=TWIN_RESET, sat_en=False, ready_fr
         if header_edge <= previous_list_end:
             raise RuntimeError(f"event {event.number} list overlaps the previous list")
         previous_list_end = event.words[-1][0]
-        handoff_end[event.lane] = handoff
-        list_end[event.lane] = previous_list_end + 1
+        buffer_free[event.lane] = previous_list_end
     return events
 
 
@@ -473,7 +612,8 @@ def run_workload(count, seed, splitting):
     lengths = {phase: [] for phase in phases}
     ends = {phase: [] for phase in phases}
     stats = {name: [] for name in ("accepted", "components", "singletons", "largest", "extra", "steps", "deepest",
-                                   "dropped_writes", "flush", "saturated", "literal_peak", "margin")}
+                                   "dropped_writes", "flush", "saturated", "literal_peak", "margin", "loop_steps",
+                                   "done")}
     join_histogram = [0] * 5
     truncated = 0
     hard_found = [0, 0]
@@ -486,7 +626,8 @@ def run_workload(count, seed, splitting):
         for phase in phases:
             lengths[phase].append(schedule.lengths[phase])
             ends[phase].append(schedule.ends[phase])
-        truncated += schedule.truncated
+        cycles = lane_cycles(finding, MAX_CANDIDATES - 1)
+        truncated += cycles.cut
 
         for joins in finding.joins:
             join_histogram[joins] += 1
@@ -503,6 +644,8 @@ def run_workload(count, seed, splitting):
         stats["saturated"].append(sum(component.saturated for component in components))
         stats["literal_peak"].append(literal_open_peak(finding))
         stats["margin"].append(schedule.margin)
+        stats["loop_steps"].append(cycles.find_steps)
+        stats["done"].append(cycles.done)
         top_saturated += finding.ranking[0].saturated
 
         # leading vertex against the generated hard vertex, without and with the weight cap
@@ -518,8 +661,8 @@ def run_workload(count, seed, splitting):
     print(f"{'phase':10s} {'table':>6s} {'cycles mean':>12s} {'max':>6s} {'ends mean':>12s} {'max':>6s}")
     for phase in phases:
         print(f"{phase:10s} {table[phase]:6d} {summary(lengths[phase]):>19s} {summary(ends[phase]):>19s}")
-    print(f"events reaching the deadline at cycle {DEADLINE}: {truncated} of {count}, "
-          f"smallest margin {min(stats['margin'])} cycles")
+    print(f"events reaching the deadline at cycle {DEADLINE}: {truncated} of {count} from the lane's cycles, "
+          f"smallest estimated margin {min(stats['margin'])} cycles")
     print()
     print(f"{'statistic':34s} {'mean':>8s} {'max':>6s}")
     labels = {
@@ -534,6 +677,8 @@ def run_workload(count, seed, splitting):
         "flush": "open registers flushed",
         "literal_peak": "open registers, literal release",
         "margin": "deadline margin (cycles)",
+        "loop_steps": "find steps, lane's loop",
+        "done": "fit end, lane's cycles",
     }
     for name, label in labels.items():
         print(f"{label:34s} {summary(stats[name])}")
@@ -620,43 +765,112 @@ def dense_event(rng):
             for _ in range(256)]
 
 
+def star_run_event(rng):
+    # Hubs that each join four separate members, in one z bin and 900 apart in time, with an anchor beside a
+    # member one time in four. Weights grow in arrival order, so the last hubs lead the ranking.
+    corners = ((-100, -60), (100, -60), (-100, 60), (100, 60))
+    tracks = []
+    motif = 0
+    while len(tracks) < MAX_CANDIDATES:
+        base_t = -30000 + 900 * motif
+        group = []
+        for dz, dt in corners:
+            group.append(Track(500 + dz, base_t + dt, 128 + 40 * motif + rng.randint(0, 200)))
+            if rng.randint(0, 3) == 0:
+                group.append(Track(500 + dz * 3 // 2, base_t + dt, 128 + 40 * motif + rng.randint(0, 200)))
+        rng.shuffle(group)
+        group.append(Track(500, base_t, 128 + 40 * motif + rng.randint(0, 200)))
+        tracks += group
+        motif += 1
+    return tracks[:MAX_CANDIDATES]
+
+
+def cut_offsets(tracks, fit_end):
+    # Spreads the tracks so that the fit would end near fit_end, with a component offered in the last cycle before
+    # the cut. Every cycle of the fit moves one for one with the last track.
+    reference = EVENT_SPACING - 2
+    cycles = lane_cycles(find_vertices(tracks), reference)
+    shift = fit_end - cycles.done
+    while CUT_CYCLE - 1 - shift not in cycles.offers.values():
+        shift += 1
+    last = reference + shift
+    if not len(tracks) - 1 <= last <= EVENT_SPACING + 40:
+        raise RuntimeError(f"the fit cannot end near cycle {fit_end} with the last track before {EVENT_SPACING + 40}")
+    return [index * last // (len(tracks) - 1) for index in range(len(tracks))]
+
+
+def handoff_offsets(rng, tracks):
+    # Full rate up to the 256th track, then 40 more spread over the cycles around the hand-off
+    extra = [Track(rng.randint(-3000, 3000), rng.randint(-200, 200), rng.randint(128, 4000)) for _ in range(40)]
+    entries = event_entries(tracks + extra)
+    handoff = run_stream(entries)[0].handoff
+    return tracks + extra, list(range(len(tracks))) + [handoff - 24 + 2 * index for index in range(40)]
+
+
 def vector_events():
+    # name, tracks, and the transfer offset of each track from the start edge where it is not at full rate
     rng = random.Random(11)
-    return [
-        ("reference workload", workload_event(rng).tracks),
-        ("one track", one_track_event()),
-        ("reference workload", workload_event(rng).tracks),
-        ("300 tracks", oversize_event(rng)),
-        ("no accepted track", rejected_event()),
-        ("256 isolated tracks", isolated_event(rng)),
-        ("two interleaved vertices", interleaved_event(rng)),
-        ("corner cases", corner_event()),
-        ("dense cluster", dense_event(rng)),
-        ("reference workload", workload_event(rng).tracks),
+    named = [
+        ("reference workload", workload_event(rng).tracks, None),
+        ("one track", one_track_event(), None),
+        ("reference workload", workload_event(rng).tracks, None),
+        ("300 tracks", oversize_event(rng), None),
+        ("no accepted track", rejected_event(), None),
+        ("256 isolated tracks", isolated_event(rng), None),
+        ("two interleaved vertices", interleaved_event(rng), None),
+        ("corner cases", corner_event(), None),
+        ("dense cluster", dense_event(rng), None),
+        ("reference workload", workload_event(rng).tracks, None),
     ]
+    cut = star_run_event(rng)
+    late, late_offsets = handoff_offsets(rng, workload_event(rng).tracks[:MAX_CANDIDATES])
+    return named + [
+        ("hubs cut at the deadline", cut, cut_offsets(cut, 1460)),
+        ("one track", one_track_event(), None),
+        ("one track", one_track_event(), None),
+        ("one track behind the cut", one_track_event(), None),
+        ("drops around the hand-off", late, late_offsets),
+    ]
+
+
+def timed_entries(tracks, offsets):
+    if offsets is None:
+        return event_entries(tracks)
+    entries = []
+    for index, (track, offset) in enumerate(zip(tracks, offsets)):
+        if index:
+            entries += [(0, 0, 0)] * (offset - offsets[index - 1] - 1)
+        entries.append((1, int(index == len(tracks) - 1), track.pack()))
+    return entries
+
+
+def describe_take(event):
+    cycles = event.cycles
+    if not cycles.cut:
+        return f"fit ends at cycle {cycles.take}"
+    return f"cut at cycle {cycles.take}, {len(cycles.completed())} of {len(event.finding.components)} components offered"
 
 
 def write_vectors(directory):
     named = vector_events()
     entries = []
-    for _, tracks in named:
-        entries += event_entries(tracks)
+    for _, tracks, offsets in named:
+        entries += timed_entries(tracks, offsets)
     events = run_stream(entries)
 
-    for event in events:
-        if event.truncated or not event.exact:
-            raise RuntimeError(f"event {event.number} is too close to the deadline for a bit-exact vector")
-
     command = f"python3 model/pvf_model.py vectors --out {directory}"
-    tracks_lines = [f"// Generated by {command}", "// Edges count from the first transfer at full input rate"]
-    expect_lines = list(tracks_lines)
-    for (name, _), event in zip(named, events):
+    tracks_lines = [f"// Generated by {command}", "// Edges count from the first transfer",
+                    "// Bits 81:66 hold a track's transfer offset from its event's start edge, 0 for at once"]
+    expect_lines = tracks_lines[:2]
+    for (name, _, offsets), event in zip(named, events):
         tracks_lines.append(f"// event {event.number} {name}, {len(event.transfers)} tracks from edge {event.start}")
-        tracks_lines += [f"{1 << 65 | int(edge == event.transfers[-1][0]) << 64 | track.pack():017x}"
-                         for edge, track in event.transfers]
+        for index, (edge, track) in enumerate(event.transfers):
+            offset = 0 if offsets is None else offsets[index]
+            last = int(edge == event.transfers[-1][0])
+            tracks_lines.append(f"{offset << 66 | 1 << 65 | last << 64 | track.pack():017x}")
         expect_lines.append(f"// event {event.number} lane {event.lane} {name}, header at edge "
                             f"{event.words[0][0]}, {len(event.vertices)} vertices, accepted {event.accepted}, "
-                            f"dropped {event.dropped}, fit ends at cycle {event.schedule.ends['fit']}")
+                            f"dropped {event.dropped}, {describe_take(event)}")
         expect_lines += [f"{1 << 65 | last << 64 | word:017x}" for _, last, word in event.words]
     tracks_lines.append(f"{0:017x}")
     expect_lines.append(f"{0:017x}")
@@ -666,9 +880,9 @@ def write_vectors(directory):
         with open(os.path.join(directory, name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
     print(f"{len(events)} events, {len(tracks_lines)} track lines, {len(expect_lines)} expected lines")
-    for (name, _), event in zip(named, events):
+    for (name, _, _), event in zip(named, events):
         print(f"event {event.number} {name:26s} start {event.start:5d} accepted {event.accepted:3d} "
-              f"dropped {event.dropped:3d} vertices {len(event.vertices)} fit end {event.schedule.ends['fit']:5d}")
+              f"dropped {event.dropped:3d} vertices {len(event.vertices)} {describe_take(event)}")
 
 
 # VECTOR FILES
@@ -683,26 +897,29 @@ def read_hex(path):
     return values
 
 
-def expect_file(tracks_path, out_path, zwin, twin, sat_en, completed):
+def expect_file(tracks_path, out_path, zwin, twin, sat_en):
     entries = []
+    tracks = []
+    offsets = []
     for value in read_hex(tracks_path):
         if not value >> 65 & 1:
             break
-        entries.append((1, value >> 64 & 1, value & ((1 << 64) - 1)))
-    events = run_stream(entries, zwin, twin, sat_en, completed=completed)
+        tracks.append(Track.unpack(value & ((1 << 64) - 1)))
+        offsets.append(value >> 66)
+        if value >> 64 & 1:
+            entries += timed_entries(tracks, offsets)
+            tracks = []
+            offsets = []
+    events = run_stream(entries, zwin, twin, sat_en)
 
     lines = [f"// Generated by python3 model/pvf_model.py expect from {os.path.basename(tracks_path)}"]
-    status = 0
     for event in events:
-        if not event.exact:
-            print(f"event {event.number}: truncation or drop count is only estimated", file=sys.stderr)
-            status = 1
         lines.append(f"// event {event.number} lane {event.lane}, header at edge {event.words[0][0]}")
         lines += [f"{1 << 65 | last << 64 | word:017x}" for _, last, word in event.words]
     lines.append(f"{0:017x}")
     with open(out_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    return status
+    return 0
 
 
 # SELF-CHECK
@@ -766,6 +983,15 @@ def hand_cases():
            ([0, 0, 0, 0, 4], [None, 0, 0, 0, 0], 3))
     expect("schedule ends", [schedule.ends[phase] for phase in ("ingest", "prefix", "scatter", "edges", "fit")],
            [6, 22, 30, 39, 45])
+
+    # lane cycles of a one-track event and of a cut one, from the schedule's rules
+    cycles = lane_cycles(find_vertices([Track(0, 0, 128)]), 0)
+    expect("one-track cycles", (cycles.sort_start, cycles.edges_start, cycles.fit_start, cycles.offers, cycles.take),
+           (3, 25, 32, {0: 40}, 42))
+    expect("one-track hand-off", handoff_cycles(42, 1, -NEVER), (59, 61))
+    cycles = lane_cycles(find_vertices([Track(0, 0, 128)]), 1388)
+    expect("cut one-track event", (cycles.fit_start, cycles.done, cycles.cut, cycles.completed()),
+           (1420, 1430, True, set()))
 
     # header fields
     expect("header", header_word(65537, 2, 3, True, 70000, 256), 0x00018FFFFE000100)
@@ -841,14 +1067,6 @@ def run_check(corrupt):
 
 # COMMAND LINE
 
-def parse_completed(items):
-    completed = {}
-    for item in items or []:
-        number, _, roots = item.partition("=")
-        completed[int(number)] = {int(root) for root in roots.split(",") if root}
-    return completed
-
-
 def main():
     parser = argparse.ArgumentParser(prog="pvf_model.py")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -868,8 +1086,6 @@ def main():
     expect.add_argument("--zwin", type=lambda text: int(text, 0), default=ZWIN_RESET)
     expect.add_argument("--twin", type=lambda text: int(text, 0), default=TWIN_RESET)
     expect.add_argument("--sat-en", action="store_true")
-    expect.add_argument("--completed", action="append", metavar="EVENT=ROOT,ROOT",
-                        help="components complete at the deadline of a truncated event")
 
     check = commands.add_parser("check", help="hand-worked cases")
     check.add_argument("--corrupt", metavar="CASE", help="spoil the expected value of one case")
@@ -882,8 +1098,7 @@ def main():
         write_vectors(arguments.out)
         return 0
     if arguments.command == "expect":
-        return expect_file(arguments.tracks, arguments.out, arguments.zwin, arguments.twin, arguments.sat_en,
-                           parse_completed(arguments.completed))
+        return expect_file(arguments.tracks, arguments.out, arguments.zwin, arguments.twin, arguments.sat_en)
     return run_check(arguments.corrupt)
 
 
