@@ -69,7 +69,8 @@
       "+test=apb_reset",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=cut_then_short"
     ]
   },
   "spec": "doc/specification.rst",
