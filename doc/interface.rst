@@ -252,6 +252,12 @@ Each lane has a deadline at edge ``S + 1420``. If the lane has not completed ver
 
 An event whose vertex finding completes before the deadline is never flagged, whatever its size.
 
+This document leaves the subset free. It follows from the lane's internal cycles: the length of each find walk,
+the path-halving writes that shorten later walks, the order in which the last open components are written out and
+a wait for the lane's previous hand-off. A later revision may change any of them without a change at the ports.
+The specification (*Cordierite-PVF specification*, section *Cycles of a lane*) gives the cycles of this block
+exactly, and the reference model and the testbench predict every cut list from them.
+
 Vertex output
 -------------
 

@@ -159,9 +159,10 @@ Cycles count from the event's start edge. The table gives each phase's length fo
 
 The deadline is at cycle 1420. A phase before readback that is still running then is cut, readback and division
 (never cut) run on the top-8 list as it stands, and the header is flagged truncated. Readback, division and
-hand-off take at most 109 cycles, so the hand-off ends by cycle 1529, before the slot at 1536. The phase lengths
+hand-off take at most 89 cycles, so the hand-off ends by cycle 1509, before the slot at 1536. The phase lengths
 of the table are typical. An event of unusual shape, with many separate roots joined late and long find walks, can
-still reach the deadline at full rate and is then flagged, as the interface document allows.
+still reach the deadline and is then flagged, as the interface document allows. Which components a cut list
+holds follows from the lane's cycles below.
 
 Events start at least 1440 / ``NUM_LANES`` cycles apart, so each lane gets a new event at most every 1440 cycles.
 A lane's next event may start ingest while the previous one is still in readback, division or hand-off, or while
@@ -172,7 +173,62 @@ the previous list waits in the output unit. Two rules keep them apart:
 - The next event's hand-off waits until the previous list has been sent, because the lane has one result buffer.
 
 A full event reaches its fit long after both waits have ended, so neither costs a full event any time. A short
-event behind a truncated one can wait up to about 110 cycles.
+event that starts 1440 cycles behind a truncated one on its lane reaches its fit at cycle 1465 at the earliest,
+while the truncated event's hand-off can last until cycle 1509, so its fit can wait up to 45 cycles.
+
+Cycles of a lane
+~~~~~~~~~~~~~~~~
+
+The content of a cut list depends on how far the fit has come, so we fix the lane's cycles exactly. The reference
+model and the testbench predict every list from them, a cut one included. Cycle ``c`` of an event ends with edge
+``S + c``, and the lane sees each track two cycles after its transfer. In the table, ``a`` is the transfer offset
+of the last candidate (the 256th, or the track with ``trk_last``), ``N`` is the number of accepted tracks and
+``X`` the number of extra union writes, the sum of ``k - 1`` over the tracks that join ``k > 1`` separate roots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - sort starts
+     - ``a + 3``
+   * - edge building starts
+     - ``a + 24 + N``, or ``a + 22`` when ``N`` is 0
+   * - fit starts, ``F``
+     - ``a + 30 + 2N + X``, or ``a + 25`` when ``N`` is 0, and never before the cycle after the first cycle in which
+       the previous event's hand-off has ended
+   * - track ``j`` reaches the accumulate step
+     - ``F + 6 + k``, where ``k`` counts from 0 the find loop cycles that precede the one in which ``j``'s root is
+       found
+   * - a complete component is written and offered
+     - one cycle after the accumulate step of the track 8 indices past its last member
+   * - components still open after the last track
+     - written out one a cycle from the cycle after the last accumulate step, lowest register first, and each
+       offered in the cycle after it is written out
+   * - list taken
+     - two cycles after the last offer, or ``F + 2`` when ``N`` is 0
+
+The find loop starts in cycle ``F + 1`` and takes the tracks in index order. In each cycle it does one of the
+following, and a root track that comes next is never resolved in a cycle in which a walk ends:
+
+- With no walk in progress and a root track next, that track is resolved from its flag with no read. The walk of
+  the following track, if that one is no root, is launched in the same cycle.
+- With no walk in progress and a track that is no root next, its walk is launched by a read of its own entry.
+- With a walk in progress, the entry read in the cycle before arrives. If it names a root, the walk's track is
+  found, and the next track's walk is launched in the same cycle when the next track is no root. Otherwise the
+  loop reads the entry it names, which is one find step.
+
+A new component takes the lowest free open-component register, a closing register counting as free in the cycle
+it closes. The lane is cut in cycle 1420 when the list would be taken after it. The components offered up to
+cycle 1419 stay in the top-8 list and the rest are lost. A lane that has not started its fit by cycle 1420 clears
+the list, and a lane still in ingest at cycle 1421 is cut in cycle 1422 with an empty list. Note that a list taken
+in cycle 1420 is not cut, while one taken in cycle 1421 is flagged truncated although every component was offered.
+
+After the take in cycle ``T`` with ``V`` vertices, the header is handed to the output unit in cycle
+``T + 8 + 9V`` (``T + 5`` with no vertex), or one cycle after the lane's previous list has left the output unit,
+whichever is later. The vertex words follow one a cycle, and the lane's back phases are idle again from the cycle
+after the last one. A dropped track is counted when it is transferred at least three cycles before the header is
+handed over.
 
 Z sort
 ~~~~~~
@@ -213,7 +269,7 @@ any gap spans at most eight. The fit therefore sums in eight open-component regi
 unless ``j`` belongs to it, and it gives up its register in that cycle. When ``j``'s root is not open, ``j`` starts
 a component in a free register, and there always is one. A complete component is written to the accumulator once,
 at its root, and offered to the top-8 list. After the last track the open registers are written out one a cycle,
-in any order.
+lowest register first.
 
 The weight register feeds two-stage pipelined multipliers for ``w * z0`` and ``w * time``. The accumulate step,
 from an open-component register through the saturating adder and back, is a single-cycle loop beside the
@@ -399,11 +455,13 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
   time with the value it already holds (``pvf_vtx_out``), three clears of fields of a closed open-component
   register that an allocation always rewrites before use (``pvf_fit``), and the header word's clock gate on the
   inverted clock, which shows only for a core reset shorter than two clock periods, below the specified minimum.
-- No bench run puts a short event behind a truncated one on the same lane, because an event slow enough to be cut
-  delays the events behind it. The lane's own harness covered it during design, but that harness is not kept.
-- For a truncated event the bench checks that every vertex is an exact, ranked component of the event, but not
-  which subset survived the cut. Dropped counts of tracks after the 256th or after the deadline are checked as a
-  range, since the hand-off time is not seen at the ports.
+- The bench checks the dropped count of tracks after the 256th or after the deadline as a range, since the
+  hand-off time is not seen at the ports. The reference model counts them exactly from the hand-off cycle, and the
+  vector run checks that count bit-exactly for one event whose late tracks straddle its hand-off.
+- The bench and the model predict a cut list from the lane's cycles of this document. At the ports these cycles
+  are seen only through the lists of cut events (runs ``cut_then_short``, ``deadline`` and ``vectors``), so a fault
+  that moves a cycle without changing any cut list of those runs goes unseen. A change to the lane's timing that
+  the interface allows fails the bench until this document, the model and the bench follow it.
 - Not reached by the bench: saturation of the status counters, wrapping of ``EVENTS`` and of the event number,
   and ``test_mode`` in functional operation.
 - The block's Liberty views are written by the layout tool's timing-model writer, which leaves out exceptions
