@@ -848,7 +848,8 @@ def describe_take(event):
     cycles = event.cycles
     if not cycles.cut:
         return f"fit ends at cycle {cycles.take}"
-    return f"cut at cycle {cycles.take}, {len(cycles.completed())} of {len(event.finding.components)} components offered"
+    offered = len(cycles.completed())
+    return f"cut at cycle {cycles.take}, {offered} of {len(event.finding.components)} components offered"
 
 
 def write_vectors(directory):
