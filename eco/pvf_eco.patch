@@ -22,7 +22,7 @@ index 8e38a79..a8a9831 100644
      ]
    },
 diff --git a/doc/interface.rst b/doc/interface.rst
-index b6fb99d..a0edb8e 100644
+index b6fb99d..2ecd4a1 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -213,7 +213,8 @@ at once, and the rest of the event is taken at full rate and dropped.
@@ -62,9 +62,10 @@ index b6fb99d..a0edb8e 100644
       - 23:0 sum of the dropped counts of lists sent (saturating), 31:24 zero
  
 -``CTRL`` bit 0 is reserved for a weight-saturation enable. Reserved bits read as zero. A read or write of an
-+Reserved bits read as zero and writes to them are ignored. A read or write of an
- address not in the table, and a write to ``ID``, ``EVENTS`` or ``DROPPED``, completes with ``apb_pslverr`` high
- and changes nothing.
+-address not in the table, and a write to ``ID``, ``EVENTS`` or ``DROPPED``, completes with ``apb_pslverr`` high
+-and changes nothing.
++Reserved bits read as zero and writes to them are ignored. A read or write of an address not in the table, and a
++write to ``ID``, ``EVENTS`` or ``DROPPED``, completes with ``apb_pslverr`` high and changes nothing.
  
  Configuration writes
  ~~~~~~~~~~~~~~~~~~~~
@@ -103,8 +104,9 @@ index b6fb99d..a0edb8e 100644
 +   * - ``apb_rst_n`` alone
 +     - ``CTRL`` returns to 1. Events that start once the reset values have been taken, as for the windows, are
 +       saturated. An event already in progress uses either value.
-+   * - both
-+     - ``CTRL`` returns to 1 and the first event after the resets is saturated.
++   * - both, overlapping
++     - ``CTRL`` returns to 1 and the first event after the resets is saturated. Resets that do not overlap act one
++       after the other, as the rows above say.
 +
  Status reads
  ~~~~~~~~~~~~
