@@ -445,16 +445,61 @@ The project's own checks cover what the command does not measure:
 Each of these checks has a deliberate bad case under ``tests/`` on which it was seen to fail. Timing is flat, so
 flat timing across a hierarchy does not apply: the block has no hardened partition.
 
+Long runs
+~~~~~~~~~
+
+The sign-off takes at most twelve bench runs, 40 s together, and ``design.json`` holds twelve. The bench runs at
+127,000 to 157,000 ``core_clk`` cycles a second on one core (the ``workload`` run and the two status runs below),
+so 40 s cover about 5 million cycles. One wrap of ``EVENTS`` alone takes 65,536 lists at least 480 cycles apart,
+or 31.5 million cycles. Runs that do not fit stand in ``tb/long_runs.txt`` and are run by ``make bench-long``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic and what it reaches
+     - Cycles
+     - Time
+   * - ``status_truncated``
+     - 65,546 events of 256 accepted tracks, each cut at its deadline by a late last track. ``EVENTS`` bits 15:0
+       and the header's event number wrap, and ``EVENTS`` bits 31:16 saturate at 65,535.
+     - 43.4 million
+     - 342 s
+   * - ``status_dropped``
+     - 18,873 events of 256 accepted and 1,000 dropped tracks. ``DROPPED`` saturates at 16,777,215.
+     - 23.7 million
+     - 167 s
+   * - ``test_mode``
+     - the vector run, cut events, window changes, status reads, and core, APB and combined resets in traffic,
+       with ``test_mode`` high and ``scan_en`` low
+     - 24,000 when it passes
+     - under 1 s
+
+The ``test_mode`` run is short but fails (see the known gaps), and waits there for a free place in
+``design.json``. With ``test_mode`` high it also checks the reset bypass at the ports: ``trk_ready`` and
+``vtx_valid`` are low after the first ``core_clk`` edge of a core reset, and ``apb_pready`` is low on the first
+``apb_clk`` edge of an APB reset and high again on the first edge after it.
+
+The status runs read ``EVENTS`` or ``DROPPED`` on every list within three of a boundary and at the end, and
+compare each value with the lists seen. Each check was seen to fail on a copy of the RTL with the counter changed:
+``DROPPED`` wrapping, the truncated count wrapping, ``EVENTS`` bits 15:0 saturating, and the event number
+saturating. The figures are from the frozen RTL.
+
 Known gaps
 ~~~~~~~~~~
 
 These were found by the bench's authors, by the mutant draw or by reasoning, and are not yet closed.
 
-- Six mutants of the sign-off's draw survive, each shown by hand to change no port output under the interface's
-  rules: an MVA bit of the sorted store that nothing reads (``pvf_zsort``), a reload of the output buffer's slot
-  time with the value it already holds (``pvf_vtx_out``), three clears of fields of a closed open-component
-  register that an allocation always rewrites before use (``pvf_fit``), and the header word's clock gate on the
-  inverted clock, which shows only for a core reset shorter than two clock periods, below the specified minimum.
+- With ``test_mode`` high and ``scan_en`` low, every list leaves with the right header time and length but with
+  each word equal to the list's last word, so the ``test_mode`` run fails on its first list (lane 0 sends
+  ``3681ff5600064006`` nine times). The words of each result buffer in ``pvf_vtx_out`` have no load enable
+  besides their clock gate, and ``test_mode`` forces the gates open, so each word reloads the lane's hand-off data
+  on every cycle, and after a hand-off that data holds the last word. The other gated banks load under enables of
+  their own. On a copy of the RTL with the test pin of the buffer gates tied low, the ``test_mode`` run passes,
+  reset bypass included. The interface keeps ``test_mode`` low in functional mode, and no document states that
+  results hold with it high, but the block cannot run functional traffic in test mode.
+- Six mutants of the sign-off's draw survive. None changes a port output under the interface's rules, for the
+  reasons in the table below.
 - The bench checks the dropped count of tracks after the 256th or after the deadline as a range, since the
   hand-off time is not seen at the ports. The reference model counts them exactly from the hand-off cycle, and the
   vector run checks that count bit-exactly for one event whose late tracks straddle its hand-off.
@@ -462,10 +507,44 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
   are seen only through the lists of cut events (runs ``cut_then_short``, ``deadline`` and ``vectors``), so a fault
   that moves a cycle without changing any cut list of those runs goes unseen. A change to the lane's timing that
   the interface allows fails the bench until this document, the model and the bench follow it.
-- Not reached by the bench: saturation of the status counters, wrapping of ``EVENTS`` and of the event number,
-  and ``test_mode`` in functional operation.
+- The wrap of ``EVENTS`` and of the event number and the saturation of both status counters are reached only by
+  the long runs, outside the sign-off. The header's ``dropped`` field cannot reach its saturation at 65,535,
+  because drops are counted only up to the hand-off, by which at most about 1,530 tracks of an event have been
+  transferred.
 - The block's Liberty views are written by the layout tool's timing-model writer, which leaves out exceptions
   that end with ``-to``, so those views may be tighter than the block.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - Draw
+     - Change
+     - Why no port shows it
+   * - 11
+     - the clock of lane 0's header word gate in ``pvf_vtx_out`` inverted
+     - The word takes the same header half a cycle earlier. The difference shows only for a core reset shorter
+       than two clock periods, below the interface's minimum.
+   * - 31
+     - ``scatter_word[6]`` of lane 1 in ``pvf_zsort`` stuck at 1
+     - Bit 6 is an MVA bit, written to the sorted store and never read. Synthesis keeps the flop
+       ``g_lane[1].u_lane.u_zsort.scatter_word[6]``, since it drives the store's ``wd_in[6]``, but bits 19:0 of
+       every sorted store's ``rd_out`` have no load in the netlist.
+   * - 93
+     - ``slot_time`` of lane 0's buffer in ``pvf_vtx_out`` loaded on every hand-off word, not only the first
+     - Every word of a hand-off carries the same stamp, because the lane's ``back_record`` moves only when its next
+       event finishes or is cut, which the lane schedule puts after the hand-off (an assertion in
+       ``pvf_lane_ctrl``). Synthesis keeps the redundant term: the D input of every ``slot_time`` flop depends on
+       ``ho_valid`` and all four ``write_index`` bits (for bit 0 an OAI22 selected by their AND).
+   * - 96, 100, 109
+     - ``slot_sum_w`` (lane 0), ``slot_count`` (lane 0) and ``slot_sum_t`` (lane 2) in ``pvf_fit`` written in a
+       cycle of reset, fit start or cut
+     - The slot is closed in that cycle. A field is read only through a hit or a completion, which need an open
+       slot, and the allocation that opens a slot writes every field. Synthesis keeps the clear term in the
+       fields' D inputs.
+
+All runs of the bench, the ``test_mode`` run and the first millisecond of both long status runs were repeated on
+the sign-off's mutated netlist with each of the six selected, and ``status_truncated`` in full (65,546 cut events)
+with 96, 100 and 109. No run failed that passes on the unmutated netlist.
 
 RTL freeze
 ----------
