@@ -112,7 +112,7 @@ index b6fb99d..2ecd4a1 100644
  ~~~~~~~~~~~~
  
 diff --git a/model/pvf_model.py b/model/pvf_model.py
-index 36e94d2..f83f510 100644
+index 6f3cdfe..0dd25f1 100644
 --- a/model/pvf_model.py
 +++ b/model/pvf_model.py
 @@ -16,6 +16,7 @@ SLOT = 1536
@@ -150,7 +150,7 @@ index 36e94d2..f83f510 100644
          schedule = lane_schedule(finding, MAX_CANDIDATES - 1, splitting=splitting)
          for phase in phases:
              lengths[phase].append(schedule.lengths[phase])
-@@ -880,6 +881,10 @@ def write_vectors(directory):
+@@ -881,6 +882,10 @@ def write_vectors(directory):
          with open(os.path.join(directory, name), "w") as handle:
              handle.write("\n".join(lines) + "\n")
      print(f"{len(events)} events, {len(tracks_lines)} track lines, {len(expect_lines)} expected lines")
@@ -161,7 +161,7 @@ index 36e94d2..f83f510 100644
      for (name, _, _), event in zip(named, events):
          print(f"event {event.number} {name:26s} start {event.start:5d} accepted {event.accepted:3d} "
                f"dropped {event.dropped:3d} vertices {len(event.vertices)} {describe_take(event)}")
-@@ -912,7 +917,8 @@ def expect_file(tracks_path, out_path, zwin, twin, sat_en):
+@@ -913,7 +918,8 @@ def expect_file(tracks_path, out_path, zwin, twin, sat_en):
              offsets = []
      events = run_stream(entries, zwin, twin, sat_en)
  
@@ -171,7 +171,7 @@ index 36e94d2..f83f510 100644
      for event in events:
          lines.append(f"// event {event.number} lane {event.lane}, header at edge {event.words[0][0]}")
          lines += [f"{1 << 65 | last << 64 | word:017x}" for _, last, word in event.words]
-@@ -945,18 +951,28 @@ def hand_cases():
+@@ -946,18 +952,28 @@ def hand_cases():
  
      # saturation after every addition, with and without the weight cap
      tracks = [Track(32000, 0, 65535)] * 3
@@ -203,7 +203,7 @@ index 36e94d2..f83f510 100644
      # rounding toward zero and clipping
      vertex = find_vertices([Track(-5, -1, 384)]).vertices()[0]
      expect("negative mean", (vertex.sum_z, vertex.z(), vertex.sum_t, vertex.t()), (-2, -5, -1, -2))
-@@ -1085,7 +1101,7 @@ def main():
+@@ -1086,7 +1102,7 @@ def main():
      expect.add_argument("--out", required=True)
      expect.add_argument("--zwin", type=lambda text: int(text, 0), default=ZWIN_RESET)
      expect.add_argument("--twin", type=lambda text: int(text, 0), default=TWIN_RESET)
@@ -383,12 +383,21 @@ index 34d25e7..ffaddc1 100644
    );
  
    pvf_status_sync u_status_sync (
+diff --git a/tb/long_runs.txt b/tb/long_runs.txt
+index a0733d8..84b9f52 100644
+--- a/tb/long_runs.txt
++++ b/tb/long_runs.txt
+@@ -1,3 +1,3 @@
+ +test=status_truncated +watchdog_ns=80000000
+ +test=status_dropped +watchdog_ns=40000000
+-+test=test_mode
+++test=test_mode +cases=build/eco/src/tests/cases
 diff --git a/tb/pvf_eco_tests.svh b/tb/pvf_eco_tests.svh
 new file mode 100644
-index 0000000..07ed71e
+index 0000000..1009356
 --- /dev/null
 +++ b/tb/pvf_eco_tests.svh
-@@ -0,0 +1,209 @@
+@@ -0,0 +1,212 @@
 +  // WEIGHT SATURATION EVENTS
 +  // One isolated track at each weight about the cap (399, 400, 400, 400, 401, 401, 2048, 4095), with large z and
 +  // time so that the products show the weight too
@@ -429,14 +438,17 @@ index 0000000..07ed71e
 +    stimulus.shuffle(tracks);
 +  endfunction
 +
++  // Heavy events go to every lane, so that with the enable clear the top-8 lists see sums near the top of their width
 +  function automatic void send_cap_events();
 +    logic [63:0] tracks[$];
 +    cap_levels_event(tracks);
 +    send_event(tracks);
 +    cap_sums_event(tracks);
 +    send_event(tracks);
-+    stimulus.heavy_event(tracks);
-+    send_event(tracks);
++    repeat (NUM_LANES) begin
++      stimulus.heavy_event(tracks);
++      send_event(tracks);
++    end
 +    spread_event(tracks);
 +    send_event(tracks);
 +    send_workload(1);
@@ -709,7 +721,7 @@ index 7fd478e..3248687 100644
          end
      endfunction
 diff --git a/tb/pvf_tb.sv b/tb/pvf_tb.sv
-index a967bbd..2b18060 100644
+index 838b7e3..d226cd6 100644
 --- a/tb/pvf_tb.sv
 +++ b/tb/pvf_tb.sv
 @@ -181,6 +181,7 @@ module pvf_tb;
@@ -822,7 +834,7 @@ index a967bbd..2b18060 100644
      events = 0;
      tracks = {};
      for (int i = 0; i < 8192 && track_words[i][65]; i++) begin
-@@ -1464,6 +1472,7 @@ module pvf_tb;
+@@ -1466,6 +1474,7 @@ module pvf_tb;
        "apb": test_apb();
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();
