@@ -464,11 +464,11 @@ or 31.5 million cycles. Runs that do not fit stand in ``tb/long_runs.txt`` and a
      - 65,546 events of 256 accepted tracks, each cut at its deadline by a late last track. ``EVENTS`` bits 15:0
        and the header's event number wrap, and ``EVENTS`` bits 31:16 saturate at 65,535.
      - 43.4 million
-     - 342 s
+     - 333 to 342 s
    * - ``status_dropped``
      - 18,873 events of 256 accepted and 1,000 dropped tracks. ``DROPPED`` saturates at 16,777,215.
      - 23.7 million
-     - 167 s
+     - 167 to 187 s
    * - ``test_mode``
      - the vector run, cut events, window changes, status reads, and core, APB and combined resets in traffic,
        with ``test_mode`` high and ``scan_en`` low
@@ -483,7 +483,7 @@ The ``test_mode`` run is short but fails (see the known gaps), and waits there f
 The status runs read ``EVENTS`` or ``DROPPED`` on every list within three of a boundary and at the end, and
 compare each value with the lists seen. Each check was seen to fail on a copy of the RTL with the counter changed:
 ``DROPPED`` wrapping, the truncated count wrapping, ``EVENTS`` bits 15:0 saturating, and the event number
-saturating. The figures are from the frozen RTL.
+saturating. The figures are from two passes of the long runs on the frozen RTL, on a shared machine.
 
 Known gaps
 ~~~~~~~~~~
