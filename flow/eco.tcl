@@ -76,10 +76,19 @@ proc pin_net {block inst_name pin} {
     }
     return $net
 }
+# An input port feeds the logic through its port buffer, so new loads go behind it.
 proc port_net {block name} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no net on port $name" }
-    return [$bterm getNet]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT"} { return $net }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
 }
 proc resolve {block reference} {
     lassign $reference kind first second

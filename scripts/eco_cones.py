@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Edits that give a routed database the logic of a new synthesized netlist.
-
-Changed endpoints are found by comparing the two netlists: an endpoint (a register or clock gate input, a macro
-input or an output port) changes when the structure of its fan-in cone, down to register outputs, macro outputs,
-input ports and constants, differs between the base and the new netlist, or when it exists in the new netlist
-only. The cones of those endpoints are written out for flow/eco.tcl, which copies them into the database.
-"""
 
 import argparse
 import gzip
@@ -255,7 +248,7 @@ def tcl_word(text):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Cones of the endpoints that the new netlist changes, as odb edits")
     parser.add_argument("--base", required=True, help="synthesized netlist of the base revision")
     parser.add_argument("--eco", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--lef", nargs="+", required=True)
