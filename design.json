@@ -66,11 +66,11 @@
       "+test=isolated",
       "+test=apb",
       "+test=core_reset",
-      "+test=apb_reset",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+1",
       "+test=vectors",
-      "+test=cut_then_short"
+      "+test=cut_then_short",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,7 +77,7 @@ First round
        status read waited forever during a core reset.
      - The core loads the snapshot throughout its reset and after it, the APB side toggles once after its reset,
        and status reads during a core reset complete at once.
-     - ``test=apb_reset``, ``test=core_reset`` and ``test=reset_sweep``.
+     - ``test=apb`` (which ends with the APB reset cases), ``test=core_reset`` and ``test=reset_sweep``.
      - All three runs passed.
    * - R9
      - minor
@@ -151,6 +151,12 @@ core reset returned a value that no capture had written, because the core's ackn
 through the reset while the holding register kept its power-up content. The holding register now captures on
 every cycle of a core reset, so an acknowledge always hands over a captured value. ``test=reset_sweep`` passes
 from random start states since then.
+
+The ``test_mode`` run found a second one. With ``test_mode`` high and ``scan_en`` low every list left with each
+word equal to its last word (lane 0 sent ``3681ff5600064006`` nine times). The words of each result buffer in
+``pvf_vtx_out`` load under their clock gate alone, and ``test_mode`` held the gates open, so every word took the
+lane's hand-off data in every cycle. The gates' test enable is now ``scan_en``, so they open only in scan shift,
+and the run passes.
 
 Late change
 -----------

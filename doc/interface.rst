@@ -120,13 +120,13 @@ All inputs are driven by ``BUFx4_ASAP7_75t_L`` and every output loads 10 fF.
      - 1
      - both
      - south
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, which also opens the clock gates, 0 in functional mode
    * - ``test_mode``
      - in
      - 1
      - both
      - south
-     - bypasses the reset synchronizers and opens the clock gates, 0 in functional mode
+     - bypasses the reset synchronizers, 0 in functional mode
    * - ``scan_in``
      - in
      - 8

@@ -332,7 +332,8 @@ domain is in reset, so that gated banks see the reset edges. The minimum reset l
 covers the synchronizer, the gated banks and both crossings' handshakes with margin.
 
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
-``test_mode`` bypasses the reset synchronizers and forces the clock gates open.
+``test_mode`` bypasses the reset synchronizers, and ``scan_en`` forces the clock gates open. With ``test_mode``
+high and ``scan_en`` low the block gives the same results as in functional mode.
 
 Clock gates
 ~~~~~~~~~~~
@@ -469,14 +470,11 @@ or 31.5 million cycles. Runs that do not fit stand in ``tb/long_runs.txt`` and a
      - 18,873 events of 256 accepted and 1,000 dropped tracks. ``DROPPED`` saturates at 16,777,215.
      - 23.7 million
      - 167 to 187 s
-   * - ``test_mode``
-     - the vector run, cut events, window changes, status reads, and core, APB and combined resets in traffic,
-       with ``test_mode`` high and ``scan_en`` low
-     - 24,000 when it passes
-     - under 1 s
 
-The ``test_mode`` run is short but fails (see the known gaps), and waits there for a free place in
-``design.json``. With ``test_mode`` high it also checks the reset bypass at the ports: ``trk_ready`` and
+The ``test_mode`` run is short and stands in ``design.json`` with the other runs. It sends the vector run, cut
+events, window changes, status reads, and core, APB and combined resets in traffic, with ``test_mode`` high and
+``scan_en`` low, and checks every list against the model. With ``test_mode`` high it also checks the reset bypass
+at the ports: ``trk_ready`` and
 ``vtx_valid`` are low after the first ``core_clk`` edge of a core reset, and ``apb_pready`` is low on the first
 ``apb_clk`` edge of an APB reset and high again on the first edge after it.
 
@@ -490,14 +488,6 @@ Known gaps
 
 These were found by the bench's authors, by the mutant draw or by reasoning, and are not yet closed.
 
-- With ``test_mode`` high and ``scan_en`` low, every list leaves with the right header time and length but with
-  each word equal to the list's last word, so the ``test_mode`` run fails on its first list (lane 0 sends
-  ``3681ff5600064006`` nine times). The words of each result buffer in ``pvf_vtx_out`` have no load enable
-  besides their clock gate, and ``test_mode`` forces the gates open, so each word reloads the lane's hand-off data
-  on every cycle, and after a hand-off that data holds the last word. The other gated banks load under enables of
-  their own. On a copy of the RTL with the test pin of the buffer gates tied low, the ``test_mode`` run passes,
-  reset bypass included. The interface keeps ``test_mode`` low in functional mode, and no document states that
-  results hold with it high, but the block cannot run functional traffic in test mode.
 - Six mutants of the sign-off's draw survive. None changes a port output under the interface's rules, for the
   reasons in the table below.
 - The bench checks the dropped count of tracks after the 256th or after the deadline as a range, since the
@@ -553,6 +543,10 @@ The RTL was frozen at commit 1ddcb06, with ``NUM_LANES`` at 3. Synthesis then ga
 and the routed block has 63,551 cells. The outline of the floorplan section follows from that area and is fixed
 in the flow's settings. A later change to the RTL needs a reason from a report, a review or a failing test, given
 in its commit.
+
+One change followed. The ``test_mode`` run failed on the frozen RTL, because the output buffer's words relied on
+their clock gates alone and ``test_mode`` held the gates open. The gates' test enable is now ``scan_en``. The
+outline stays as frozen.
 
 Late change
 -----------

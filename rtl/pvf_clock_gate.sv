@@ -2,13 +2,13 @@
 module pvf_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic gated_clk
 );
 
   ICGx1_ASAP7_75t_L u_icg (
     .ENA  (enable),
-    .SE   (test_mode),
+    .SE   (scan_en),
     .CLK  (clk),
     .GCLK (gated_clk)
   );

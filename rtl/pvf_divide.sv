@@ -2,7 +2,7 @@
 module pvf_divide (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [3:0]  vertex_count,
 
@@ -32,7 +32,7 @@ module pvf_divide (
   pvf_clock_gate u_divider_gate (
     .clk       (clk),
     .enable    (load_valid || operand_valid || busy || finishing || rst),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (divider_clk)
   );
 

@@ -2,7 +2,7 @@
 module pvf_edges (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        abort,
   input  logic [8:0]  track_count,
@@ -35,7 +35,7 @@ module pvf_edges (
   pvf_clock_gate u_window_gate (
     .clk       (clk),
     .enable    (running || start || rst),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (window_clk)
   );
 

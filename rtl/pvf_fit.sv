@@ -2,7 +2,7 @@
 module pvf_fit (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        abort,
   input  logic [8:0]  track_count,
@@ -205,7 +205,7 @@ module pvf_fit (
   pvf_clock_gate u_slot_gate (
     .clk       (clk),
     .enable    (active || start || rst),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (slot_clk)
   );
 

@@ -4,7 +4,7 @@ module pvf_lane #(
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_first,
   input  logic        in_last,
@@ -90,7 +90,7 @@ module pvf_lane #(
   pvf_zsort u_zsort (
     .clk          (clk),
     .rst          (rst),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .start        (event_start),
     .candidate    (candidate),
     .in_data      (in_data),
@@ -134,7 +134,7 @@ module pvf_lane #(
   pvf_edges u_edges (
     .clk          (clk),
     .rst          (rst),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .start        (edges_start),
     .abort        (front_abort),
     .track_count  (track_count),
@@ -210,7 +210,7 @@ module pvf_lane #(
   pvf_fit u_fit (
     .clk          (clk),
     .rst          (rst),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .start        (fit_start),
     .abort        (front_abort),
     .track_count  (track_count),
@@ -258,7 +258,7 @@ module pvf_lane #(
   pvf_select u_select (
     .clk            (clk),
     .rst            (rst),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .clear          (list_clear),
     .offer_valid    (offer_valid),
     .offer_root     (offer_root),
@@ -279,7 +279,7 @@ module pvf_lane #(
   pvf_divide u_divide (
     .clk          (clk),
     .rst          (rst),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .start        (readback_start),
     .vertex_count (vertex_count),
     .load_valid   (load_valid),

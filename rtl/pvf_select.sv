@@ -2,7 +2,7 @@
 module pvf_select (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   // offers from the fit
   input  logic        clear,
@@ -34,7 +34,7 @@ module pvf_select (
   pvf_clock_gate u_list_gate (
     .clk       (clk),
     .enable    (offer_valid || clear || rst),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (list_clk)
   );
 

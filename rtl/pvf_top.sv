@@ -93,7 +93,7 @@ module pvf_top #(
     ) u_lane (
       .clk       (core_clk),
       .rst       (core_rst),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .in_valid  (in_valid[lane]),
       .in_first  (in_first),
       .in_last   (in_last),
@@ -121,7 +121,7 @@ module pvf_top #(
     .clk            (core_clk),
     .port_rst       (core_port_rst),
     .rst            (core_rst),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .cycle_count    (cycle_count),
     .ho_valid       (ho_valid),
     .ho_last        (ho_last),
@@ -196,10 +196,10 @@ module pvf_top #(
   );
 
   // SCAN
-  // The chains are stitched into the netlist, so the RTL leaves scan_in and scan_en unread.
+  // The chains are stitched into the netlist, so the RTL leaves scan_in unread.
   logic unused_scan;
 
-  assign unused_scan = ^{scan_en, scan_in};
+  assign unused_scan = ^scan_in;
   assign scan_out = '0;
 
 endmodule

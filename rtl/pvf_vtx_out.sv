@@ -5,7 +5,7 @@ module pvf_vtx_out #(
   input  logic                       clk,
   input  logic                       port_rst,        // clears the output flops one cycle ahead of rst
   input  logic                       rst,
-  input  logic                       test_mode,
+  input  logic                       scan_en,
   input  logic [11:0]                cycle_count,
   input  logic [NUM_LANES-1:0]       ho_valid,
   input  logic [NUM_LANES-1:0]       ho_last,
@@ -73,7 +73,7 @@ module pvf_vtx_out #(
       pvf_clock_gate u_word_gate (
         .clk       (clk),
         .enable    (rst || (ho_valid[lane] && write_index == 4'(word))),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .gated_clk (word_clk)
       );
 

@@ -2,7 +2,7 @@
 module pvf_zsort (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   // ingest
   input  logic        start,            // first track of an event
@@ -136,7 +136,7 @@ module pvf_zsort (
   pvf_clock_gate u_hist_gate (
     .clk       (clk),
     .enable    (start || count_valid || prefix_active || scatter_valid || rst),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (hist_clk)
   );
 
