@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 8e38a79..a8a9831 100644
+index 34b439a..74a5608 100644
 --- a/design.json
 +++ b/design.json
 @@ -55,7 +55,8 @@
@@ -12,17 +12,20 @@ index 8e38a79..a8a9831 100644
      ],
      "seconds": 40,
      "plusargs": [
-@@ -69,7 +70,7 @@
-       "+test=apb_reset",
+@@ -68,9 +69,9 @@
+       "+test=core_reset",
        "+test=both_resets +verilator+rand+reset+2 +verilator+seed+5",
        "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+1",
 -      "+test=vectors",
 +      "+test=saturation +cases=build/eco/src/tests/cases",
-       "+test=cut_then_short"
+       "+test=cut_then_short",
+-      "+test=test_mode"
++      "+test=test_mode +cases=build/eco/src/tests/cases"
      ]
    },
+   "spec": "doc/specification.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index b6fb99d..2ecd4a1 100644
+index 614835d..881dd35 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -213,7 +213,8 @@ at once, and the rest of the event is taken at full rate and dropped.
@@ -269,7 +272,7 @@ index 4faa209..28b2d34 100644
      end
    end
 diff --git a/rtl/pvf_fit.sv b/rtl/pvf_fit.sv
-index 89b053c..3b408a2 100644
+index f75f238..8341f0b 100644
 --- a/rtl/pvf_fit.sv
 +++ b/rtl/pvf_fit.sv
 @@ -6,6 +6,7 @@ module pvf_fit (
@@ -315,7 +318,7 @@ index 89b053c..3b408a2 100644
      weight_t <= sorted_rdata[47:32];
    end
 diff --git a/rtl/pvf_lane.sv b/rtl/pvf_lane.sv
-index 51ab9e7..8028847 100644
+index 9c1e391..5bc487b 100644
 --- a/rtl/pvf_lane.sv
 +++ b/rtl/pvf_lane.sv
 @@ -13,6 +13,7 @@ module pvf_lane #(
@@ -335,7 +338,7 @@ index 51ab9e7..8028847 100644
      .found_index  (found_index),
      .found_root   (found_root),
 diff --git a/rtl/pvf_top.sv b/rtl/pvf_top.sv
-index 34d25e7..ffaddc1 100644
+index c6f2b66..7f32242 100644
 --- a/rtl/pvf_top.sv
 +++ b/rtl/pvf_top.sv
 @@ -81,6 +81,7 @@ module pvf_top #(
@@ -383,15 +386,6 @@ index 34d25e7..ffaddc1 100644
    );
  
    pvf_status_sync u_status_sync (
-diff --git a/tb/long_runs.txt b/tb/long_runs.txt
-index a0733d8..84b9f52 100644
---- a/tb/long_runs.txt
-+++ b/tb/long_runs.txt
-@@ -1,3 +1,3 @@
- +test=status_truncated +watchdog_ns=80000000
- +test=status_dropped +watchdog_ns=40000000
--+test=test_mode
-++test=test_mode +cases=build/eco/src/tests/cases
 diff --git a/tb/pvf_eco_tests.svh b/tb/pvf_eco_tests.svh
 new file mode 100644
 index 0000000..1009356
@@ -721,7 +715,7 @@ index 7fd478e..3248687 100644
          end
      endfunction
 diff --git a/tb/pvf_tb.sv b/tb/pvf_tb.sv
-index 838b7e3..d226cd6 100644
+index ec888a4..72f94fc 100644
 --- a/tb/pvf_tb.sv
 +++ b/tb/pvf_tb.sv
 @@ -181,6 +181,7 @@ module pvf_tb;
@@ -834,8 +828,8 @@ index 838b7e3..d226cd6 100644
      events = 0;
      tracks = {};
      for (int i = 0; i < 8192 && track_words[i][65]; i++) begin
-@@ -1466,6 +1474,7 @@ module pvf_tb;
-       "apb": test_apb();
+@@ -1469,6 +1477,7 @@ module pvf_tb;
+       end
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();
 +      "saturation": test_saturation();
