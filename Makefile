@@ -2,7 +2,7 @@ include flow/settings.mk
 include tools/tools.mk
 
 VARIANT ?= base
-BUILD ?= build/$(VARIANT)
+BUILD = build/$(VARIANT)
 BASE_BUILD = build/base
 
 # The ECO revision is synthesized from a patched copy of the sources, which eco-src writes.

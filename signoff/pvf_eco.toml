@@ -15,8 +15,8 @@ gds = "build/$variant/final/pvf_top.gds"
 [frozen]
 start = "build/base/final/pvf_top.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["*saturate*"]
-reason = "the five flops of the late change are new sinks of existing clock leaves"
+except = ["*saturate*", "_077842_", "_078017_", "_078018_", "_078026_"]
+reason = "the five flops of the late change are new sinks of existing clock leaves, and the four gates of the old CTRL read path to apb_prdata[0] drive nothing once the patched cone takes their place, so the stage removes them"
 
 [[goal]]
 figure = "eco_cells_changed"
