@@ -255,9 +255,15 @@ include tools/equiv.mk
 SIGNOFF_CONFIG = signoff/pvf.toml
 CI_OUT = build/ci
 
-.PHONY: bench ci
+.PHONY: bench bench-quick bench-long ci
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The same runs on the team's simulator, and the status-counter runs that take minutes each
+bench-quick:
+	BENCH_VERILATE="$(BENCH_VERILATE)" tb/run.sh build/bench-quick
+bench-long:
+	BENCH_VERILATE="$(BENCH_VERILATE)" tb/run.sh build/bench-long "" tb/long_runs.txt
 
 # CONTINUOUS INTEGRATION
 # Function and mutants first, then the flow through placement with its checks, equivalence of the placed netlist,
