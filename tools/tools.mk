@@ -19,3 +19,7 @@ CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)
 # Repair on extracted wires, sourced by flow/route.tcl after detailed routing
 ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
 export CTS_TOOL_OPTIONS ROUTED_REPAIR_HOOK
+
+# TESTBENCH RUNNER
+# tb/run.sh builds the bench with this command, which takes Verilator's options.
+BENCH_VERILATE = poppy verilate
