@@ -25,7 +25,7 @@ FLOW_SDC = constraints/pvf_func.sdc
 SHIFT_SDC = constraints/pvf_shift.sdc
 export BUILD SYNTH_DIR NETLIST LOGS DESIGN_FILES FLOW_SDC SHIFT_SDC
 
-.PHONY: all synth floorplan place cts route final views picture power_sources clock_report path_groups check check_flow check_floorplan test_checks early versions clean FORCE
+.PHONY: all synth floorplan place cts route final views picture eco-picture power_sources clock_report path_groups check check_flow check_floorplan test_checks early versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -146,6 +146,15 @@ doc/images/pvf_layout.png: $(FINAL)/$(DESIGN_TOP).def scripts/layout_picture.tcl
 	$(call draw_picture,$<)
 doc/images/pvf_placed.png: $(BUILD)/place.def scripts/layout_picture.tcl scripts/picture_scale.py
 	$(call draw_picture,$<)
+
+# The ECO revision, with the cells of the change marked
+eco-picture: doc/images/pvf_eco_layout.png
+doc/images/pvf_eco_layout.png: build/eco/final/$(DESIGN_TOP).def scripts/layout_picture.tcl scripts/picture_scale.py
+	@mkdir -p $(@D) build/eco/logs
+	PICTURE_DEF=$< PICTURE_FILE=build/eco/$(@F) PICTURE_MARK="eco_* *saturate*" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -log build/eco/logs/7_$(basename $(@F)).log scripts/layout_picture.tcl > /dev/null
+	klayout -zz -rd source=build/eco/$(@F) -rd marks=build/eco/$(@F).marks -rd width=$(PICTURE_WIDTH) -rd out=$@ \
+	  -r scripts/picture_scale.py
 
 # POWER SOURCES: feed points of the bumps on the M9 straps, for the sign-off drop analysis
 power_sources: $(FINAL)/$(DESIGN_TOP).def
