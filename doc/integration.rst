@@ -5,13 +5,49 @@ Cordierite-PVF is delivered as a hard block with its own power grid up to M9. Th
 must provide and what it can rely on. The ports, registers and reset behaviour are specified in the interface
 document (*Cordierite-PVF interface*).
 
+Revisions
+---------
+
+The block is delivered in two revisions with the same outline, pins, macros, clock tree and placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - function
+     - as specified
+     - tracks above 100 GeV count as 100 GeV in all three sums while ``CTRL`` bit 0 is set
+   * - ``CTRL`` bit 0
+     - reserved, reads 0, writes ignored
+     - weight-saturation enable, read/write, resets to 1
+   * - built by
+     - ``make`` (``VARIANT=base``)
+     - ``make eco``: the base build, then the patch in ``eco/`` and the ECO stage on the base's routed database
+   * - cells after layout (taps and fill aside)
+     - 63,348
+     - 63,462 (118 added, 4 removed, none moved or resized)
+   * - scan chains
+     - eight, as below
+     - the same eight, chain 1 two flops longer and chains 3, 6 and 7 one flop longer
+   * - views
+     - ``build/base/views``
+     - ``build/eco/views``
+
+The ECO revision's timing views differ from the base's only on paths through the new logic: the enable's paths,
+the sorted store's read data into the weight registers, and ``apb_prdata[0]``. The port budgets are met in both,
+as the run records show. Software can tell the revisions apart by ``CTRL`` after an APB reset: 0 in
+the base revision and 1 in the ECO revision. Commissioning silicon takes the base revision.
+
 Views
 -----
 
-``make`` builds the hand-off views of the base revision under ``build/base/views``: GDS, abstract LEF, Liberty at
-the slow and fast corners, the routed netlist, SPEF at each corner and the SDC of each mode. The late change builds
-the same set under ``build/eco/views``. The macros' Liberty is typical only and carries a 10% derate inside the
-block, so the block's own Liberty is an estimate at the macro paths.
+``make`` builds the hand-off views of the base revision under ``build/base/views`` and ``make eco`` those of the
+ECO revision under ``build/eco/views``: GDS, abstract LEF, Liberty at the slow and fast corners, the routed
+netlist, SPEF at each corner, the SDC of each mode (``pvf_top_func.sdc``, ``pvf_top_shift.sdc``) and the pin order
+file. The macros' Liberty is typical only and carries a 10% derate inside the block, so the block's own Liberty
+is an estimate at the macro paths.
 
 Clocks and resets
 -----------------

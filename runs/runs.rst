@@ -117,3 +117,25 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,068.7
      - 63,837
      - 08-final-signoff
+   * - make signoff after the clock gates moved to scan_en
+     - f982d70
+     - sign-off, PASS, own checks pass
+     - +67.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 10,020.5
+     - 63,348
+     - 09-scan-enable-signoff
+   * - ECO revision, same make signoff
+     - f982d70
+     - sign-off, PASS, own checks pass
+     - +67.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 10,031.7
+     - 63,462
+     - 10-eco-signoff
