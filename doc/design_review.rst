@@ -107,8 +107,9 @@ Second round
        waited for its slot, or while its readback after a cut still used the accumulator and top-8 list.
      - The next event's fit waits for the previous hand-off, and its hand-off waits until the previous list has
        been sent.
-     - ``test=isolated`` (a short event right behind a truncated one) and ``test=short``.
-     - ``test=short`` passed. No bench run yet puts a short event behind a truncated one on the same lane.
+     - ``test=cut_then_short`` (a short event right behind a truncated one) and ``test=short``.
+     - ``test=short`` passed, and ``test=cut_then_short`` puts one-track and short events right behind cut ones on
+       the same lane, each list exact and in its slot.
    * - C2
      - serious
      - An asynchronously asserted reset reached synchronous-reset flops with the skew of its tree, so a vertex
@@ -183,14 +184,14 @@ were found in what surrounds the RTL.
        sign-off configuration named, so the crossing check would fail it.
      - The ECO configuration lists it as a qualified crossing, loaded with the windows.
      - Sign-off crossing check of the ECO revision.
-     - open
+     - ECO sign-off (run 10): crossings passed, one qualified crossing from ``u_apb_regs.saturate_enable``.
    * - E2
      - serious
      - The ``CTRL`` read path ends at the output ``apb_prdata[0]`` without a register. An ECO that copies only the
        cones of changed registers would read ``CTRL`` as 0 while the enable is 1.
      - Changed outputs are copied like changed registers.
      - Equivalence of the ECO netlist with the patched RTL, and a ``CTRL`` read after an APB reset.
-     - open
+     - Run 10: equiv proved ``apb_prdata[0]`` with all 101 outputs, and ``test=saturation`` reads ``CTRL`` after each reset.
    * - E3
      - serious
      - With the enable on from reset, the base bench's register checks (``CTRL`` reads 0, also after writing all
@@ -198,7 +199,7 @@ were found in what surrounds the RTL.
        the base revision with the enable clear.
      - The patched bench and model follow the enable. A run clears ``CTRL`` first and checks the base vectors.
      - ECO bench runs, on the RTL and the routed netlist.
-     - open
+     - ``test=saturation`` passed in run 10, with the cleared enable matching the base revision's expected vectors.
    * - E4
      - minor
      - No run made a weight of exactly 400 or 401, and only a ``CTRL`` write during a fit shows whether
@@ -206,23 +207,23 @@ were found in what surrounds the RTL.
      - Directed tracks at pt 6399 to 6431 and 65535 in one component, and ``CTRL`` toggled during full events,
        each list equal to the all-capped or the all-uncapped result.
      - ECO bench runs.
-     - open
+     - ``test=saturation`` passed. A copy of the RTL whose ``saturate`` loads every cycle failed it.
    * - E5
      - minor
      - The plan had the new flops both behind their neighbours' clock gate and on ungated leaves.
      - Each new flop takes an ungated leaf of its own clock, as its RTL has no gate.
      - Clock report of the ECO revision and the frozen check.
-     - open
+     - Run 10: frozen passed with the five flops as the only clock-tree changes, and the clock report passed.
    * - E6
      - minor
      - Resets that do not overlap leave the core's copy at its old value until the toggle after the APB reset.
      - The specification states the case and asks for overlapping resets at power-up.
      - ECO bench run with a core reset, then an APB reset later.
-     - open
+     - ``test=saturation`` (core reset, then an APB reset 300 ns later) passed.
    * - E7
      - minor
      - The new short paths into the flops (``saturate`` to ``weight``, the new scan hops) can miss hold at FF,
        where the base block's worst hold slack is about 11 ps.
      - The ECO's repair is limited to its own endpoints, and its hold buffers count in the 400-cell budget.
      - ECO sign-off timing at FF in both modes.
-     - open
+     - Run 10: hold +3.8 ps at FF, as in the base revision. The ECO's repair added one buffer and no hold cell.

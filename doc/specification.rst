@@ -546,7 +546,7 @@ in its commit.
 
 One change followed. The ``test_mode`` run failed on the frozen RTL, because the output buffer's words relied on
 their clock gates alone and ``test_mode`` held the gates open. The gates' test enable is now ``scan_en``. The
-outline stays as frozen.
+outline stays as frozen. Synthesis now gives 57,210 cells and the routed block has 63,348 (run 09).
 
 Late change
 -----------
@@ -639,7 +639,9 @@ cells beside each lane's fit unit and sorted store, joins the new flops to clock
 the changed nets incrementally, repairs only what the change broke and fills again. Macros, the clock tree and
 the base placement are frozen. At most 400 cells may be added or moved. About 120 cells are expected: 12
 multiplexer gates and a compare of about 10 gates in each lane, five flops with their load multiplexers, the
-``CTRL`` read path, and buffers for the enable's nets to the three lanes.
+``CTRL`` read path, and buffers for the enable's nets to the three lanes. The stage added 118 cells (112
+copied gates, the five flops and one buffer), moved and resized none, and removed the four gates of the old
+``CTRL`` read path (run 10).
 
 The figures before and after the change come from the same timing script run on both databases. The compare
 ``w > 400`` could be written ``w >= 400`` with the same result, since a weight of 400 is replaced by 400, so a
