@@ -303,6 +303,19 @@ dict for {name clock_port} $new_registers {
 }
 global_connect
 
+# Only the cells of the change move: every other placed cell is locked around the legalization.
+proc place_new_cells {block new_names} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
 # PLACEMENT
 # Each gate starts at the mean place of the pins it connects to, new cells following each other in a few rounds,
 # and is then legalized with every other cell locked.
@@ -343,17 +356,9 @@ for {set round 0} {$round < 20} {incr round} {
 }
 foreach gate $new_gates { $gate setPlacementStatus PLACED }
 
-set locked {}
 set new_names {}
 foreach inst $new_cells { dict set new_names [$inst getName] 1 }
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+place_new_cells $block $new_names
 check_placement -verbose
 
 # ROUTING
@@ -417,15 +422,7 @@ foreach name [dict keys [net_names $block]] {
     if {![dict exists $nets_before_repair $name]} { dict set touched_nets $name 1 }
 }
 puts "eco: repair added [llength $repair_cells] cells"
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+place_new_cells $block $new_names
 destroy_wires $block [dict keys $touched_nets]
 global_route -end_incremental
 estimate_parasitics -global_routing
