@@ -56,6 +56,26 @@ What stays open is listed in the specification's known gaps: six mutants that no
 there), dropped counts checked as a range, and the long status runs, which run outside the sign-off
 (`make bench-long`). Hold at FF has 3.8 ps of margin in both revisions.
 
+## Release 1.0
+
+Release 1.0 is commit e33844d. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it built both
+revisions and ran the sign-off command's release bars on each, with nothing open:
+
+| Revision | Configuration | Verdict |
+|---|---|---|
+| base | `signoff/pvf.toml` | SIGNOFF PASS pvf-base: 29 passed, the record check included |
+| ECO | `signoff/pvf_eco.toml` | SIGNOFF PASS pvf-eco: 30 passed, frozen and record included |
+
+Every own check passed on both revisions in that run, and the target ended with exit 0. The figures in the
+targets table are those of runs 09 and 10, which the release run matched within the record's 2%. The one later
+commit that touches a script (f789669, the ECO stage's placement as one procedure) leaves the ECO revision's final
+DEF byte for byte the same. `.ci/run` passed on a fresh clone of e33844d with an empty HOME in 10.3 minutes on
+four threads.
+
+Closed: every target of the specification in both revisions, the ECO within its 400-cell budget, and the bench
+gaps of the short event behind a cut one, the content of a cut list, `test_mode` in traffic, and the status
+counters' saturation and wrap. Open: the points of the specification's known gaps named above.
+
 ## Building and checking
 
 | Command | What it does |
