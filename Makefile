@@ -136,25 +136,23 @@ $(BUILD)/reports/final_%.txt: $(FINAL)/$(DESIGN_TOP).def flow/final_timing.tcl c
 # show, and KLayout scales the picture down.
 PICTURE_WIDTH ?= 800
 picture: doc/images/pvf_layout.png doc/images/pvf_placed.png
+# $(call draw_picture,DEF,BUILD FOLDER[,CELLS TO MARK])
 define draw_picture
-	@mkdir -p $(@D) $(LOGS)
-	PICTURE_DEF=$(1) PICTURE_FILE=$(BUILD)/$(@F) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
-	  -log $(LOGS)/7_$(basename $(@F)).log scripts/layout_picture.tcl > /dev/null
-	klayout -zz -rd source=$(BUILD)/$(@F) -rd width=$(PICTURE_WIDTH) -rd out=$@ -r scripts/picture_scale.py
+	@mkdir -p $(@D) $(2)/logs
+	PICTURE_DEF=$(1) PICTURE_FILE=$(2)/$(@F) $(if $(3),PICTURE_MARK="$(3)") QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -log $(2)/logs/7_$(basename $(@F)).log scripts/layout_picture.tcl > /dev/null
+	klayout -zz -rd source=$(2)/$(@F) $(if $(3),-rd marks=$(2)/$(@F).marks) -rd width=$(PICTURE_WIDTH) -rd out=$@ \
+	  -r scripts/picture_scale.py
 endef
 doc/images/pvf_layout.png: $(FINAL)/$(DESIGN_TOP).def scripts/layout_picture.tcl scripts/picture_scale.py
-	$(call draw_picture,$<)
+	$(call draw_picture,$<,$(BUILD))
 doc/images/pvf_placed.png: $(BUILD)/place.def scripts/layout_picture.tcl scripts/picture_scale.py
-	$(call draw_picture,$<)
+	$(call draw_picture,$<,$(BUILD))
 
 # The ECO revision, with the cells of the change marked
 eco-picture: doc/images/pvf_eco_layout.png
 doc/images/pvf_eco_layout.png: build/eco/final/$(DESIGN_TOP).def scripts/layout_picture.tcl scripts/picture_scale.py
-	@mkdir -p $(@D) build/eco/logs
-	PICTURE_DEF=$< PICTURE_FILE=build/eco/$(@F) PICTURE_MARK="eco_* *saturate*" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit -log build/eco/logs/7_$(basename $(@F)).log scripts/layout_picture.tcl > /dev/null
-	klayout -zz -rd source=build/eco/$(@F) -rd marks=build/eco/$(@F).marks -rd width=$(PICTURE_WIDTH) -rd out=$@ \
-	  -r scripts/picture_scale.py
+	$(call draw_picture,$<,build/eco,eco_* *saturate*)
 
 # POWER SOURCES: feed points of the bumps on the M9 straps, for the sign-off drop analysis
 power_sources: $(FINAL)/$(DESIGN_TOP).def
