@@ -379,6 +379,153 @@ The macros have 1,119 input pins that need 50 ps of hold at every corner. At abo
 5,600 cells or 550 um2, which the gap between the placed 56.6% and the checked ceiling of 70% holds. The routed
 block has about 2,800 hold buffers.
 
+Release 1.0 signed off with 3.8 ps of hold at FF, at the raw stores' write data from the track bus. The flow
+repaired hold to 5 ps on its own extraction, which reads up to 1.4 ps better than the sign-off's, and the macros'
+50 ps hold requirement comes from a typical view that is read unchanged at FF. From release 1.1 the flow repairs
+hold to 12 ps (the 10 ps target and 2 ps for the extraction gap), and in the flow only, the macros' clock pins
+carry 5 ps more hold uncertainty than the clock (10% of the typical requirement, as the macros' delays carry a 10%
+derate), so a path into a macro ends with at least 15 ps on the flow's figures.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the base revision carries spare cells, so that a late change or a fix found on silicon can be
+made in metal alone: the same cells in the same places, with only wiring changed. The mix and the places follow
+from the late changes the block can expect:
+
+- a change at a lane's fit input, such as the weight cap of the late change section: a compare with a constant
+  and a 12-bit multiplexer ahead of ``weight``, with one flop loaded when the fit starts. A trial mapping of that
+  expression onto the types below gave 27 gates a lane: 9 AND2, 4 OR2, 5 NAND2, 1 NOR2, 4 inverters, 1 AOI21
+  and 3 OAI21. Mapped onto NAND2, NOR2, AOI21, OAI21 and inverters alone it took 39.
+- one more configuration bit: a flop with its write decode and read-back path in ``pvf_apb_regs``, and a flop with
+  its load multiplexer in ``pvf_cfg_sync``.
+- a fix in the vertex output unit's words or handshake.
+- a gate or an inverter anywhere else in the standard-cell area, to mend a polarity or a missing term.
+
+Each lane's group holds the lane's change twice over, and the other groups hold their change at least twice.
+
+.. list-table:: Spares a group (all RVT, ``_ASAP7_75t_R``)
+   :header-rows: 1
+
+   * - Type
+     - Lane (each of 3)
+     - APB registers
+     - Configuration synchronizer
+     - Vertex output
+     - Spread (each point)
+   * - ``SDFHx1`` scan flop
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+   * - ``AND2x2``
+     - 20
+     - 4
+     - 2
+     - 4
+     - 0
+   * - ``OR2x2``
+     - 10
+     - 4
+     - 2
+     - 4
+     - 0
+   * - ``NAND2x1``
+     - 12
+     - 4
+     - 4
+     - 4
+     - 1
+   * - ``NOR2x1``
+     - 12
+     - 4
+     - 2
+     - 4
+     - 1
+   * - ``INVx1``
+     - 16
+     - 4
+     - 2
+     - 4
+     - 1
+   * - ``AOI21x1``
+     - 6
+     - 4
+     - 2
+     - 2
+     - 1
+   * - ``OAI21x1``
+     - 8
+     - 4
+     - 2
+     - 2
+     - 1
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 2 each
+     - 0
+     - 0
+     - 2 each
+     - 0
+   * - ``BUFx2``
+     - 2
+     - 1
+     - 1
+     - 2
+     - 1
+   * - ``HB1xp67`` hold buffer
+     - 4
+     - 2
+     - 2
+     - 2
+     - 0
+   * - ``TIELOx1``, one for each 16 tied inputs or fewer
+     - 12
+     - 5
+     - 3
+     - 4
+     - 1
+
+Groups and places. The spares are made after the first global placement, before the scan chains are stitched,
+at places the flow finds by query from that placement:
+
+- lane ``N``: centred halfway between the lane's ``u_fit.weight`` registers and the read-data pins of its sorted
+  store, but at least 8 um from any macro, so that the macro pins keep their room for hold buffers.
+- APB registers and configuration synchronizer: at the centre of the unit's registers.
+- vertex output: at the centre of the ``u_vtx_out`` registers.
+- spread: a grid of points 36 um apart in x and 34 um apart in y over the core, each point outside the macros and
+  their halos.
+
+Each group is laid in a box about 20 by 12 um round its centre (8 by 6 um for a spread point), and detailed
+placement legalizes it with the rest of the design. Spares are named ``spare_GROUP_TYPE_N``, their tie cells
+``spare_GROUP_tie_N``.
+
+Inputs and connections. Every input of a spare gate, and the data input of a spare flop, is tied low through a
+tie cell of its own group, so a spare draws only leakage. Gate outputs stay open. The spare flops are wired like
+every other flop in the base revision: the clock pin on an ungated leaf of its unit's clock (``apb_clk`` for the
+APB group, ``core_clk`` for the others), scan enable on ``scan_en``, and scan input and output in the chains,
+which are stitched with them. A change then only rewires a spare flop's data input and output, so the clock tree
+and the chains stay as they are: the clock-tree check of a later change sees the same sinks, and the scan-shift
+check sees the same chains. In the base revision the trees have ten more ``core_clk`` sinks and two more
+``apb_clk`` sinks, and the chains twelve more flops.
+
+Kept, never used. The spare gates, their tie cells and the tie nets are marked don't-touch when they are made,
+so repair neither sizes, buffers nor removes them. The spare flops are left free through the clock tree, whose
+builder stops on a don't-touch sink, and are marked don't-touch after it. No repair step takes a spare for its own
+use: the router's repair adds new cells only.
+
+Cost. Each lane group has 96 spares and 12 tie cells, the APB group 33 and 5, the synchronizer's 21 and 3, the
+vertex output's 34 and 4, and each spread point 6 and 1. With about 20 spread points that is about 560 cells and
+50 um2: 0.5% of the cell area and 0.2 points of utilization, with twelve more sinks and chain flops. The run
+record gives the measured figures. The placement check holds the count of each type in
+each group, each lane group's distance from its fit unit and sorted store, and the spread over the grid.
+
+A change made from spares. Its cones are synthesized from the changed RTL onto the spare types alone, and each
+gate is then given the nearest free spare of its type, in rounds from the cone's fixed pins inwards. A spare's
+tied inputs leave their tie net and join the cone's nets; the endpoint pins leave their old drivers, which stay in
+place with open outputs. Only the changed nets are routed, and the supply mesh on M8 and M9 and the vias between
+them may not change.
+
 Power grid
 ~~~~~~~~~~
 
@@ -642,6 +789,14 @@ multiplexer gates and a compare of about 10 gates in each lane, five flops with 
 ``CTRL`` read path, and buffers for the enable's nets to the three lanes. The stage added 118 cells (112
 copied gates, the five flops and one buffer), moved and resized none, and removed the four gates of the old
 ``CTRL`` read path (run 10).
+
+Release 1.1 makes the change in metal alone, from the spares of the base revision (floorplan section). The
+stage synthesizes the same cones again onto the spare types only, gives each gate the nearest free spare of its
+type and each new flop a spare flop of its clock in its unit's group, rewires their inputs and outputs, and routes
+only the nets whose pins changed. No cell is added, moved, resized or removed: the four gates of the old ``CTRL``
+read path and any other displaced driver stay in place with open outputs. Fill stays as it is. The supply layers
+M8 and M9 and the via layer between them are held, and the run record counts the shapes that changed on every
+other layer. If the change does not fit the spares, the spare plan of the base revision changes, never the rule.
 
 The figures before and after the change come from the same timing script run on both databases. The compare
 ``w > 400`` could be written ``w >= 400`` with the same result, since a weight of 400 is replaced by 400, so a
