@@ -56,12 +56,12 @@ $(HASHES)/place.sum: $(BUILD)/floorplan.odb FORCE
 CTS_INPUTS = $(BUILD)/place.odb $(FLOW_SDC) flow/setup.tcl flow/cts.tcl flow/find_loop.tcl
 $(HASHES)/cts.sum: $(BUILD)/place.odb FORCE
 	$(call content_hash,$(CTS_INPUTS),"$(CTS_ROOT_BUFFER)" "$(CTS_BUFFERS)" "$(CTS_CLUSTER_SIZE)" \
-	  "$(CTS_CLUSTER_DIAMETER)" "$(CTS_TOOL_OPTIONS)" "$(CTS_MACRO_BUFFER)" "$(SETUP_MARGIN)" "$(HOLD_MARGIN)")
+	  "$(CTS_CLUSTER_DIAMETER)" "$(CTS_TOOL_OPTIONS)" "$(CTS_MACRO_BUFFER)" "$(SETUP_MARGIN)" "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)")
 
 ROUTE_INPUTS = $(BUILD)/cts.odb $(FLOW_SDC) flow/setup.tcl flow/route.tcl flow/find_loop.tcl $(ROUTED_REPAIR_HOOK)
 $(HASHES)/route.sum: $(BUILD)/cts.odb FORCE
 	$(call content_hash,$(ROUTE_INPUTS),"$(GRT_LAYERS)" "$(GRT_ADJUSTMENT)" "$(ROUTE_SETUP_LIMIT)" \
-	  "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" "$(HOLD_MARGIN)" "$(ROUTED_REPAIR_HOOK)")
+	  "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ROUTED_REPAIR_HOOK)")
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -242,7 +242,7 @@ eco:
 ifeq ($(VARIANT),eco)
 $(HASHES)/route.sum: $(NETLIST) FORCE
 	$(call content_hash,$(ECO_INPUTS),"$(GRT_LAYERS)" "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" \
-	  "$(HOLD_MARGIN)" "$(ECO_CELLS_MAX)")
+	  "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ECO_CELLS_MAX)")
 $(BUILD)/fill.odb:
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	python3 scripts/eco_cones.py --base $(BASE_BUILD)/synth/$(DESIGN_TOP).v --eco $(NETLIST) \

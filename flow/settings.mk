@@ -78,8 +78,10 @@ CTS_MAX_SKEW ?= 30
 # Leaf buffer of each macro, sized for its 25 fF clock pins
 CTS_MACRO_BUFFER ?= BUFx8_ASAP7_75t_L
 SETUP_MARGIN ?= 10
-# The macros need 50 ps of hold at every corner. A small margin covers the routed wires to come.
-HOLD_MARGIN ?= 5
+# Hold is repaired to the 10 ps target plus 2 ps, the most by which the flow's extraction has read hold better
+# than the sign-off's. The macros' clock pins carry 5 ps of hold uncertainty above the clock's 8 ps.
+HOLD_MARGIN ?= 12
+MACRO_HOLD_UNCERTAINTY ?= 13
 
 # ROUTING
 # M1 holds the cell pins only, so signals route on M2 to M7 and reach M1 through the pins.

@@ -35,6 +35,10 @@ proc read_flow_constraints {sdc_file} {
     # Shift mode times hold from the reset pins into the first stage of their synchronizers, which the functional
     # constraints cut, so the flow times it too and pads that path for both modes.
     unset_path_exceptions -hold -from [get_ports {core_rst_n apb_rst_n}]
+    # The macros' 50 ps hold requirement comes from a typical view, read unchanged at FF. Their clock pins get
+    # more hold uncertainty than the clock, in the flow only, so repair leaves those paths a margin of their own.
+    set macro_clock_pins [get_pins -quiet {*u_ram/clk *u_ram/rclk *u_ram/wclk}]
+    if {[llength $macro_clock_pins]} { set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $macro_clock_pins }
 }
 
 if {![info exists ::sdc_file]} {
