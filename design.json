@@ -55,7 +55,9 @@
     "inc": [],
     "data": [
       "tests/cases/vectors_tracks.hex",
-      "tests/cases/vectors_expect.hex"
+      "tests/cases/vectors_expect.hex",
+      "tests/cases/cut_hub_tracks.hex",
+      "tests/cases/cut_hub_expect.hex"
     ],
     "seconds": 40,
     "plusargs": [

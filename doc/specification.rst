@@ -230,6 +230,29 @@ whichever is later. The vertex words follow one a cycle, and the lane's back pha
 after the last one. A dropped track is counted when it is transferred at least three cycles before the header is
 handed over.
 
+As an example, take an event of twelve accepted tracks in one z bin, with the last one transferred at offset 1341.
+Track 6 is a hub that joins the separate roots 1, 2, 3 and 5, so ``X`` is 3. Track 4 hangs below root 3, track 9
+below root 7, and tracks 0, 8, 10 and 11 stand alone. The fit starts in cycle 1341 + 30 + 24 + 3 = 1398. The vector
+run plays this event after a core reset and compares its list bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1399 to 1411
+     - find loop: track 4 takes two steps, and roots 7 and 10 each wait one cycle behind a walk that ends
+   * - 1404 to 1416
+     - accumulate steps of tracks 0 to 11
+   * - 1414
+     - root 0 offered, closed at track 8, which takes its register 0 in the same cycle
+   * - 1417 to 1421
+     - registers 0 to 4 written out, with roots 8, 1, 7, 10 and 11
+   * - 1418, 1419
+     - roots 8 and 1 offered and kept
+   * - 1420
+     - cut, since the list would be taken in cycle 1424, so roots 7, 10 and 11 are lost
+
 Z sort
 ~~~~~~
 

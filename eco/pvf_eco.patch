@@ -1,18 +1,18 @@
 diff --git a/design.json b/design.json
-index 34b439a..74a5608 100644
+index 5c4470a..f5153dc 100644
 --- a/design.json
 +++ b/design.json
-@@ -55,7 +55,8 @@
-     "inc": [],
-     "data": [
+@@ -57,7 +57,8 @@
        "tests/cases/vectors_tracks.hex",
--      "tests/cases/vectors_expect.hex"
-+      "tests/cases/vectors_expect.hex",
+       "tests/cases/vectors_expect.hex",
+       "tests/cases/cut_hub_tracks.hex",
+-      "tests/cases/cut_hub_expect.hex"
++      "tests/cases/cut_hub_expect.hex",
 +      "tests/cases/vectors_expect_clear.hex"
      ],
      "seconds": 40,
      "plusargs": [
-@@ -68,9 +69,9 @@
+@@ -70,9 +71,9 @@
        "+test=core_reset",
        "+test=both_resets +verilator+rand+reset+2 +verilator+seed+5",
        "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+1",
@@ -715,7 +715,7 @@ index 7fd478e..3248687 100644
          end
      endfunction
 diff --git a/tb/pvf_tb.sv b/tb/pvf_tb.sv
-index ec888a4..72f94fc 100644
+index 378c2e0..269a3d3 100644
 --- a/tb/pvf_tb.sv
 +++ b/tb/pvf_tb.sv
 @@ -181,6 +181,7 @@ module pvf_tb;
@@ -828,7 +828,7 @@ index ec888a4..72f94fc 100644
      events = 0;
      tracks = {};
      for (int i = 0; i < 8192 && track_words[i][65]; i++) begin
-@@ -1469,6 +1477,7 @@ module pvf_tb;
+@@ -1514,6 +1522,7 @@ module pvf_tb;
        end
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();
