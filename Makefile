@@ -266,11 +266,13 @@ CI_OUT = build/ci
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# The same runs on the team's simulator, and the status-counter runs that take minutes each
+# The same runs on the team's simulator, and the status-counter runs that take minutes each, on the base RTL and
+# on the patched RTL of the ECO revision
 bench-quick:
 	BENCH_VERILATE="$(BENCH_VERILATE)" tb/run.sh build/bench-quick
-bench-long:
+bench-long: eco-src
 	BENCH_VERILATE="$(BENCH_VERILATE)" tb/run.sh build/bench-long "" tb/long_runs.txt
+	cd $(ECO_SRC) && BENCH_VERILATE="$(BENCH_VERILATE)" tb/run.sh $(CURDIR)/build/bench-long-eco "" tb/long_runs.txt
 
 # CONTINUOUS INTEGRATION
 # Function and mutants first, then the flow through placement with its checks, equivalence of the placed netlist,
