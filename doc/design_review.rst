@@ -227,3 +227,92 @@ were found in what surrounds the RTL.
      - The ECO's repair is limited to its own endpoints, and its hold buffers count in the 400-cell budget.
      - ECO sign-off timing at FF in both modes.
      - Run 10: hold +3.8 ps at FF, as in the base revision. The ECO's repair added one buffer and no hold cell.
+
+Spare cells
+-----------
+
+The spare-cell plan of release 1.1 (specification, floorplan section) was reviewed before any of its scripts was
+written, by a reviewer who had not written it. The reviewer mapped the late change's cones onto the spare types
+lane by lane, measured the release 1.0 layout for group places, reach and hold, and recounted the cost. The lane
+cones fit twice over (27 gates a lane), the counts, areas and sinks were as stated, and every lane group reaches its
+weight registers within 21 um. These faults held, and the plan was changed before the scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 20 12
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - S1
+     - serious
+     - The APB group (29 gates, at most 4 of a type) cannot take the new ``CTRL`` bit even once: the change needs
+       at least 19 gates, 7 of them AND2.
+     - The APB group is sized from that cone twice over (14 AND2, 8 NOR2 and 54 spares in all).
+     - The ECO revision made from spares, and its record of spares used a group.
+     - Open until run 12.
+   * - S2
+     - serious
+     - The plan did not say where a cone stops. Copied back to registers and ports, as release 1.0 did, the APB
+       cone is 43 gates and the synchronizer's holds an XNOR2 that its group lacked.
+     - Cones are cut at every base net of equal value on the same random patterns, and the equivalence checks
+       prove the result. The synchronizer group has an XOR2 and an XNOR2.
+     - equiv and rtl of the sign-off command on the ECO revision.
+     - Open until run 12.
+   * - S3
+     - serious
+     - Halfway between the weight registers and the sorted store's read-data pins is 2.3 to 5.1 um from the macro
+       in every lane, and "8 um from any macro" gave no direction and no reference point.
+     - The whole group box keeps 8 um from every macro, the centre moving from the pins towards the registers.
+     - The placement check's distance from each spare to the macros, with a bad case that moves one nearer.
+     - Open until run 11.
+   * - S4
+     - minor
+     - The enable's net from the synchronizer to the three lanes spans about 183 um, with one spare buffer.
+     - The synchronizer group has three buffers, and a long net may take one.
+     - Slew and capacitance of the ECO revision's nets.
+     - Open until run 12.
+   * - S5
+     - minor
+     - No rule for hold in a metal-only change, and ``HB1xp67`` is on the flow's don't-use list.
+     - Every changed endpoint must keep the flow's hold margin, from a spare hold buffer if need be. The don't-use
+       entry keeps every ``HB1xp67`` a spare.
+     - ECO timing at FF.
+     - Open until run 12.
+   * - S6
+     - minor
+     - The ECO configuration names ``u_apb_regs.saturate_enable`` and ``u_cfg_sync.saturate_enable``, which do not
+       exist once spares keep their names.
+     - The stage writes which spare became which register, and the crossing entry names those spares.
+     - crossings of the sign-off command on the ECO revision.
+     - Open until run 12.
+   * - S7
+     - minor
+     - "An ungated leaf" does not exist before the tree is built, and a chain that ends on a spare flop could end
+       on a synchronizer's first stage after a later change.
+     - Spare flops go on the root net of their clock, and no chain ends on a spare.
+     - The placement check of clock roots and chain ends.
+     - Open until run 11.
+   * - S8
+     - minor
+     - The mapping recipe was not fixed: onto NAND2, NOR2, AOI21, OAI21 and inverters alone the lane cone takes 28
+       NOR2 twice over, against 12.
+     - The plan names the recipe: the team's synthesis, for area, with every type but the spares' marked don't-use.
+       That gave 9 AND2 and 7 OR2 a lane, so the lane group has 16 OR2.
+     - The ECO stage's mapping report.
+     - Open until run 12.
+   * - S9
+     - minor
+     - The vertex output registers span 148 um, so one group can be 100 um from a register that a fix touches.
+     - Two vertex output groups, at the centres of its west and east halves.
+     - The placement check.
+     - Open until run 11.
+   * - S10
+     - minor
+     - The cost's 0.5% did not say of which area.
+     - The cost is given as a share of the routed cell area.
+     - The run record's figures.
+     - Open until run 11.

@@ -434,7 +434,7 @@ Each lane's group holds the lane's change twice over, and the other groups hold 
      - Lane (each of 3)
      - APB registers
      - Configuration synchronizer
-     - Vertex output
+     - Vertex output (each of 2)
      - Spread (each point)
    * - ``SDFHx1`` scan flop
      - 2
@@ -444,31 +444,31 @@ Each lane's group holds the lane's change twice over, and the other groups hold 
      - 0
    * - ``AND2x2``
      - 20
-     - 4
+     - 14
      - 2
      - 4
      - 0
    * - ``OR2x2``
-     - 10
-     - 4
+     - 16
+     - 6
      - 2
      - 4
      - 0
    * - ``NAND2x1``
      - 12
-     - 4
+     - 6
      - 4
      - 4
      - 1
    * - ``NOR2x1``
      - 12
-     - 4
+     - 8
      - 2
      - 4
      - 1
    * - ``INVx1``
      - 16
-     - 4
+     - 6
      - 2
      - 4
      - 1
@@ -481,19 +481,19 @@ Each lane's group holds the lane's change twice over, and the other groups hold 
    * - ``OAI21x1``
      - 8
      - 4
-     - 2
+     - 4
      - 2
      - 1
    * - ``XOR2x1``, ``XNOR2x1``
      - 2 each
      - 0
-     - 0
+     - 1 each
      - 2 each
      - 0
    * - ``BUFx2``
      - 2
-     - 1
-     - 1
+     - 2
+     - 3
      - 2
      - 1
    * - ``HB1xp67`` hold buffer
@@ -503,51 +503,59 @@ Each lane's group holds the lane's change twice over, and the other groups hold 
      - 2
      - 0
    * - ``TIELOx1``, one for each 16 tied inputs or fewer
-     - 12
-     - 5
-     - 3
+     - 13
+     - 7
+     - 4
      - 4
      - 1
 
 Groups and places. The spares are made after the first global placement, before the scan chains are stitched,
 at places the flow finds by query from that placement:
 
-- lane ``N``: centred halfway between the lane's ``u_fit.weight`` registers and the read-data pins of its sorted
-  store, but at least 8 um from any macro, so that the macro pins keep their room for hold buffers.
-- APB registers and configuration synchronizer: at the centre of the unit's registers.
-- vertex output: at the centre of the ``u_vtx_out`` registers.
-- spread: a grid of points 36 um apart in x and 34 um apart in y over the core, each point outside the macros and
-  their halos.
+- lane ``N``: on the line from the centroid of the sorted store's ``rd_out[31:20]`` pins to the centroid of the
+  lane's ``u_fit.weight`` registers, halfway, or nearer the registers until the whole group box lies 8 um or more
+  outside every macro, so that the macro pins keep their room for hold buffers.
+- APB registers and configuration synchronizer: at the centroid of the unit's registers.
+- vertex output: two groups, at the centroids of the west and the east half of the ``u_vtx_out`` registers.
+- spread: a grid of points 36 um apart in x and 34 um apart in y over the core, each point whose box lies outside
+  the macros and their halos.
 
-Each group is laid in a box about 20 by 12 um round its centre (8 by 6 um for a spread point), and detailed
+Each group is laid in a box of 20 by 12 um round its centre (8 by 6 um for a spread point), and detailed
 placement legalizes it with the rest of the design. Spares are named ``spare_GROUP_TYPE_N``, their tie cells
 ``spare_GROUP_tie_N``.
 
 Inputs and connections. Every input of a spare gate, and the data input of a spare flop, is tied low through a
 tie cell of its own group, so a spare draws only leakage. Gate outputs stay open. The spare flops are wired like
-every other flop in the base revision: the clock pin on an ungated leaf of its unit's clock (``apb_clk`` for the
-APB group, ``core_clk`` for the others), scan enable on ``scan_en``, and scan input and output in the chains,
-which are stitched with them. A change then only rewires a spare flop's data input and output, so the clock tree
-and the chains stay as they are: the clock-tree check of a later change sees the same sinks, and the scan-shift
-check sees the same chains. In the base revision the trees have ten more ``core_clk`` sinks and two more
-``apb_clk`` sinks, and the chains twelve more flops.
+every other flop in the base revision: when they are made, before the tree is built, the clock pin goes on the
+root net of the unit's clock ahead of any clock gate (``apb_clk`` for the APB group, ``core_clk`` for the
+others), and the scan enable on ``scan_en``. The chains are stitched with them, and a chain never ends on a spare
+flop, so that a later change cannot turn a chain's last flop into a synchronizer's first stage. A change then only
+rewires a spare flop's data input and output, so the clock tree and the chains stay as they are: a later change's
+clock-tree check sees the same sinks, and its scan-shift check the same chains. In the base revision the trees have
+twelve more ``core_clk`` sinks and two more ``apb_clk`` sinks, and the chains fourteen more flops.
 
 Kept, never used. The spare gates, their tie cells and the tie nets are marked don't-touch when they are made,
 so repair neither sizes, buffers nor removes them. The spare flops are left free through the clock tree, whose
-builder stops on a don't-touch sink, and are marked don't-touch after it. No repair step takes a spare for its own
-use: the router's repair adds new cells only.
+builder stops on a don't-touch sink, and are marked don't-touch after it. Repair adds cells of its own and never
+takes a spare. ``HB1xp67`` is on the flow's don't-use list, so every hold buffer of that type is a spare.
 
-Cost. Each lane group has 96 spares and 12 tie cells, the APB group 33 and 5, the synchronizer's 21 and 3, the
-vertex output's 34 and 4, and each spread point 6 and 1. With about 20 spread points that is about 560 cells and
-50 um2: 0.5% of the cell area and 0.2 points of utilization, with twelve more sinks and chain flops. The run
-record gives the measured figures. The placement check holds the count of each type in
-each group, each lane group's distance from its fit unit and sorted store, and the spread over the grid.
+Cost. A lane group has 102 spares and 13 tie cells, the APB group 54 and 7, the synchronizer's 27 and 4, each
+vertex output group 34 and 4, and each spread point 6 and 1. With about 20 spread points that is about 650 cells
+and 60 um2, 0.6% of the routed cell area and 0.2 points of utilization. The run record gives the measured
+figures. The placement check holds the count of each type in each group, the distance of every spare from the
+macros and of each lane group from its fit unit and sorted store, and the spread over the grid.
 
-A change made from spares. Its cones are synthesized from the changed RTL onto the spare types alone, and each
-gate is then given the nearest free spare of its type, in rounds from the cone's fixed pins inwards. A spare's
-tied inputs leave their tie net and join the cone's nets; the endpoint pins leave their old drivers, which stay in
-place with open outputs. Only the changed nets are routed, and the supply mesh on M8 and M9 and the vias between
-them may not change.
+A change made from spares. The changed cones are cut at every base net that already computes one of their terms:
+a net of the new synthesis whose value equals a base net's on the same random patterns at the registers, ports
+and macros takes that net, and the equivalence checks then prove the whole. What remains is synthesized onto the
+spare types alone (the team's synthesis with every other cell marked don't-use, for area). Each gate then takes the
+nearest free spare of its type, in rounds from the cone's fixed pins inwards, and each new flop a spare flop of its
+clock in its unit's group. A spare's tied inputs leave their tie net and join the cone's nets, and the endpoint
+pins leave their old drivers, which stay in place with open outputs. Only the changed nets are routed, and the
+supply mesh on M8 and M9 and the vias between them may not change. The stage writes which spare became which new
+register, for the sign-off configuration's crossing entries. Every changed endpoint must keep the flow's 12 ps of
+hold and its setup margin, and a long new net its slew and capacitance limits; where one does not, the stage adds a
+spare hold buffer or buffer of its group in that net, and fails if none is free.
 
 Power grid
 ~~~~~~~~~~
