@@ -42,7 +42,8 @@ endef
 SYNTH_INPUTS = $(DESIGN_JSON) $(DESIGN_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_DIR)/figures.txt $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
                    flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl
-PLACE_INPUTS = $(BUILD)/floorplan.odb $(FLOW_SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.odb $(FLOW_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/spare_plan.tcl \
+               flow/scan_stitch.tcl flow/reports.tcl
 
 $(HASHES)/synth.sum: FORCE
 	$(call content_hash,$(SYNTH_INPUTS),"$(DESIGN_TOP)" "$(DONT_USE_CELLS)" "$(SS_LIBS)" "$(MACRO_LIBS)")
@@ -196,6 +197,10 @@ test_checks: $(BUILD)/place.odb
 	  $(call pnr,scripts/check_floorplan.tcl,$(LOGS)/5_case_moved_macro.log); then \
 	  echo "check_floorplan passed a moved macro"; exit 1; fi
 	@grep -h "FAIL" $(LOGS)/5_case_moved_macro.log
+	@if CHECK_DB=$(BUILD)/place.odb CHECK_CASE=tests/cases/floorplan_spare_near_macro.tcl \
+	  $(call pnr,scripts/check_floorplan.tcl,$(LOGS)/5_case_spare_near_macro.log); then \
+	  echo "check_floorplan passed a spare beside a macro"; exit 1; fi
+	@grep -h "spare_cells .*FAIL.*from a macro" $(LOGS)/5_case_spare_near_macro.log
 
 # The sign-off command's early pass on the placed DEF
 early: $(BUILD)/place.odb

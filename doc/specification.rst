@@ -517,6 +517,8 @@ at places the flow finds by query from that placement:
   outside every macro, so that the macro pins keep their room for hold buffers.
 - APB registers and configuration synchronizer: at the centroid of the unit's registers.
 - vertex output: two groups, at the centroids of the west and the east half of the ``u_vtx_out`` registers.
+
+A group whose box comes within 8 um of a macro there moves to the nearest place where it does not.
 - spread: a grid of points 36 um apart in x and 34 um apart in y over the core, each point whose box lies outside
   the macros and their halos.
 
@@ -540,8 +542,8 @@ builder stops on a don't-touch sink, and are marked don't-touch after it. Repair
 takes a spare. ``HB1xp67`` is on the flow's don't-use list, so every hold buffer of that type is a spare.
 
 Cost. A lane group has 102 spares and 13 tie cells, the APB group 54 and 7, the synchronizer's 27 and 4, each
-vertex output group 34 and 4, and each spread point 6 and 1. With about 20 spread points that is about 650 cells
-and 60 um2, 0.6% of the routed cell area and 0.2 points of utilization. The run record gives the measured
+vertex output group 34 and 4, and each spread point 6 and 1. The grid leaves 15 spread points clear of the
+macros, so there are 618 cells of about 58 um2, 0.6% of the routed cell area and 0.2 points of utilization. The run record gives the measured
 figures. The placement check holds the count of each type in each group, the distance of every spare from the
 macros and of each lane group from its fit unit and sorted store, and the spread over the grid.
 

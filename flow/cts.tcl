@@ -90,6 +90,12 @@ dict for {macro iterms} $macro_pins {
 global_connect
 detailed_placement
 
+# SPARE FLOPS
+# The tree builder stops on a don't-touch sink, so the spare flops are held from here on.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean register arrival, so the SDC is read again.
 set ::clock_tree_built 1

@@ -4,6 +4,9 @@ source flow/setup.tcl
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # SCAN STITCH
 source flow/scan_stitch.tcl
 

@@ -71,9 +71,11 @@ dict for {domain count} $chain_plan {
             set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
             foreach member [lsort -real $direction -index 1 [dict get $bands $band]] { lappend order [lindex $member 0] }
         }
-        # A chain must not end on a synchronizer's first stage: the last flop that is not one closes the chain.
+        # A chain must not end on a synchronizer's first stage, nor on a spare flop, which a later change could
+        # make one: the last flop that is neither closes the chain.
         for {set tail [expr {[llength $order] - 1}]} {$tail > 0} {incr tail -1} {
-            if {![first_stage [lindex $order $tail] $domain]} break
+            set flop [lindex $order $tail]
+            if {![first_stage $flop $domain] && ![string match spare_* [$flop getName]]} break
         }
         set order [concat [lrange $order 0 [expr {$tail - 1}]] [lrange $order [expr {$tail + 1}] end] \
                        [list [lindex $order $tail]]]

@@ -276,6 +276,125 @@ set loose [llength [lmap {inst seen} $scan_flops { if {$seen} continue; set inst
 if {$loose} { lappend faults "$loose scan flops on no chain" }
 verdict scan_chains $faults "$chain_count chains of [join $lengths {, }] flops, domains apart"
 
+# SPARE CELLS
+# Each group holds the plan's count of each type, every input tied low by a tie cell and no output loaded. Spare
+# flops sit on the root net of their clock, behind no clock gate, and close no chain. Group cells keep the plan's
+# room from the macros, less 2 um that legalization may take, and each lane group lies near its sorted store's
+# read-data pins.
+source flow/spare_plan.tcl
+set faults {}
+set groups {}
+set chain_ends {}
+for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
+    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { dict set chain_ends [[$iterm getInst] getName] 1 } }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [box_microns [$inst getBBox]] }
+}
+set closest 1e9
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_(.+)_([A-Za-z0-9]+)_(\d+)$} $name -> group type index]} continue
+    if {$type eq "tie"} { set type $spare_tie }
+    set master [[$inst getMaster] getName]
+    if {$master ne "$type$spare_flavour"} { lappend faults "$name is a $master" }
+    lassign [$inst getLocation] x y
+    dict lappend groups $group [list $type [microns $x] [microns $y]]
+    if {$type eq $spare_tie} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            if {$type ne "SDFHx1" && $net ne "NULL"} {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} { lappend faults "$name drives [[$load getInst] getName]" }
+                }
+            }
+            continue
+        }
+        if {![$iterm isInputSignal] || $pin in {SI SE CLK}} continue
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [string match "$spare_tie*" [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+            }
+        }
+        if {!$tied} { lappend faults "$name/$pin is not tied low" }
+    }
+    if {$type eq "SDFHx1"} {
+        set wanted [expr {$group eq "apb" ? "apb_clk" : "core_clk"}]
+        set source [clock_source [$inst findITerm CLK]]
+        if {$source ne $wanted} { lappend faults "$name clocked from '$source', not $wanted" }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend faults "$name is behind clock gate [[$iterm getInst] getName]"
+                }
+            }
+        }
+        if {[dict exists $chain_ends $name]} { lappend faults "a chain ends on $name" }
+    }
+    if {![string match spread_* $group]} {
+        lassign [box_microns [$inst getBBox]] cell_left cell_bottom cell_right cell_top
+        foreach box $macro_boxes {
+            lassign $box left bottom right top
+            set dx [expr {max($left - $cell_right, $cell_left - $right, 0.0)}]
+            set dy [expr {max($bottom - $cell_top, $cell_bottom - $top, 0.0)}]
+            set distance [expr {hypot($dx, $dy)}]
+            if {$distance < $closest} { set closest $distance }
+            if {$distance < $spare_macro_clearance - 2.0} { lappend faults [format "%s %.1f um from a macro" $name $distance] }
+        }
+    }
+}
+
+set spread 0
+dict for {group members} $groups {
+    if {[string match spread_* $group]} {
+        set kind spread
+        incr spread
+    } elseif {[regexp {^lane\d$} $group]} {
+        set kind lane
+    } elseif {[regexp {^vtx_(west|east)$} $group]} {
+        set kind vtx
+    } else {
+        set kind $group
+    }
+    if {![dict exists $spare_mix $kind]} {
+        lappend faults "group $group is not in the plan"
+        continue
+    }
+    set counts {}
+    foreach member $members { dict incr counts [lindex $member 0] }
+    dict for {type count} [dict get $spare_mix $kind] {
+        set found [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
+        if {$found != $count} { lappend faults "group $group has $found $type, not $count" }
+    }
+}
+foreach {group kind clock} $spare_groups {
+    if {![dict exists $groups $group]} { lappend faults "no group $group" }
+}
+if {$spread < 12} { lappend faults "$spread spread points, fewer than 12" }
+
+foreach lane {0 1 2} {
+    if {![dict exists $groups lane$lane]} continue
+    set members [dict get $groups lane$lane]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+    set store ""
+    foreach inst [$block getInsts] {
+        if {[string match "g_lane?$lane?.u_lane.u_sorted_store.u_ram" [string map {\\ {}} [$inst getName]]]} { set store $inst }
+    }
+    if {$store eq ""} { lappend faults "no sorted store in lane $lane"; continue }
+    lassign [[$store findITerm "rd_out\[26\]"] getAvgXY] found pin_x pin_y
+    set reach [expr {abs($centre_x - [microns $pin_x]) + abs($centre_y - [microns $pin_y])}]
+    if {$reach > 40.0} { lappend faults [format "lane %d group %.1f um from its sorted store's read data" $lane $reach] }
+}
+verdict spare_cells $faults [format "%d groups, %d spread points, nearest to a macro %.1f um" [dict size $groups] $spread $closest]
+
 # ROUTING LAYERS
 # Signals on M1 to M7; M8 and M9 carry supply only.
 set tech [ord::get_db_tech]
