@@ -23,3 +23,7 @@ export CTS_TOOL_OPTIONS ROUTED_REPAIR_HOOK
 # TESTBENCH RUNNER
 # tb/run.sh builds the bench with this command, which takes Verilator's options.
 BENCH_VERILATE = poppy verilate
+
+# SPARE MAPPING
+# The ECO stage maps its cone onto the spare types with this command, given the cone and the mapped netlist.
+SPARE_MAP_CMD = $(SYNTH_TOOL) tools/spare_map.tcl
