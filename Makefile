@@ -235,7 +235,7 @@ build/eco/design.json: $(ECO_PATCH) scripts/eco_design.py $(shell git ls-files $
 ECO_EDITS = $(BUILD)/eco_edits.tcl
 ECO_CELLS_MAX ?= 400
 ECO_INPUTS = $(BASE_BUILD)/fill.odb $(BASE_BUILD)/slow.spef $(BASE_BUILD)/fast.spef $(BASE_BUILD)/synth/$(DESIGN_TOP).v \
-             $(NETLIST) $(FLOW_SDC) flow/setup.tcl flow/eco.tcl scripts/eco_cones.py
+             $(NETLIST) $(FLOW_SDC) flow/setup.tcl flow/eco.tcl scripts/eco_cones.py tools/spare_map.tcl
 export ECO_EDITS ECO_CELLS_MAX
 
 .PHONY: eco
@@ -247,12 +247,12 @@ eco:
 ifeq ($(VARIANT),eco)
 $(HASHES)/route.sum: $(NETLIST) FORCE
 	$(call content_hash,$(ECO_INPUTS),"$(GRT_LAYERS)" "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" \
-	  "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ECO_CELLS_MAX)")
+	  "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ECO_CELLS_MAX)" "$(SPARE_GATES)")
 $(BUILD)/fill.odb:
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	python3 scripts/eco_cones.py --base $(BASE_BUILD)/synth/$(DESIGN_TOP).v --eco $(NETLIST) \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(filter %.gz,$(SS_LIBS)) --max-cells $(ECO_CELLS_MAX) \
-	  --tcl $(ECO_EDITS) --report $(BUILD)/reports/eco_endpoints.txt
+	  --tcl $(ECO_EDITS) --report $(BUILD)/reports/eco_endpoints.txt --cone $(BUILD)/cone --map-command "$(SPARE_MAP_CMD)"
 	ECO_BASE_BUILD=$(BASE_BUILD) $(call pnr,flow/eco.tcl,$(LOGS)/5_eco.log) || { tail -20 $(LOGS)/5_eco.log; exit 1; }
 	@cat $(BUILD)/reports/eco_summary.txt
 $(BUILD)/floorplan.odb $(HASHES)/place.sum $(BUILD)/place.odb $(HASHES)/cts.sum $(BUILD)/cts.odb: ;
@@ -323,6 +323,21 @@ targets-selftest: $(FINAL)/$(DESIGN_TOP).def
 	  echo "pin_order passed trk_ready on the south edge"; exit 1; fi
 	@grep -h "^pin_order edges .*FAIL.*trk_ready" $(LOGS)/7_case_ready_south.log
 
+# MASKS OF THE ECO REVISION
+# The wiring shapes that differ from the base revision, layer by layer. The supply mesh's layers must not change,
+# and the self-test holds M3, which the change does use.
+HELD_LAYERS ?= M8 V8 M9
+LAYER_CHANGES = python3 scripts/layer_changes.py --tech-lef $(TECH_LEF) --before $(BASE_BUILD)/final/$(DESIGN_TOP).def \
+                --after build/eco/final/$(DESIGN_TOP).def
+.PHONY: eco-layers eco-layers-selftest
+eco-layers:
+	$(LAYER_CHANGES) --held $(HELD_LAYERS) --report build/eco/reports/layer_changes.txt \
+	  --nets build/eco/reports/layer_changes_nets.txt
+eco-layers-selftest:
+	@if $(LAYER_CHANGES) --held M3 --report build/eco/reports/layer_changes_held_m3.txt > /dev/null; then \
+	  echo "layer_changes passed a change on a held layer"; exit 1; fi
+	@grep -h "^M3 " build/eco/reports/layer_changes_held_m3.txt
+
 # SIGN-OFF RUN
 # From a clean checkout: the layout, then the sign-off command, then the project's own checks of what the command
 # does not measure. Every part runs, and the target fails if any part failed.
@@ -330,7 +345,7 @@ targets-selftest: $(FINAL)/$(DESIGN_TOP).def
 # the self-tests, which show that each check can fail, run once.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_order clock_report targets-selftest
-ECO_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report
+ECO_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report eco-layers eco-layers-selftest
 
 .PHONY: signoff
 signoff: all

@@ -95,6 +95,12 @@ ROUTE_SETUP_LIMIT ?= 12
 DROUTE_END_ITER ?= 64
 FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
+# SPARES AND THE ECO
+# Gate types of the spare groups (flow/spare_plan.tcl), onto which the ECO stage maps its cones, from the slow RVT
+# Liberty
+SPARE_GATES ?= $(foreach type,AND2x2 OR2x2 NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 XOR2x1 XNOR2x1 BUFx2,$(type)_ASAP7_75t_R)
+SPARE_MAP_LIBS = $(filter %_RVT_SS_nldm_211120.lib.gz %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(SS_LIBS))
+
 # REPORTS
 # The open-component sum registers within a lane, for the accumulate loop report
 ACCUMULATE_REGISTERS ?= u_fit.slot_sum_*

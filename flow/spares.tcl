@@ -161,7 +161,7 @@ foreach {group kind clock} $spare_groups {
     set ties [expr {([llength $inputs] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
     for {set index 0} {$index < $ties} {incr index} {
         set tie [odb::dbInst_create $block [spare_master $spare_tie] "spare_${group}_tie_$index"]
-        set net [odb::dbNet_create $block "spare_${group}_tie_$index"]
+        set net [odb::dbNet_create $block "spare_${group}_low_$index"]
         [$tie findITerm L] connect $net
         foreach iterm [lrange $inputs [expr {$index * $spare_tie_fanout}] [expr {($index + 1) * $spare_tie_fanout - 1}]] {
             $iterm connect $net

@@ -2,8 +2,10 @@
 
 import argparse
 import gzip
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import Counter, defaultdict
 
@@ -32,6 +34,9 @@ def read_directions(lef_files):
     return directions
 
 
+FUNCTION_TEXT = {}
+
+
 def read_functions(liberty_files):
     """Output functions of the combinational cells, as Python expressions over pin names."""
     functions = {}
@@ -56,6 +61,7 @@ def read_functions(liberty_files):
                     else:
                         expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
                     functions[(cell, pin)] = compile(expression, f"{cell}.{pin}", "eval")
+                    FUNCTION_TEXT[(cell, pin)] = expression
     return functions
 
 
@@ -226,13 +232,13 @@ class Netlist:
                 stack.pop()
         return values
 
-    def cone(self, nets):
+    def cone(self, nets, stops=()):
         gates = set()
         stack = list(nets)
         seen = set()
         while stack:
             net = stack.pop()
-            if net in seen or self.is_leaf_net(net):
+            if net in seen or self.is_leaf_net(net) or net in stops:
                 continue
             seen.add(net)
             instance, _ = self.driver[net]
@@ -247,6 +253,63 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+# SPARE MAPPING
+# The cone between the cut and the endpoints is written as one module of assignments, mapped onto the spare
+# types by the mapping command, and read back as gates.
+def write_cone(path, eco, gates, inputs, outputs):
+    names = {net: f"in_{index}" for index, net in enumerate(inputs)}
+    names.update({net: f"out_{index}" for index, net in enumerate(outputs)})
+    wires = []
+    for gate in gates:
+        for pin, net in eco.pins[gate].items():
+            if net is not None and net not in names:
+                names[net] = f"w_{len(names)}"
+                wires.append(names[net])
+    lines = ["module eco_cone ("]
+    lines.append(",\n".join([f"  input {names[net]}" for net in inputs] + [f"  output {names[net]}" for net in outputs]))
+    lines.append(");")
+    lines.extend(f"  wire {wire};" for wire in wires)
+    for gate in gates:
+        master = eco.cells[gate]
+        pins = eco.pins[gate]
+        for pin, net in pins.items():
+            if net is None or eco.direction(gate, pin) != "output":
+                continue
+            text = FUNCTION_TEXT.get((master, pin))
+            if text is None:
+                sys.exit(f"eco_cones: no function for {master} {pin}")
+            expression = re.sub(r"\b([A-Za-z_]\w*)\b",
+                                lambda match: names[pins[match.group(1)]] if match.group(1) in pins else match.group(1), text)
+            lines.append(f"  assign {names[net]} = {expression.replace('ONES', '1' + chr(39) + 'b1')};")
+    lines.append("endmodule")
+    with open(path, "w") as cone:
+        cone.write("\n".join(lines) + "\n")
+    return names
+
+
+def read_mapped(path):
+    """Gates of the mapped cone as (name, master, {pin: net}), and assignments of one net to another."""
+    with open(path) as source:
+        text = re.sub(r"//.*", "", re.sub(r"/\*.*?\*/", "", source.read(), flags=re.S))
+    gates = []
+    assigns = {}
+    for statement in text.split(";"):
+        statement = " ".join(statement.split())
+        if not statement or statement.startswith(("module", "endmodule", "input", "output", "wire")):
+            continue
+        match = re.match(r"^assign (\S+) = (\S+)$", statement)
+        if match:
+            assigns[match.group(1)] = match.group(2)
+            continue
+        match = re.match(r"^(\S+) (\\?\S+) \((.*)\)$", statement)
+        if not match:
+            sys.exit(f"eco_cones: cannot read mapped '{statement[:80]}'")
+        master, name, connections = match.groups()
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()\s]*)\s*\)", connections))
+        gates.append((name.lstrip("\\"), master, pins))
+    return gates, assigns
+
+
 def main():
     parser = argparse.ArgumentParser(description="Cones of the endpoints that the new netlist changes, as odb edits")
     parser.add_argument("--base", required=True, help="synthesized netlist of the base revision")
@@ -257,6 +320,8 @@ def main():
     parser.add_argument("--tcl", required=True, help="edits for flow/eco.tcl")
     parser.add_argument("--report", required=True)
     parser.add_argument("--max-cells", type=int, default=400)
+    parser.add_argument("--cone", help="folder for the cone and its mapping onto the spare types")
+    parser.add_argument("--map-command", help="maps CONE.v onto the spare types as MAPPED.v, given both paths")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
@@ -289,9 +354,25 @@ def main():
         if eco.driver.get(clock, (0, 0))[0] is not None:
             sys.exit(f"eco_cones: new register {name} is clocked through {eco.driver.get(clock)}")
 
-    # CONES
+    # CUT
+    # With a cone folder, a net of the new netlist whose value equals a base net's on the same patterns is taken
+    # from the base layout, so the cone stops there. Registers, ports and macros are preferred as sources.
+    mask = (1 << arguments.patterns) - 1
+    base_sources = {}
+    if arguments.cone:
+        for net, value in sorted(base_values.items(), key=lambda item: (not base.is_leaf_net(item[0]), item[0])):
+            if value in (0, mask) or net.startswith("const_") or net not in base.driver:
+                continue
+            base_sources.setdefault(value, base.driver[net])
+    cut = {}
     roots = [eco_endpoints[key] for key, _ in changed]
-    gates = sorted(eco.cone(roots))
+    if arguments.cone:
+        for net, value in eco_values.items():
+            if not eco.is_leaf_net(net) and value in base_sources:
+                cut[net] = base_sources[value]
+
+    # CONES
+    gates = sorted(eco.cone(roots, cut))
     if any(SEQUENTIAL.match(eco.cells[gate]) or eco.is_macro(gate) for gate in gates):
         sys.exit("eco_cones: a cone holds a register or macro")
     if len(gates) + len(new_registers) > arguments.max_cells:
@@ -299,11 +380,14 @@ def main():
 
     changed_keys = {key for key, _ in changed}
 
-    # A net of the new netlist becomes a net of the database: an existing pin's net at a leaf, a changed output
-    # port's net, or a new net named after its source.
+    # A net of the new netlist becomes a net of the database: an existing pin's net at a leaf or at the cut, a
+    # changed output port's net, or a new net named after its source.
     def reference(net):
         if net.startswith("const_"):
             sys.exit(f"eco_cones: constant {net} at a cone's edge")
+        if net in cut:
+            instance, pin = cut[net]
+            return f"port {tcl_word(pin)}" if instance is None else f"pin {tcl_word(instance)} {pin}"
         if (None, net) in changed_keys:
             return f"net {tcl_word('eco_net_' + re.sub(r'[^0-9A-Za-z]+', '_', net).strip('_'))}"
         instance, pin = eco.driver[net]
@@ -313,25 +397,69 @@ def main():
             return f"pin {tcl_word(instance)} {pin}"
         return f"net {tcl_word('eco_net_' + net.strip('_'))}"
 
+    # Gates as (name, master, [(pin, reference)] inputs, outputs)
+    edits = []
+    if arguments.cone:
+        os.makedirs(arguments.cone, exist_ok=True)
+        inputs = []
+        for gate in gates:
+            for pin, net in sorted(eco.pins[gate].items()):
+                if net is not None and eco.direction(gate, pin) != "output" and net not in inputs and \
+                        (eco.is_leaf_net(net) or net in cut):
+                    inputs.append(net)
+        outputs = sorted({net for net in roots if not eco.is_leaf_net(net) and net not in cut})
+        cone_path = os.path.join(arguments.cone, "cone.v")
+        mapped_path = os.path.join(arguments.cone, "mapped.v")
+        names = write_cone(cone_path, eco, gates, inputs, outputs)
+        if os.path.exists(mapped_path):
+            os.remove(mapped_path)
+        result = subprocess.run(arguments.map_command.split() + [cone_path, mapped_path],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        with open(os.path.join(arguments.cone, "map.log"), "w") as log:
+            log.write(result.stdout)
+        if result.returncode != 0 or not os.path.exists(mapped_path):
+            sys.exit(f"eco_cones: mapping the cone failed, see {arguments.cone}/map.log")
+        port_reference = {names[net]: reference(net) for net in inputs + outputs}
+        mapped, assigns = read_mapped(mapped_path)
+        for wire, source in assigns.items():
+            if wire not in port_reference or source not in port_reference:
+                sys.exit(f"eco_cones: mapped cone assigns {wire} = {source}")
+            sys.exit(f"eco_cones: mapped cone passes {source} straight to {wire}")
+        def mapped_reference(wire):
+            return port_reference.get(wire, f"net {tcl_word('eco_net_map_' + wire.strip(chr(92)).strip('_'))}")
+        for name, master, pins in mapped:
+            if master not in directions:
+                sys.exit(f"eco_cones: no LEF for mapped {master}")
+            ins = [(pin, mapped_reference(wire)) for pin, wire in sorted(pins.items()) if directions[master][pin] != "output"]
+            outs = [(pin, mapped_reference(wire)) for pin, wire in sorted(pins.items()) if directions[master][pin] == "output"]
+            edits.append((f"eco_map_{name.strip('_')}", master, ins, outs))
+        root_reference = {net: port_reference[names[net]] if net in outputs else reference(net) for net in roots}
+    else:
+        for gate in gates:
+            ins = [(pin, reference(net)) for pin, net in sorted(eco.pins[gate].items())
+                   if net is not None and eco.direction(gate, pin) != "output"]
+            outs = [(pin, reference(net)) for pin, net in sorted(eco.pins[gate].items())
+                    if net is not None and eco.direction(gate, pin) == "output"]
+            edits.append((f"eco_{gate.strip('_')}", eco.cells[gate], ins, outs))
+        root_reference = {net: reference(net) for net in roots}
+
     with open(arguments.tcl, "w") as tcl:
         tcl.write(f"# Written by scripts/eco_cones.py from {arguments.base} and {arguments.eco}\n")
         tcl.write("set eco_registers {\n")
         for name in new_registers:
             tcl.write(f"    {{{tcl_word(name)} {eco.cells[name]} {eco.pins[name]['CLK']}}}\n")
         tcl.write("}\nset eco_gates {\n")
-        for gate in gates:
-            connections = " ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(eco.pins[gate].items())
-                                   if net is not None and eco.direction(gate, pin) != "output")
-            outputs = " ".join(f"{pin} {{{reference(net)}}}" for pin, net in sorted(eco.pins[gate].items())
-                               if net is not None and eco.direction(gate, pin) == "output")
-            tcl.write(f"    {{eco_{gate.strip('_')} {eco.cells[gate]} {{{connections}}} {{{outputs}}}}}\n")
+        for name, master, ins, outs in edits:
+            connections = " ".join(f"{pin} {{{ref}}}" for pin, ref in ins)
+            results = " ".join(f"{pin} {{{ref}}}" for pin, ref in outs)
+            tcl.write(f"    {{{name} {master} {{{connections}}} {{{results}}}}}\n")
         tcl.write("}\nset eco_endpoints {\n")
         for (instance, pin), kind in changed:
-            net = eco_endpoints[(instance, pin)]
+            ref = root_reference[eco_endpoints[(instance, pin)]]
             if instance is None:
-                tcl.write(f"    {{port {tcl_word(pin)} {{{reference(net)}}} {kind}}}\n")
+                tcl.write(f"    {{port {tcl_word(pin)} {{{ref}}} {kind}}}\n")
             else:
-                tcl.write(f"    {{pin {tcl_word(instance)} {pin} {{{reference(net)}}} {kind}}}\n")
+                tcl.write(f"    {{pin {tcl_word(instance)} {pin} {{{ref}}} {kind}}}\n")
         tcl.write("}\n")
 
     with open(arguments.report, "w") as report:
@@ -342,6 +470,11 @@ def main():
         report.write(f"cone gates {len(gates)}\n")
         masters = Counter(re.sub(r"_ASAP7.*$", "", eco.cells[gate]) for gate in gates)
         report.write("cone masters " + " ".join(f"{master}:{count}" for master, count in sorted(masters.items())) + "\n")
+        if arguments.cone:
+            report.write(f"cut nets {sum(1 for net in set(inputs) | set(roots) if net in cut)}\n")
+            report.write(f"mapped gates {len(edits)}\n")
+            masters = Counter(re.sub(r"_ASAP7.*$", "", master) for _, master, _, _ in edits)
+            report.write("mapped masters " + " ".join(f"{master}:{count}" for master, count in sorted(masters.items())) + "\n")
         for (instance, pin), kind in changed:
             report.write(f"endpoint {kind} {instance + '/' + pin if instance else pin}\n")
     print(open(arguments.report).read(), end="")

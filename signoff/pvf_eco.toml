@@ -14,21 +14,22 @@ gds = "build/$variant/final/pvf_top.gds"
 # ECO
 [frozen]
 start = "build/base/final/pvf_top.def"
-keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["*saturate*", "_077842_", "_078017_", "_078018_", "_078026_"]
-reason = "the five flops of the late change are new sinks of existing clock leaves, and the four gates of the old CTRL read path to apb_prdata[0] drive nothing once the patched cone takes their place, so the stage removes them"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "the change is made in metal from the base revision's spares: the same cells in the same places with fill, the same clock tree and pins, and the supply mesh on M8 and M9 unchanged"
 
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved + cells_resized"
-max = 400
+max = 0
 
 [[goal]]
 figure = "eco_cells_removed"
 value = "cells_removed"
+max = 0
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.saturate_enable"]
-to = ["u_cfg_sync.saturate_enable"]
-reason = "the enable of the late change travels in the configuration snapshot, held by the APB side until the core acknowledges its toggle"
+from = ["spare_apb_SDFHx1_0"]
+to = ["spare_sync_SDFHx1_0"]
+reason = "the enable of the late change, held in the APB group's spare flop, travels in the configuration snapshot to the synchronizer group's spare flop, which loads it with the windows when the core acknowledges the toggle"
