@@ -150,10 +150,10 @@ doc/images/pvf_layout.png: $(FINAL)/$(DESIGN_TOP).def scripts/layout_picture.tcl
 doc/images/pvf_placed.png: $(BUILD)/place.def scripts/layout_picture.tcl scripts/picture_scale.py
 	$(call draw_picture,$<,$(BUILD))
 
-# The ECO revision, with the cells of the change marked
+# The ECO revision, with the spares that the change took marked
 eco-picture: doc/images/pvf_eco_layout.png
 doc/images/pvf_eco_layout.png: build/eco/final/$(DESIGN_TOP).def scripts/layout_picture.tcl scripts/picture_scale.py
-	$(call draw_picture,$<,build/eco,eco_* *saturate*)
+	$(call draw_picture,$<,build/eco,$(shell awk '/^(gate|register) /{print $$3}' build/eco/reports/eco_summary.txt))
 
 # POWER SOURCES: feed points of the bumps on the M9 straps, for the sign-off drop analysis
 power_sources: $(FINAL)/$(DESIGN_TOP).def
@@ -324,9 +324,9 @@ targets-selftest: $(FINAL)/$(DESIGN_TOP).def
 	@grep -h "^pin_order edges .*FAIL.*trk_ready" $(LOGS)/7_case_ready_south.log
 
 # MASKS OF THE ECO REVISION
-# The wiring shapes that differ from the base revision, layer by layer. The supply mesh's layers must not change,
+# The wiring shapes that differ from the base revision, layer by layer. The supply mesh and V7 below it must not change,
 # and the self-test holds M3, which the change does use.
-HELD_LAYERS ?= M8 V8 M9
+HELD_LAYERS ?= V7 M8 V8 M9
 LAYER_CHANGES = python3 scripts/layer_changes.py --tech-lef $(TECH_LEF) --before $(BASE_BUILD)/final/$(DESIGN_TOP).def \
                 --after build/eco/final/$(DESIGN_TOP).def
 .PHONY: eco-layers eco-layers-selftest

@@ -253,7 +253,7 @@ weight registers within 21 um. These faults held, and the plan was changed befor
        at least 19 gates, 7 of them AND2.
      - The APB group is sized from that cone twice over (14 AND2, 8 NOR2 and 54 spares in all).
      - The ECO revision made from spares, and its record of spares used a group.
-     - Open until run 12.
+     - Run 12: the APB group gave 18 of its 54 spares (17 gates and a flop) and keeps 36.
    * - S2
      - serious
      - The plan did not say where a cone stops. Copied back to registers and ports, as release 1.0 did, the APB
@@ -261,41 +261,41 @@ weight registers within 21 um. These faults held, and the plan was changed befor
      - Cones are cut at every base net of equal value on the same random patterns, and the equivalence checks
        prove the result. The synchronizer group has an XOR2 and an XNOR2.
      - equiv and rtl of the sign-off command on the ECO revision.
-     - Open until run 12.
+     - Run 12: the cut took 13 base nets and left 76 of 112 cone gates; equiv and rtl passed.
    * - S3
      - serious
      - Halfway between the weight registers and the sorted store's read-data pins is 2.3 to 5.1 um from the macro
        in every lane, and "8 um from any macro" gave no direction and no reference point.
      - The whole group box keeps 8 um from every macro, the centre moving from the pins towards the registers.
      - The placement check's distance from each spare to the macros, with a bad case that moves one nearer.
-     - Open until run 11.
+     - Run 11: nearest spare 8.4 um from a macro; the bad case fails at 2.7 um.
    * - S4
      - minor
      - The enable's net from the synchronizer to the three lanes spans about 183 um, with one spare buffer.
      - The synchronizer group has three buffers, and a long net may take one.
      - Slew and capacitance of the ECO revision's nets.
-     - Open until run 12.
+     - Run 12: the enable's net needed no buffer; electrical passed with none over its limit.
    * - S5
      - minor
      - No rule for hold in a metal-only change, and ``HB1xp67`` is on the flow's don't-use list.
      - Every changed endpoint must keep the flow's hold margin, from a spare hold buffer if need be. The don't-use
        entry keeps every ``HB1xp67`` a spare.
      - ECO timing at FF.
-     - Open until run 12.
+     - Run 12: the change's 41 endpoints have at least 32.6 ps of hold at FF on the flow's extraction; no hold buffer was needed.
    * - S6
      - minor
      - The ECO configuration names ``u_apb_regs.saturate_enable`` and ``u_cfg_sync.saturate_enable``, which do not
        exist once spares keep their names.
      - The stage writes which spare became which register, and the crossing entry names those spares.
      - crossings of the sign-off command on the ECO revision.
-     - Open until run 12.
+     - Run 12: the crossing entry names spare_apb_SDFHx1_0 and spare_sync_SDFHx1_0, and crossings passed.
    * - S7
      - minor
      - "An ungated leaf" does not exist before the tree is built, and a chain that ends on a spare flop could end
        on a synchronizer's first stage after a later change.
      - Spare flops go on the root net of their clock, and no chain ends on a spare.
      - The placement check of clock roots and chain ends.
-     - Open until run 11.
+     - Run 11: the placement check passed on the spare flops' clock roots and the chain ends.
    * - S8
      - minor
      - The mapping recipe was not fixed: onto NAND2, NOR2, AOI21, OAI21 and inverters alone the lane cone takes 28
@@ -303,16 +303,16 @@ weight registers within 21 um. These faults held, and the plan was changed befor
      - The plan names the recipe: the team's synthesis, for area, with every type but the spares' marked don't-use.
        That gave 9 AND2 and 7 OR2 a lane, so the lane group has 16 OR2.
      - The ECO stage's mapping report.
-     - Open until run 12.
+     - Run 12: 93 gates (33 AND2, 26 OR2, 9 AOI21, 9 OAI21, 9 inverters, 4 NOR2, 3 NAND2), with free spares of every type left in every group.
    * - S9
      - minor
      - The vertex output registers span 148 um, so one group can be 100 um from a register that a fix touches.
      - Two vertex output groups, at the centres of its west and east halves.
      - The placement check.
-     - Open until run 11.
+     - Run 11: two groups of 38 at the two halves' centres; run 12 used one of their spares.
    * - S10
      - minor
      - The cost's 0.5% did not say of which area.
      - The cost is given as a share of the routed cell area.
      - The run record's figures.
-     - Open until run 11.
+     - Run 11: 618 cells of 54.9 um2, 0.54% of the routed cell area.

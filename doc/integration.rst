@@ -8,7 +8,9 @@ document (*Cordierite-PVF interface*).
 Revisions
 ---------
 
-The block is delivered in two revisions with the same outline, pins, macros, clock tree and placement.
+The block is delivered in two revisions with the same cells in the same places: outline, pins, macros, clock tree,
+placement and fill are identical. The ECO revision differs only in wiring, made from spare cells that the base
+revision already holds (specification, floorplan section).
 
 .. list-table::
    :header-rows: 1
@@ -26,19 +28,32 @@ The block is delivered in two revisions with the same outline, pins, macros, clo
      - ``make`` (``VARIANT=base``)
      - ``make eco``: the base build, then the patch in ``eco/`` and the ECO stage on the base's routed database
    * - cells after layout (taps and fill aside)
-     - 63,348
-     - 63,462 (118 added, 4 removed, none moved or resized)
+     - 65,525, of them 618 spares
+     - the same 65,525; 93 spare gates and 5 spare flops now carry the change
    * - scan chains
      - eight, as below
-     - the same eight, chain 1 two flops longer and chains 3, 6 and 7 one flop longer
+     - the same eight, with the same flops in the same order
    * - views
      - ``build/base/views``
      - ``build/eco/views``
 
-The ECO revision's timing views differ from the base's only on paths through the new logic: the enable's paths,
-the sorted store's read data into the weight registers, and ``apb_prdata[0]``. The port budgets are met in both,
-as the run records show. Software can tell the revisions apart by ``CTRL`` after an APB reset: 0 in
-the base revision and 1 in the ECO revision. Commissioning silicon takes the base revision.
+Masks. Both revisions share every base layer (wells, diffusion, poly and the cells' own layers), the supply mesh on
+M8 and M9, the via layer V8 between them and V7 below them. The ECO revision changes wiring on M1 to M7 and
+the via layers V1 to V6, on the nets of the change alone and three neighbours that the router moved (run 12).
+The release record gives the shapes changed on each layer.
+
+A later metal-only fix uses the spares that the ECO revision leaves: 76 to 86 in each lane group, 36 in the APB
+group and 23 in the synchronizer's, one flop among each of these, the two vertex output groups almost whole, and
+81 at the 15 spread points (run 12 lists them by group). The ECO stage takes such a fix from a patch of the ECO
+revision's RTL, with the ECO revision's build as its base; that use of the stage has not been tried. A spare flop
+is already on an ungated leaf of its unit's clock and in a scan chain, so such a fix leaves the clock tree and
+the chains as they are.
+
+The ECO revision's timing views differ from the base's only on paths through the changed wiring: the enable's
+paths, the sorted store's read data into the weight registers, ``apb_prdata[0]``, and the base nets that the change
+taps. The port budgets are met in both, as the run records show. Software can tell the revisions apart by
+``CTRL`` after an APB reset: 0 in the base revision and 1 in the ECO revision. Commissioning silicon takes the
+base revision.
 
 Views
 -----

@@ -301,11 +301,11 @@ accumulator.
 Top 8, readback and division
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top-8 list holds root, ``sum_w`` and ``count`` for the eight best components seen so far, ordered by rank.
-An offer is compared with all eight entries at once and inserted in one cycle. After the fit, the winners are read
-back from the accumulator in rank order and divided. The dividers compute the magnitude of the quotient and then
-its sign, so that the result rounds toward zero. The quotient always fits 16 bits, so no clipping is needed. Results are collected in the lane and
-handed to the output unit as one header word and up to eight vertex words.
+The top-8 list holds root, ``sum_w`` and ``count`` for the eight best components seen so far, ordered by rank. An
+offer is compared with all eight entries at once and inserted in one cycle. After the fit, the winners are read back
+from the accumulator in rank order and divided. The dividers compute the magnitude of the quotient and then its
+sign, so that the result rounds toward zero. The quotient always fits 16 bits, so no clipping is needed. Results are
+collected in the lane and handed to the output unit as one header word and up to eight vertex words.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -541,11 +541,11 @@ so repair neither sizes, buffers nor removes them. The spare flops are left free
 builder stops on a don't-touch sink, and are marked don't-touch after it. Repair adds cells of its own and never
 takes a spare. ``HB1xp67`` is on the flow's don't-use list, so every hold buffer of that type is a spare.
 
-Cost. A lane group has 102 spares and 13 tie cells, the APB group 54 and 7, the synchronizer's 27 and 4, each
-vertex output group 34 and 4, and each spread point 6 and 1. The grid leaves 15 spread points clear of the
-macros, so there are 618 cells of about 58 um2, 0.6% of the routed cell area and 0.2 points of utilization. The run record gives the measured
-figures. The placement check holds the count of each type in each group, the distance of every spare from the
-macros and of each lane group from its fit unit and sorted store, and the spread over the grid.
+Cost. A lane group has 102 spares and 13 tie cells, the APB group 54 and 7, the synchronizer's 27 and 4, each vertex
+output group 34 and 4, and each spread point 6 and 1. The grid leaves 15 spread points clear of the macros, so there
+are 618 cells of 54.9 um2, 0.54% of the routed cell area and 0.2 points of utilization. The run record gives the
+measured figures. The placement check holds the count of each type in each group, the distance of every spare from
+the macros and of each lane group from its fit unit and sorted store, and the spread over the grid.
 
 A change made from spares. The changed cones are cut at every base net that already computes one of their terms:
 a net of the new synthesis whose value equals a base net's on the same random patterns at the registers, ports
@@ -554,10 +554,11 @@ spare types alone (the team's synthesis with every other cell marked don't-use, 
 nearest free spare of its type, in rounds from the cone's fixed pins inwards, and each new flop a spare flop of its
 clock in its unit's group. A spare's tied inputs leave their tie net and join the cone's nets, and the endpoint
 pins leave their old drivers, which stay in place with open outputs. Only the changed nets are routed, and the
-supply mesh on M8 and M9 and the vias between them may not change. The stage writes which spare became which new
-register, for the sign-off configuration's crossing entries. Every changed endpoint must keep the flow's 12 ps of
-hold and its setup margin, and a long new net its slew and capacitance limits; where one does not, the stage adds a
-spare hold buffer or buffer of its group in that net, and fails if none is free.
+supply mesh on M8 and M9, the vias between them and V7 below them may not change. The stage writes which spare
+became which new register, for the sign-off configuration's crossing entries. Every changed endpoint must keep
+the flow's 12 ps of hold, and the block its setup and electrical limits. The stage fails where one does not. A
+spare hold buffer or buffer of the group would then go into that net, which the stage does not yet do by itself.
+The late change needed none (run 12).
 
 Power grid
 ~~~~~~~~~~
@@ -661,7 +662,11 @@ at the ports: ``trk_ready`` and
 The status runs read ``EVENTS`` or ``DROPPED`` on every list within three of a boundary and at the end, and
 compare each value with the lists seen. Each check was seen to fail on a copy of the RTL with the counter changed:
 ``DROPPED`` wrapping, the truncated count wrapping, ``EVENTS`` bits 15:0 saturating, and the event number
-saturating. The figures are from two passes of the long runs on the frozen RTL, on a shared machine.
+saturating. The figures are from two passes of the long runs on the frozen RTL, on a shared machine. For
+release 1.1 ``make bench-long`` ran both runs again on the final base RTL and on the patched RTL of the ECO
+revision (commit 567b7dc). All four passed with the same counts: 65,546 lists, all truncated, ``EVENTS`` read
+``ffff000a`` at the end after 43,392,491 core edges (514 and 517 s), and ``DROPPED`` read ``00ffffff`` after 18,873
+lists and 23,723,803 core edges (242 and 243 s).
 
 Known gaps
 ~~~~~~~~~~
@@ -676,7 +681,10 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
 - The bench and the model predict a cut list from the lane's cycles of this document. At the ports these cycles
   are seen only through the lists of cut events (runs ``cut_then_short``, ``deadline`` and ``vectors``), so a fault
   that moves a cycle without changing any cut list of those runs goes unseen. A change to the lane's timing that
-  the interface allows fails the bench until this document, the model and the bench follow it.
+  the interface allows fails the bench until this document, the model and the bench follow it. One cut list,
+  of a twelve-track hub event cut in cycle 1420 (the worked example above), is written by hand from this
+  document's rule in ``tests/cases`` and compared bit for bit in the vector run, so the model's and the bench's
+  copies of the rule are checked against a third. Other cut events rest on those two copies alone.
 - The wrap of ``EVENTS`` and of the event number and the saturation of both status counters are reached only by
   the long runs, outside the sign-off. The header's ``dropped`` field cannot reach its saturation at 65,535,
   because drops are counted only up to the hand-off, by which at most about 1,530 tracks of an event have been
@@ -803,33 +811,35 @@ Resets
 Test
 ~~~~
 
-The five new flops are scan flops like every other. ``saturate_enable`` of ``pvf_apb_regs`` joins the
-``apb_clk`` chain, and the other four join ``core_clk`` chains near them. None of them is behind a clock gate in
-the RTL, so each takes an existing ungated clock leaf of its own clock: ``saturate`` the leaf of its lane's
-``weight`` register, and the two copies of the enable the leaves of their units' handshake flops. In shift mode
-they behave like every other chain element.
+The five new registers are spare flops of the base revision: ``saturate`` of each lane a flop of its lane's group,
+and the two copies of the enable flops of the APB and synchronizer groups. Each is already on an ungated leaf of
+its clock and in a chain (the APB group's in the ``apb_clk`` chain), so the change leaves the clock tree and the
+chains as they are. In shift mode they behave like every other chain element. In release 1.0 the five flops were
+new cells, hung on existing leaves and joined to the chains next to a neighbour.
 
 Implementation
 ~~~~~~~~~~~~~~
 
-The ECO script starts from the base revision's routed database. It synthesizes the patched RTL with the base
-revision's script, copies the fan-in cones of the changed and new registers and of the changed outputs (the
-``CTRL`` read path ends at ``apb_prdata[0]`` without a register) into the database, places the new
-cells beside each lane's fit unit and sorted store, joins the new flops to clock leaves and scan chains, routes
-the changed nets incrementally, repairs only what the change broke and fills again. Macros, the clock tree and
-the base placement are frozen. At most 400 cells may be added or moved. About 120 cells are expected: 12
-multiplexer gates and a compare of about 10 gates in each lane, five flops with their load multiplexers, the
-``CTRL`` read path, and buffers for the enable's nets to the three lanes. The stage added 118 cells (112
-copied gates, the five flops and one buffer), moved and resized none, and removed the four gates of the old
-``CTRL`` read path (run 10).
+In release 1.0 the ECO script started from the base revision's routed database. It synthesizes the patched RTL with
+the base revision's script, copies the fan-in cones of the changed and new registers and of the changed outputs (the
+``CTRL`` read path ends at ``apb_prdata[0]`` without a register) into the database, places the new cells beside each
+lane's fit unit and sorted store, joins the new flops to clock leaves and scan chains, routes the changed nets
+incrementally, repairs only what the change broke and fills again. Macros, the clock tree and the base placement are
+frozen. At most 400 cells may be added or moved. About 120 cells are expected: 12 multiplexer gates and a compare of
+about 10 gates in each lane, five flops with their load multiplexers, the ``CTRL`` read path, and buffers for the
+enable's nets to the three lanes. The stage added 118 cells (112 copied gates, the five flops and one buffer), moved
+and resized none, and removed the four gates of the old ``CTRL`` read path (run 10).
 
-Release 1.1 makes the change in metal alone, from the spares of the base revision (floorplan section). The
-stage synthesizes the same cones again onto the spare types only, gives each gate the nearest free spare of its
-type and each new flop a spare flop of its clock in its unit's group, rewires their inputs and outputs, and routes
-only the nets whose pins changed. No cell is added, moved, resized or removed: the four gates of the old ``CTRL``
-read path and any other displaced driver stay in place with open outputs. Fill stays as it is. The supply layers
-M8 and M9 and the via layer between them are held, and the run record counts the shapes that changed on every
-other layer. If the change does not fit the spares, the spare plan of the base revision changes, never the rule.
+Release 1.1 makes the change in metal alone, from the spares of the base revision (floorplan section). The stage
+synthesizes the same cones again onto the spare types only, gives each gate the nearest free spare of its type and
+each new flop a spare flop of its clock in its unit's group, rewires their inputs and outputs, and routes only the
+nets whose pins changed. No cell is added, moved, resized or removed: a driver that the change displaces stays in
+place with an open output. On the late change that is the last gate of the old ``CTRL`` read path, and the three
+gates before it, which release 1.0 removed, stay and drive only that gate. Fill stays as it is. The supply layers M8
+and M9, the via layer between them and V7 below them are held, and the run record counts the shapes that changed on
+every other layer. If the change does not fit the spares, the spare plan of the base revision changes, never the
+rule. On the late change the cut left 76 of the 112 cone gates, the mapping made 93 spare gates of them, and the
+five registers took spare flops (run 12).
 
 The figures before and after the change come from the same timing script run on both databases. The compare
 ``w > 400`` could be written ``w >= 400`` with the same result, since a weight of 400 is replaced by 400, so a

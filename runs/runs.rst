@@ -139,3 +139,36 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,031.7
      - 63,462
      - 10-eco-signoff
+   * - hold margins alone, no spares (trial)
+     - 4a4cfd2
+     - GDS, sign-off slack, power and IR only
+     - +81.6
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 10,131.2
+     - 64,828
+     - 11-spares-signoff
+   * - release 1.1 base with spares, make signoff
+     - 2bc5703
+     - sign-off, PASS, own checks pass but one self-test's bad case (mended)
+     - +80.5
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 10,181.7
+     - 65,525
+     - 11-spares-signoff
+   * - release 1.1 ECO revision in metal, same make signoff
+     - 2bc5703
+     - sign-off, PASS, own checks pass
+     - +51.9
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 10,181.7
+     - 65,525
+     - 12-metal-eco-signoff

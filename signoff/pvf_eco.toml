@@ -15,8 +15,8 @@ gds = "build/$variant/final/pvf_top.gds"
 [frozen]
 start = "build/base/final/pvf_top.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M8", "V8", "M9"]
-reason = "the change is made in metal from the base revision's spares: the same cells in the same places with fill, the same clock tree and pins, and the supply mesh on M8 and M9 unchanged"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the change is made in metal from the base revision's spares: the same cells in the same places with fill, the same clock tree and pins, and the supply mesh on M8 and M9 with the vias to it unchanged"
 
 [[goal]]
 figure = "eco_cells_changed"
