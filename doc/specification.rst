@@ -271,10 +271,10 @@ and every other root ``r`` in the set is written as ``parent[r] = min`` and lose
 labels that equal any joined root are changed to the new root in the same cycle. Because the window always holds
 current roots, the edge phase needs no find.
 
-The parent array takes one write a cycle. A track that joins ``k`` separate roots needs ``k`` writes, so it holds
-the window for ``k - 1`` extra cycles. Linked window entries with separate roots lie more than a window apart from
-each other in z or t, so ``k`` is at most 4 with box windows, and the total number of writes is below the number of
-tracks. A 256-bit root flag vector in flops records which indices are roots.
+The parent array takes one write a cycle. A track linked to window entries of ``k`` separate roots needs ``k``
+writes, so it holds the window for ``k - 1`` extra cycles. Linked window entries with separate roots lie more than a
+window apart from each other in z or t, so ``k`` is at most 4 with box windows, and the total number of writes is
+below the number of tracks. A 256-bit root flag vector in flops records which indices are roots.
 
 Find and fit
 ~~~~~~~~~~~~
@@ -611,8 +611,9 @@ The project's own checks cover what the command does not measure:
    * - SLVT at most 28% of cells
      - share of each Vt flavour in the routed block
      - ``vt_share``
-   * - 52% starting utilization, floorplan and scan targets
-     - utilization, macro roles and orientations, keep-outs, pin sides, chains and layers of the placed block
+   * - 52% starting utilization, floorplan, scan targets and spare cells
+     - utilization, macro roles and orientations, keep-outs, pin sides, chains and layers of the placed block,
+       and the spares' count by group and type, ties, clocks, chain ends and room from the macros
      - ``check_floorplan``
    * - pin order
      - the pin order file, with each pin on its edge
@@ -623,8 +624,12 @@ The project's own checks cover what the command does not measure:
    * - equivalence in CI
      - the placed, stitched netlist proved equal to the RTL
      - ``equiv``
+   * - metal-only ECO revision
+     - the wiring shapes that differ from the base revision on each layer, none on V7, M8, V8 and M9
+     - ``eco-layers``
 
-Each of these checks has a deliberate bad case under ``tests/`` on which it was seen to fail. Timing is flat, so
+Each of these checks has a deliberate bad case under ``tests/`` on which it was seen to fail, but the layer
+comparison, whose self-test holds M3, which the change does use. Timing is flat, so
 flat timing across a hierarchy does not apply: the block has no hardened partition.
 
 Long runs

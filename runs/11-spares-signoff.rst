@@ -90,5 +90,10 @@ the fit unit (``make path_groups``). Setup stays set by the find loop's read dat
 ``u_unionfind.second_valid`` (+80.5 ps). The spares cost 697 cells against the hold trial, 618 of them the spares
 and the rest hold buffers, and 50.5 um2 of cell area.
 
+``make bench-long`` ran the two long status runs on the base RTL and on the patched RTL before the layouts
+(commit 567b7dc). All four passed. ``status_truncated`` took 65,546 lists, all truncated, and read ``EVENTS`` as
+``ffff000a`` after 43,392,491 core edges (514 and 517 s); ``status_dropped`` read ``DROPPED`` as ``00ffffff`` after
+18,873 lists and 23,723,803 core edges (242 and 243 s).
+
 The figures in ``runs/signoff.csv`` were written by this run. Synthesis gives 57,210 cells as before; the RTL has
 not changed since 36a27f5.

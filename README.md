@@ -15,7 +15,7 @@ took: beside the three sorted stores, at the APB registers and the synchronizer,
 
 ## Status
 
-Release 1.1 is signed off in both revisions. The base revision carries 618 spare cells, and the ECO revision (the
+Release 1.1 (commit 1b94001) is signed off in both revisions. The base revision carries 618 spare cells, and the ECO revision (the
 weight-saturation change) is made from them in metal alone: the same cells in the same places, with fill, clock
 tree, pins and the supply mesh on M8, V8 and M9 unchanged. `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout of commit 2bc5703 built the base revision and then the ECO revision and ended **SIGNOFF PASS** for
@@ -68,9 +68,13 @@ although their pins did not change, one of them a `core_clk` leaf net.
 | Release | Commit | What it holds | Sign-off |
 |---|---|---|---|
 | 1.0 | e33844d | base revision; ECO revision with 118 added cells (new masks) | `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS pvf-base (29) and pvf-eco (30) |
-| 1.1 | the commit after 2bc5703 that adds runs 11 and 12 | base revision with 618 spares and hold repaired to 12 ps; ECO revision in metal from the spares | `make signoff SIGNOFF_FLAGS=--record` on 2bc5703: SIGNOFF PASS pvf-base (28) and pvf-eco (29); the release run follows |
+| 1.1 | 1b94001 | base revision with 618 spares and hold repaired to 12 ps; ECO revision in metal from the spares | `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS pvf-base (29) and pvf-eco (30) |
 
-Release 1.0 stays buildable from its commit. In release 1.1:
+Release 1.1 is commit 1b94001. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it built both
+revisions and ran the release bars on each, with nothing open: SIGNOFF PASS pvf-base (29 checks) and pvf-eco (30
+checks, frozen with V7, M8, V8 and M9 held, and the record within 2% of runs 11 and 12), every own check passing,
+exit 0. `.ci/run` passed on a fresh clone of 1b94001 with an empty HOME in 11.9 minutes on four threads. Later
+commits change documents only. Release 1.0 stays buildable from its commit. In release 1.1:
 
 - Closed: spare cells in the base revision by the specification's plan, reviewed before its scripts (design
   review S1 to S10); the ECO revision as a metal-only change with no cell added, moved, resized or removed; hold
@@ -79,7 +83,9 @@ Release 1.0 stays buildable from its commit. In release 1.1:
   compared bit for bit in the vector run.
 - Open: the specification's known gaps; the router's three extra nets in the ECO (the change's own nets are the
   only ones whose pins moved); M1 to M7 and V1 to V6 all change in the ECO revision, so only V7, M8, V8 and M9
-  (with the base layers) are shared masks.
+  (with the base layers) are shared masks; the ECO's cut taps a base net on a critical path, which costs 28.6 ps
+  of setup (+51.9 ps remain); the ECO stage fails on a hold miss of the change but does not yet put in a spare hold
+  buffer by itself (this change needed none).
 
 ## Building and checking
 
