@@ -147,3 +147,28 @@ needed for the specification's targets, and neither was tried.
 Not done here: holding further layers. The change's nets and the three rerouted neighbours use M2 to M7, so every
 signal layer changed. Routing the change in a session that holds every other net as special wiring would keep
 other nets still; it was not tried.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 1b94001 built both revisions again, and the command's
+release bars passed on each with nothing open. Its lines, base revision first:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 232 s
+   PASS  slack        36 of 36 items passed, 418 s
+   PASS  rtl          7 of 7 items passed, 892 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pvf-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       9 of 9 items passed, 249 s
+   PASS  equiv        6 of 6 items passed, 281 s
+   PASS  slack        36 of 36 items passed, 306 s
+   PASS  rtl          7 of 7 items passed, 801 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pvf-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared each figure with ``runs/signoff.csv``, written by runs 11 and 12, and every own check passed
+on both revisions (``make signoff: exit 0``).

@@ -172,3 +172,14 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,181.7
      - 65,525
      - 12-metal-eco-signoff
+   * - release 1.1, make signoff --release, both revisions
+     - 1b94001
+     - sign-off, PASS both, record within 2%, own checks pass
+     - +80.5, +51.9
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 10,181.7
+     - 65,525
+     - 12-metal-eco-signoff
