@@ -152,7 +152,8 @@ doc/images/pvf_placed.png: $(BUILD)/place.def scripts/layout_picture.tcl scripts
 
 # The ECO revision, with the spares that the change took marked
 eco-picture: doc/images/pvf_eco_layout.png
-doc/images/pvf_eco_layout.png: build/eco/final/$(DESIGN_TOP).def scripts/layout_picture.tcl scripts/picture_scale.py
+doc/images/pvf_eco_layout.png: build/eco/final/$(DESIGN_TOP).def build/eco/reports/eco_summary.txt scripts/layout_picture.tcl \
+                               scripts/picture_scale.py
 	$(call draw_picture,$<,build/eco,$(shell awk '/^(gate|register) /{print $$3}' build/eco/reports/eco_summary.txt))
 
 # POWER SOURCES: feed points of the bumps on the M9 straps, for the sign-off drop analysis

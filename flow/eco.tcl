@@ -82,18 +82,23 @@ foreach inst [$block getInsts] {
     }
     if {$tied} { dict lappend free [[$inst getMaster] getName] $inst }
 }
-set free_before {}
-dict for {master insts} $free {
-    foreach inst $insts {
-        regexp {^spare_(.+)_[A-Za-z0-9]+_\d+$} [$inst getName] -> group
-        dict incr free_before $group
+proc free_by_group {free} {
+    set counts {}
+    dict for {master insts} $free {
+        foreach inst $insts {
+            regexp {^spare_(.+)_[A-Za-z0-9]+_\d+$} [$inst getName] -> group
+            dict incr counts $group
+        }
     }
+    return $counts
 }
+set free_before [free_by_group $free]
+
+# The nearest free spare of a master to x y
 proc take_spare {master x y} {
-    if {![dict exists $::free $master] || ![llength [dict get $::free $master]]} { error "no free spare $master left" }
     set best ""
     set best_distance 1e18
-    foreach inst [dict get $::free $master] {
+    foreach inst [expr {[dict exists $::free $master] ? [dict get $::free $master] : {}}] {
         lassign [location $inst] spare_x spare_y
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
         if {$distance < $best_distance} {
@@ -101,10 +106,13 @@ proc take_spare {master x y} {
             set best_distance $distance
         }
     }
-    set remaining [lsearch -all -inline -not -exact [dict get $::free $master] $best]
-    dict set ::free $master $remaining
-    $best setDoNotTouch 0
-    return $best
+    if {$best eq ""} { error "no free spare $master left" }
+    return [claim $master $best]
+}
+proc claim {master inst} {
+    dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $inst]
+    $inst setDoNotTouch 0
+    return $inst
 }
 
 # NEW REGISTERS ON SPARE FLOPS
@@ -114,7 +122,7 @@ set register_groups {
     {^u_apb_regs\.} apb
     {^u_cfg_sync\.} sync
     {^g_lane\[(\d+)\]\.} lane
-    {^u_vtx_out\.} vtx_west
+    {^u_vtx_out\.} vtx_*
 }
 set renamed {}
 set register_lines {}
@@ -125,13 +133,14 @@ foreach register $eco_registers {
         if {[regexp $pattern $name -> lane]} { set group [expr {$unit eq "lane" ? "lane$lane" : $unit}]; break }
     }
     if {$group eq ""} { error "no spare group for $name" }
+    # The register has no place yet, so it takes the group's free flop of the lowest name.
     set flop_master [string map {DFFHQN SDFH} $master]
-    set candidates [lsearch -all -inline -glob [lmap inst [expr {[dict exists $free $flop_master] ? [dict get $free $flop_master] : {}}] {
-        $inst getName }] "spare_${group}_*"]
-    if {![llength $candidates]} { error "no free $flop_master in spare group $group for $name" }
-    set spare [$block findInst [lindex [lsort -dictionary $candidates] 0]]
-    lassign [location $spare] x y
-    set spare [take_spare $flop_master $x $y]
+    set candidates {}
+    foreach inst [expr {[dict exists $free $flop_master] ? [dict get $free $flop_master] : {}}] {
+        if {[string match "spare_${group}_*" [$inst getName]]} { dict set candidates [$inst getName] $inst }
+    }
+    if {![dict size $candidates]} { error "no free $flop_master in spare group $group for $name" }
+    set spare [claim $flop_master [dict get $candidates [lindex [lsort -dictionary [dict keys $candidates]] 0]]]
     dict set renamed $name [$spare getName]
     lappend register_lines "register $name [$spare getName]"
     puts "eco: [lindex $register_lines end]"
@@ -325,7 +334,6 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DROUTE_E
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations violations after detailed route"
 check_placement -verbose
-write_db $::env(BUILD)/route.odb
 write_db $::env(BUILD)/fill.odb
 
 # EXTRACTION
@@ -381,13 +389,7 @@ dict for {name before} $cells_before {
 dict for {name after} $cells_after {
     if {![dict exists $cells_before $name]} { lappend added $name }
 }
-set free_after {}
-dict for {master insts} $free {
-    foreach inst $insts {
-        regexp {^spare_(.+)_[A-Za-z0-9]+_\d+$} [$inst getName] -> group
-        dict incr free_after $group
-    }
-}
+set free_after [free_by_group $free]
 
 set summary [open $reports/eco_summary.txt w]
 puts $summary "cells_added [llength $added]"

@@ -421,10 +421,10 @@ def main():
             sys.exit(f"eco_cones: mapping the cone failed, see {arguments.cone}/map.log")
         port_reference = {names[net]: reference(net) for net in inputs + outputs}
         mapped, assigns = read_mapped(mapped_path)
-        for wire, source in assigns.items():
-            if wire not in port_reference or source not in port_reference:
-                sys.exit(f"eco_cones: mapped cone assigns {wire} = {source}")
-            sys.exit(f"eco_cones: mapped cone passes {source} straight to {wire}")
+        # A net passed straight through would need no spare, and the stage has no edit for it.
+        if assigns:
+            wire, source = next(iter(assigns.items()))
+            sys.exit(f"eco_cones: mapped cone assigns {wire} = {source}")
         def mapped_reference(wire):
             return port_reference.get(wire, f"net {tcl_word('eco_net_map_' + wire.strip(chr(92)).strip('_'))}")
         for name, master, pins in mapped:

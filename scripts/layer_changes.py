@@ -2,7 +2,6 @@
 """Count the wiring shapes that differ between two DEF files of one design, layer by layer."""
 import argparse
 import collections
-import hashlib
 import re
 import sys
 
@@ -126,7 +125,7 @@ def main():
         for name in sorted(set(before) | set(after)):
             old = before.get(name, "")
             new = after.get(name, "")
-            if hashlib.sha1(old.encode()).digest() == hashlib.sha1(new.encode()).digest():
+            if old == new:
                 continue
             old_shapes = collections.Counter(shapes(old, vias)) if old else collections.Counter()
             new_shapes = collections.Counter(shapes(new, vias)) if new else collections.Counter()

@@ -49,7 +49,7 @@ specification against those runs.
 | Testbench, coverage, mutants | all runs pass, 90% lines and branches | 12 runs pass, 100% lines, 99.5% branches, 28 of 30 and 16 of 20 mutants | 12 runs pass, 100%, 99.5%, 28 of 30 and 16 of 20 |
 | Equivalence | netlists equal to the RTL | equiv and rtl pass | equiv (to the resynthesized patched RTL) and rtl pass |
 
-Power on the workload is 63.1 mW in the base revision, of which 54.8 mW is the macros. The command adds the
+Power on the workload is 63.1 mW in both revisions (runs 11 and 12), of which 54.8 mW is the macros. The command adds the
 specification's 2.0 and 1.0 mW for each macro to what the macros' Liberty already gives, so the IR figure rests on
 about twice the specified macro power. Figures on the macros rest on their abstract, typical-only views and are
 estimates.
@@ -119,7 +119,7 @@ versions and which tool runs each step. OpenROAD, Yosys, Verilator and KLayout d
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finish scripts, and their settings |
 | `scripts/` | the project's own checks and generators |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations and the locked limits (no pending list: nothing is open at sign-off) |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | inputs of the checks, and their deliberate bad cases |
