@@ -1,7 +1,12 @@
+VARIANT ?= base
+# A speed grade's own settings stand over the 800 MHz block's.
+GRADES = pvf900
+ifneq ($(filter $(VARIANT),$(GRADES)),)
+include flow/$(VARIANT).mk
+endif
 include flow/settings.mk
 include tools/tools.mk
 
-VARIANT ?= base
 BUILD = build/$(VARIANT)
 BASE_BUILD = build/base
 
@@ -12,6 +17,14 @@ DESIGN_JSON = build/eco/design.json
 XPROP_DIR = build/checks/eco/xprop
 SCAN_DIR = build/checks/eco/scan
 SCAN_DB = build/eco/final/pvf_top.odb
+endif
+# A speed grade keeps its checks apart, and its design file, which the sign-off command reads, is the block's with
+# the grade's period (grade-design).
+ifneq ($(filter $(VARIANT),$(GRADES)),)
+XPROP_DIR = build/checks/$(VARIANT)/xprop
+SCAN_DIR = build/checks/$(VARIANT)/scan
+SCAN_DB = $(BUILD)/final/pvf_top.odb
+GRADE_DESIGN_JSON = $(BUILD)/design.json
 endif
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -25,7 +38,7 @@ FLOW_SDC = constraints/pvf_func.sdc
 SHIFT_SDC = constraints/pvf_shift.sdc
 export BUILD SYNTH_DIR NETLIST LOGS DESIGN_FILES FLOW_SDC SHIFT_SDC
 
-.PHONY: all synth floorplan place cts route final views picture eco-picture power_sources clock_report path_groups check check_flow check_floorplan test_checks early versions clean FORCE
+.PHONY: all synth floorplan place cts route repair final views picture eco-picture power_sources clock_report path_groups check check_flow check_floorplan test_checks early versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -41,16 +54,18 @@ endef
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(DESIGN_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(SYNTH_DIR)/figures.txt $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
-                   flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl
+                   flow/pins.tcl flow/pins_copy.tcl flow/power_grid.tcl flow/scan_swap.tcl $(PIN_SOURCE_DEF)
 PLACE_INPUTS = $(BUILD)/floorplan.odb $(FLOW_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/spare_plan.tcl \
                flow/scan_stitch.tcl flow/reports.tcl
 
 $(HASHES)/synth.sum: FORCE
-	$(call content_hash,$(SYNTH_INPUTS),"$(DESIGN_TOP)" "$(DONT_USE_CELLS)" "$(SS_LIBS)" "$(MACRO_LIBS)")
+	$(call content_hash,$(SYNTH_INPUTS),"$(DESIGN_TOP)" "$(DONT_USE_CELLS)" "$(SYNTH_SS_LIBS)" "$(MACRO_LIBS)")
 $(HASHES)/floorplan.sum: $(NETLIST) FORCE
 	$(call content_hash,$(FLOORPLAN_INPUTS),"$(FLOW_DONT_USE_CELLS)" "$(CORE_CELL_AREA)" "$(CORE_UTILIZATION)" \
 	  "$(CORE_ASPECT)" "$(CORE_MARGIN)" "$(CORE_GRID)" "$(MACRO_HALO)" "$(TAP_DISTANCE)" "$(SCAN_EXCLUDE)" \
 	  "$(BUMP_PITCH)" "$(SIGNAL_LAYERS)" "$(CLOCK_LAYERS)")
+# The ECO revision has stage rules of its own (ECO REVISION below), so these stand for every other build.
+ifneq ($(VARIANT),eco)
 $(HASHES)/place.sum: $(BUILD)/floorplan.odb FORCE
 	$(call content_hash,$(PLACE_INPUTS),"$(PLACE_DENSITY)" "$(SCAN_CHAINS_CORE)" "$(SCAN_CHAINS_APB)" \
 	  "$(ACCUMULATE_REGISTERS)")
@@ -63,6 +78,7 @@ ROUTE_INPUTS = $(BUILD)/cts.odb $(FLOW_SDC) flow/setup.tcl flow/route.tcl flow/f
 $(HASHES)/route.sum: $(BUILD)/cts.odb FORCE
 	$(call content_hash,$(ROUTE_INPUTS),"$(GRT_LAYERS)" "$(GRT_ADJUSTMENT)" "$(ROUTE_SETUP_LIMIT)" \
 	  "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ROUTED_REPAIR_HOOK)")
+endif
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -70,10 +86,11 @@ $(NETLIST): $(HASHES)/synth.sum
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
 	@rm -rf $(SYNTH_DIR)/stages
 	@echo "synthesis: $(DESIGN_TOP) from $(DESIGN_JSON)"
-	@SYNTH_LIBS="$(SS_LIBS) $(MACRO_LIBS)" $(SYNTH_CMD) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@SYNTH_LIBS="$(SYNTH_SS_LIBS) $(MACRO_LIBS)" $(SYNTH_CMD) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/figures.txt
 $(SYNTH_DIR)/figures.txt: $(NETLIST)
 
+ifneq ($(VARIANT),eco)
 # FLOORPLAN: outline, macros, taps, power grid, pins, scan swap
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(HASHES)/floorplan.sum
@@ -100,6 +117,23 @@ $(BUILD)/fill.odb: $(HASHES)/route.sum
 	@mkdir -p $(LOGS)
 	$(call pnr,flow/route.tcl,$(LOGS)/5_route.log) || { tail -20 $(LOGS)/5_route.log; exit 1; }
 	@cat $(BUILD)/reports/route_summary.txt
+endif
+
+# ROUTED REPAIR OF A SPEED GRADE: SLVT swaps in place on the paths that still miss, and fill placed again
+# The finishing stages read LAYOUT_DB: the routed and filled layout, or a grade's repaired one.
+LAYOUT_DB = $(BUILD)/fill.odb
+ifneq ($(filter $(VARIANT),$(GRADES)),)
+LAYOUT_DB = $(BUILD)/repair.odb
+REPAIR_INPUTS = $(BUILD)/fill.odb $(BUILD)/slow.spef $(BUILD)/fast.spef $(FLOW_SDC) flow/setup.tcl flow/vt_repair.tcl
+$(HASHES)/repair.sum: $(BUILD)/fill.odb FORCE
+	$(call content_hash,$(REPAIR_INPUTS),"$(SETUP_MARGIN)" "$(HOLD_MARGIN)" "$(SLVT_SHARE_MAX)" \
+	  "$(VT_REPAIR_ROUNDS)" "$(VT_REPAIR_FILL_CELLS)")
+repair: $(LAYOUT_DB)
+$(LAYOUT_DB): $(HASHES)/repair.sum
+	@mkdir -p $(LOGS)
+	$(call pnr,flow/vt_repair.tcl,$(LOGS)/5_vt_repair.log) || { tail -20 $(LOGS)/5_vt_repair.log; exit 1; }
+	@cat $(BUILD)/reports/vt_repair_summary.txt
+endif
 
 # FINISH: final DEF and database, GDS, hand-off views and the timing of each mode at SS and FF
 final: $(FINAL)/$(DESIGN_TOP).gds views $(BUILD)/reports/final_func.txt $(BUILD)/reports/final_shift.txt
@@ -107,12 +141,12 @@ final: $(FINAL)/$(DESIGN_TOP).gds views $(BUILD)/reports/final_func.txt $(BUILD)
 views: $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib \
        $(BUILD)/reports/final_func.txt $(BUILD)/reports/final_shift.txt
 
-$(FINAL)/$(DESIGN_TOP).def: $(BUILD)/fill.odb flow/finish.tcl
+$(FINAL)/$(DESIGN_TOP).def: $(LAYOUT_DB) flow/finish.tcl
 	@mkdir -p $(LOGS)
 	$(call pnr,flow/finish.tcl,$(LOGS)/6_finish.log) || { tail -20 $(LOGS)/6_finish.log; exit 1; }
 
 # KLayout merges the DEF with the cells' GDS. The macros have no layout and stay empty.
-GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_CELLS = $(foreach vt,$(VT_LAYOUTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY = fake(ram|regfile)_.*
 $(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def scripts/gds_merge.py
 	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
@@ -249,7 +283,7 @@ ifeq ($(VARIANT),eco)
 $(HASHES)/route.sum: $(NETLIST) FORCE
 	$(call content_hash,$(ECO_INPUTS),"$(GRT_LAYERS)" "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" \
 	  "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ECO_CELLS_MAX)" "$(SPARE_GATES)")
-$(BUILD)/fill.odb:
+$(BUILD)/fill.odb: $(HASHES)/route.sum
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	python3 scripts/eco_cones.py --base $(BASE_BUILD)/synth/$(DESIGN_TOP).v --eco $(NETLIST) \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(filter %.gz,$(SS_LIBS)) --max-cells $(ECO_CELLS_MAX) \
@@ -257,6 +291,24 @@ $(BUILD)/fill.odb:
 	ECO_BASE_BUILD=$(BASE_BUILD) $(call pnr,flow/eco.tcl,$(LOGS)/5_eco.log) || { tail -20 $(LOGS)/5_eco.log; exit 1; }
 	@cat $(BUILD)/reports/eco_summary.txt
 $(BUILD)/floorplan.odb $(HASHES)/place.sum $(BUILD)/place.odb $(HASHES)/cts.sum $(BUILD)/cts.odb: ;
+endif
+
+# SPEED GRADES
+# make grade builds the 900 MHz grade in build/pvf900, with the settings of flow/pvf900.mk, after the base
+# revision's floorplan, whose pins it copies. Its design file gives the bench the grade's core_clk period as
+# +period_ns; the sources, bench and everything else are the block's.
+.PHONY: grade grade-design
+grade:
+	$(MAKE) floorplan
+	$(MAKE) VARIANT=pvf900 grade-design final
+
+ifneq ($(filter $(VARIANT),$(GRADES)),)
+grade-design: $(GRADE_DESIGN_JSON)
+$(GRADE_DESIGN_JSON): design.json flow/$(VARIANT).mk
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); c = d["clocks"][0]; assert c["port"] == "core_clk"; \
+	  c["period_ns"] = c["target_ns"] = int(sys.argv[2]) / 1000; d["flow"]["config"] = sys.argv[3]; \
+	  open(sys.argv[4], "w").write(json.dumps(d, indent=2) + "\n")' design.json $(CORE_PERIOD_PS) flow/$(VARIANT).mk $@
 endif
 
 # OWN CHECKS
@@ -283,13 +335,15 @@ bench-long: eco-src
 # CONTINUOUS INTEGRATION
 # Function and mutants first, then the flow through placement with its checks, equivalence of the placed netlist,
 # the reset check and the early pass of the sign-off command on the placed DEF, then the ECO revision's bench on
-# the patched sources.
+# the patched sources, and the 900 MHz grade through placement with the early pass on its placed DEF.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 	$(MAKE) place check test_checks equiv equiv-selftest xprop xprop-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early -j $(THREADS)
 	$(MAKE) eco-src
 	signoff run signoff/pvf_eco.toml --only design,bench --out $(CI_OUT)/eco-function -j $(THREADS)
+	$(MAKE) VARIANT=pvf900 grade-design place check_floorplan
+	signoff run signoff/pvf900.toml --early build/pvf900/place.def --out $(CI_OUT)/grade-early -j $(THREADS)
 
 # TARGETS CHECKS
 # The Vt mix and the pin sides of the routed block, which the sign-off command does not measure. The Vt mix counts
@@ -324,6 +378,21 @@ targets-selftest: $(FINAL)/$(DESIGN_TOP).def
 	  echo "pin_order passed trk_ready on the south edge"; exit 1; fi
 	@grep -h "^pin_order edges .*FAIL.*trk_ready" $(LOGS)/7_case_ready_south.log
 
+# PINS OF A SPEED GRADE
+# A grade's pin order file must equal the base revision's line for line. The self-test swaps two pins in a copy.
+PIN_ORDER_BASE = $(BASE_BUILD)/views/$(DESIGN_TOP).pins
+pin_order_compare = if cmp -s $(PIN_ORDER_BASE) $(1); then echo "pin-order-base: PASS, $(1) equals $(PIN_ORDER_BASE)"; \
+  else diff $(PIN_ORDER_BASE) $(1) | head -4; echo "pin-order-base: FAIL, $(1) differs from $(PIN_ORDER_BASE)"; exit 1; fi
+unexport pin_order_compare
+.PHONY: pin-order-base pin-order-base-selftest
+pin-order-base: $(PIN_ORDER)
+	@$(call pin_order_compare,$(PIN_ORDER))
+pin-order-base-selftest: $(PIN_ORDER)
+	@awk 'NR == 2 { held = $$0; next } NR == 3 { print; print held; next } { print }' $(PIN_ORDER) > $(LOGS)/7_case_pins_swapped.pins
+	@if ( $(call pin_order_compare,$(LOGS)/7_case_pins_swapped.pins) ); then \
+	  echo "pin-order-base-selftest: FAIL, the comparison passed two swapped pins"; exit 1; fi
+	@echo "pin-order-base-selftest: PASS, the comparison failed on two swapped pins"
+
 # MASKS OF THE ECO REVISION
 # The wiring shapes that differ from the base revision, layer by layer. The supply mesh and V7 below it must not change,
 # and the self-test holds M3, which the change does use.
@@ -342,11 +411,13 @@ eco-layers-selftest:
 # SIGN-OFF RUN
 # From a clean checkout: the layout, then the sign-off command, then the project's own checks of what the command
 # does not measure. Every part runs, and the target fails if any part failed.
-# Both revisions are built and judged, base first. The ECO revision's checks run the same scripts on its own build;
-# the self-tests, which show that each check can fail, run once.
+# Both revisions and the 900 MHz grade are built and judged, base first. The ECO revision's and the grade's checks run
+# the same scripts on their own builds; the self-tests, which show that each check can fail, run once.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_order clock_report targets-selftest
 ECO_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report eco-layers eco-layers-selftest
+GRADE_OWN_CHECKS = xprop scan-shift vt_share pin_order pin-order-base pin-order-base-selftest clock_report \
+                   check_floorplan
 
 .PHONY: signoff
 signoff: all
@@ -356,5 +427,8 @@ signoff: all
 	$(MAKE) eco || status=1; \
 	signoff run signoff/pvf_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k VARIANT=eco xprop-netlist XPROP_NETLIST=build/eco/views/$(DESIGN_TOP).v $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) grade || status=1; \
+	signoff run signoff/pvf900.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k VARIANT=pvf900 xprop-netlist XPROP_NETLIST=build/pvf900/views/$(DESIGN_TOP).v $(GRADE_OWN_CHECKS) || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status

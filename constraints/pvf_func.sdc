@@ -1,5 +1,13 @@
+# GRADE
+# The speed grade's core_clk period and port budgets in ps. The flow takes them from the grade's settings
+# (flow/settings.mk, or a grade's own file over it), the sign-off command from the mode's vars, and the hand-off
+# copy of this file sets them in its first lines. An unset one stops the read.
+set core_period $::env(CORE_PERIOD_PS)
+set track_budget $::env(TRACK_BUDGET_PS)
+set vertex_budget $::env(VERTEX_BUDGET_PS)
+
 # CLOCKS
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -28,14 +36,14 @@ set apb_reference [at_mean_arrival apb_clk]
 
 # TRACK INPUT
 set track_inputs [get_ports {trk_valid trk_last trk_data[*]}]
-set_input_delay {*}$core_reference -max 810 $track_inputs
+set_input_delay {*}$core_reference -max $track_budget $track_inputs
 set_input_delay {*}$core_reference -min 0 $track_inputs
-set_output_delay {*}$core_reference -max 810 [get_ports trk_ready]
+set_output_delay {*}$core_reference -max $track_budget [get_ports trk_ready]
 set_output_delay {*}$core_reference -min 0 [get_ports trk_ready]
 
 # VERTEX OUTPUT
 set vertex_outputs [get_ports {vtx_valid vtx_last vtx_data[*]}]
-set_output_delay {*}$core_reference -max 560 $vertex_outputs
+set_output_delay {*}$core_reference -max $vertex_budget $vertex_outputs
 set_output_delay {*}$core_reference -min 0 $vertex_outputs
 
 # APB
@@ -67,16 +75,16 @@ set_input_delay {*}$apb_reference 0 [get_ports apb_rst_n]
 # The bound ends at the registers. A reset that reaches an output port combinationally (trk_ready, and
 # apb_prdata through the shift-mode bypass) keeps that port's own budget, which the bound less the output
 # delay would turn negative.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] -to [all_registers -data_pins]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] -to [all_registers -data_pins]
 # Asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # CROSSINGS
 # core_clk and apb_clk are asynchronous. Every crossing ends in a two-flop synchronizer or in data held stable
 # under a synchronized toggle, so the path is bounded to one core_clk period and not timed between edges.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Same reason, status crossing back to the APB side.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Asynchronous clocks have no hold relation, and the synchronizers take the metastability.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Same reason, status crossing back to the APB side.

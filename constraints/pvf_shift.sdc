@@ -1,3 +1,9 @@
+# GRADE
+# The speed grade's core_clk period and port budgets in ps. The flow takes them from the grade's settings
+# (flow/settings.mk, or a grade's own file over it), the sign-off command from the mode's vars, and the hand-off
+# copy of this file sets them in its first lines. An unset one stops the read.
+set core_period $::env(CORE_PERIOD_PS)
+
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
@@ -53,9 +59,9 @@ set_input_delay {*}$apb_reference -min 0 [get_ports apb_rst_n]
 # CROSSINGS
 # core_clk and apb_clk are asynchronous. Every crossing ends in a two-flop synchronizer or in data held stable
 # under a synchronized toggle, so the path is bounded to one core_clk period and not timed between edges.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Same reason, status crossing back to the APB side.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Asynchronous clocks have no hold relation, and the synchronizers take the metastability.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Same reason, status crossing back to the APB side.

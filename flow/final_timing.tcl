@@ -1,4 +1,4 @@
-set load_db $::env(BUILD)/fill.odb
+set load_db $::env(LAYOUT_DB)
 set corners {slow fast}
 set functional_mode 1
 set ::clock_tree_built 1

@@ -4,28 +4,38 @@ DESIGN_JSON ?= design.json
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 
+# SPEED GRADE
+# The core_clk period and the port budgets of the track and vertex interfaces, in ps, which the constraints read.
+# A speed grade's own file (flow/pvf900.mk) sets them over these, the 800 MHz block's.
+CORE_PERIOD_PS ?= 1250
+TRACK_BUDGET_PS ?= 810
+VERTEX_BUDGET_PS ?= 560
+
 # LIBRARIES
-# Setup is closed at the slow corner. LVT and RVT only, so the SLVT share stays at zero for now.
+# Setup is closed at the slow corner. LVT and RVT only, so the SLVT share stays at zero; a speed grade may read SLVT
+# in the layout too.
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 VT_FLAVOURS ?= RVT LVT
-SS_LIBS = $(foreach vt,$(VT_FLAVOURS), \
-            $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+# The cells' Liberty of each flavour at one corner: $(call cell_libs,FLAVOURS,CORNER)
+cell_libs = $(foreach vt,$(1), \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)
+SS_LIBS = $(call cell_libs,$(VT_FLAVOURS),SS)
+# Synthesis reads only the flavours that it may use (SYNTH_VT_FLAVOURS).
+SYNTH_VT_FLAVOURS ?= $(VT_FLAVOURS)
+SYNTH_SS_LIBS = $(call cell_libs,$(SYNTH_VT_FLAVOURS),SS)
 # Hold is repaired at the slow and the fast corner together. The macros have one typical view, read at both.
-FF_LIBS = $(foreach vt,$(VT_FLAVOURS), \
-            $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
-            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+FF_LIBS = $(call cell_libs,$(VT_FLAVOURS),FF)
 MACRO_NAMES = fakeram_256x64 fakeregfile_64x64
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+# The cells' LEF and GDS of each flavour, named R, L and SL in the kit
+VT_LAYOUTS = $(patsubst %VT,%,$(VT_FLAVOURS))
+CELL_LEFS = $(foreach vt,$(VT_LAYOUTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Flops map to DFFHQN only, because DFFHQx4 has no scan twin. Scan flops come in by the swap after the floorplan.
 DONT_USE_CELLS ?= *DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF*
@@ -46,6 +56,8 @@ CORE_ASPECT ?= 1.6
 CORE_MARGIN ?= 4.32
 CORE_GRID ?= 2.16
 MACRO_HALO ?= 2.16 1.08
+# Pins are placed by flow/pins.tcl, or copied from another revision's floorplan DEF when this names one.
+PIN_SOURCE_DEF ?=
 TAP_DISTANCE ?= 25
 SCAN_EXCLUDE ?= *u_core_reset_sync.* *u_apb_reset_sync.*
 
@@ -106,3 +118,4 @@ SPARE_MAP_LIBS = $(filter %_RVT_SS_nldm_211120.lib.gz %_INVBUF_RVT_SS_nldm_22012
 ACCUMULATE_REGISTERS ?= u_fit.slot_sum_*
 
 export
+unexport cell_libs

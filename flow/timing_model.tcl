@@ -1,4 +1,4 @@
-set load_db $::env(BUILD)/fill.odb
+set load_db $::env(LAYOUT_DB)
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
 set functional_mode 1

@@ -40,12 +40,14 @@ set groups [dict create \
     accumulate_loop [list -from [registers {*u_fit.slot_sum_*}] -to [registers {*u_fit.slot_sum_*}]] \
     track_port_to_capture [list -from [get_ports {trk_valid trk_last trk_data[*]}]] \
     track_capture_to_lanes [list -from [registers {u_track_in.*}] -to $lane_registers] \
+    track_ready_output [list -to [get_ports trk_ready]] \
     vertex_output [list -to [get_ports {vtx_valid vtx_last vtx_data[*]}]] \
     apb_to_core [list -from [get_clocks apb_clk] -to [get_clocks core_clk]] \
     core_to_apb [list -from [get_clocks core_clk] -to [get_clocks apb_clk]] \
     apb_port [list -from [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]] \
     sorted_read_to_weight [list -through [pins_of $sorted_stores "direction == output"] -to [registers {*u_fit.weight\[*}]] \
     weight_to_products [list -from [registers {*u_fit.weight\[*}]] \
+    divider_remainder [list -from [registers {*u_divide.remainder_*}] -to [registers {*u_divide.*}]] \
 ]
 
 # REPORT

@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/pvf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pvf_shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
