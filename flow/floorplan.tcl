@@ -42,7 +42,12 @@ tapcell -distance $::env(TAP_DISTANCE) \
 source flow/power_grid.tcl
 
 # PINS
-source flow/pins.tcl
+# A speed grade copies the base revision's pins (PIN_SOURCE_DEF).
+if {$::env(PIN_SOURCE_DEF) ne ""} {
+    source flow/pins_copy.tcl
+} else {
+    source flow/pins.tcl
+}
 
 # SCAN SWAP
 source flow/scan_swap.tcl

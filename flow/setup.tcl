@@ -7,14 +7,31 @@ if {[info exists ::load_db]} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 }
+# SLVT Liberty is read only where SLVT cells stand in the layout, or for a stage that swaps cells to SLVT
+# (::slvt_stage), since the layout tool's port buffering and repair take SLVT cells that set_dont_use bars.
+proc slvt_in_layout {} {
+    if {![info exists ::load_db]} { return 0 }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE" && [string match *_ASAP7_75t_SL [$master getName]]} { return 1 }
+    }
+    return 0
+}
+set read_slvt [expr {[info exists ::slvt_stage] || [slvt_in_layout]}]
+proc cell_libraries {variable} {
+    set libs {}
+    foreach lib $::env($variable) {
+        if {$::read_slvt || ![string match *_SLVT_* [file tail $lib]]} { lappend libs $lib }
+    }
+    return [concat $libs $::env(MACRO_LIBS)]
+}
 if {[info exists ::corners]} {
     define_corners {*}$::corners
     foreach corner $::corners {
-        set corner_libs [dict get {slow SS_LIBS fast FF_LIBS} $corner]
-        foreach lib [concat $::env($corner_libs) $::env(MACRO_LIBS)] { read_liberty -corner $corner $lib }
+        foreach lib [cell_libraries [dict get {slow SS_LIBS fast FF_LIBS} $corner]] { read_liberty -corner $corner $lib }
     }
 } else {
-    foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+    foreach lib [cell_libraries SS_LIBS] { read_liberty $lib }
 }
 if {![info exists ::load_db]} {
     read_verilog $::env(NETLIST)
