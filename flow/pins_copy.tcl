@@ -11,7 +11,7 @@ if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} { error "pins: n
 set pin_pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
 set tech [[ord::get_db] getTech]
 set copied {}
-foreach {- name layer_name x1 y1 x2 y2 x y} [regexp -all -inline $pin_pattern $pins_text] {
+foreach {- name layer_name x1 y1 x2 y2 x y} [regexp -all -inline -- $pin_pattern $pins_text] {
     set name [string map {\\ {}} $name]
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} { error "pins: $name of the base revision is no port here" }
