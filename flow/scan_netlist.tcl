@@ -4,7 +4,7 @@ write_verilog $::env(SCAN_NETLIST)
 
 # CHAINS
 # Each chain is followed in the database from scan_in[i] to scan_out[i], through the SI pins of the scan flops and
-# any buffers or inverters that repair put on the way. Every stage must lead to exactly one next stage.
+# any buffers or inverters that repair put on the way, clock inverters among them. Every stage must lead to exactly one next stage.
 proc next_stage {net chain} {
     set found {}
     set pending [list [list $net 0]]
@@ -24,10 +24,10 @@ proc next_stage {net chain} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDF* $master] && $pin eq "SI"} {
                 lappend found [list flop $inst $parity]
-            } elseif {[regexp {^(BUF|HB|INV)} $master kind]} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master kind]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output eq "NULL"} continue
-                lappend pending [list $output [expr {$kind eq "INV" ? 1 - $parity : $parity}]]
+                lappend pending [list $output [expr {$kind in {INV CKINV} ? 1 - $parity : $parity}]]
             }
         }
     }
