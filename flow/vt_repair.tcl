@@ -42,12 +42,13 @@ proc slvt_twin {inst} {
     return $twin
 }
 
-# Standard cells without fill, taps and decaps, as the SLVT share counts them
+# Standard cells without fill, taps and decaps, as the SLVT share check counts them
 proc counted_cells {} {
     set counts [dict create all 0 SL 0]
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] ne "CORE" || [$master isBlock]} continue
+        set type [$master getType]
+        if {[$master isBlock] || ![string match CORE* $type] || $type in {CORE_WELLTAP CORE_SPACER}} continue
         if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} continue
         dict incr counts all
         if {$vt eq "SL"} { dict incr counts SL }
