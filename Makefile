@@ -297,10 +297,12 @@ endif
 # make grade builds the 900 MHz grade in build/pvf900, with the settings of flow/pvf900.mk, after the base
 # revision's floorplan, whose pins it copies. Its design file gives the bench the grade's core_clk period as
 # +period_ns; the sources, bench and everything else are the block's.
-.PHONY: grade grade-design
+.PHONY: grade grade-design grade-picture
 grade:
 	$(MAKE) floorplan
 	$(MAKE) VARIANT=pvf900 grade-design final
+grade-picture:
+	$(MAKE) VARIANT=pvf900 doc/images/pvf900_layout.png
 
 ifneq ($(filter $(VARIANT),$(GRADES)),)
 grade-design: $(GRADE_DESIGN_JSON)
@@ -309,6 +311,8 @@ $(GRADE_DESIGN_JSON): design.json flow/$(VARIANT).mk
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); c = d["clocks"][0]; assert c["port"] == "core_clk"; \
 	  c["period_ns"] = c["target_ns"] = int(sys.argv[2]) / 1000; d["flow"]["config"] = sys.argv[3]; \
 	  open(sys.argv[4], "w").write(json.dumps(d, indent=2) + "\n")' design.json $(CORE_PERIOD_PS) flow/$(VARIANT).mk $@
+doc/images/$(VARIANT)_layout.png: $(FINAL)/$(DESIGN_TOP).def scripts/layout_picture.tcl scripts/picture_scale.py
+	$(call draw_picture,$<,$(BUILD))
 endif
 
 # OWN CHECKS
