@@ -316,3 +316,112 @@ weight registers within 21 um. These faults held, and the plan was changed befor
      - The cost is given as a share of the routed cell area.
      - The run record's figures.
      - Run 11: 618 cells of 54.9 um2, 0.54% of the routed cell area.
+
+900 MHz speed grade
+-------------------
+
+The grade's plan (specification, 900 MHz speed grade section) was read by a reviewer who had not written it and
+who had only the requirements, the grade's locked limits and the plan. The reviewer recomputed the slack shifts
+(139 ps on paths inside ``core_clk``, 51 ps on the track input and 79 ps on the vertex output), the port budgets,
+the power and IR scaling, the die and the cycle goals, and found them as stated. The plan was
+reviewed after the trial synthesis and placement whose figures it quotes, and after the grade's settings and its
+routed repair stage had been written for that trial. The faults below held in whole or in part, and the plan was
+changed. None of the fixes needed a change to the grade's scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 20 12
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - G1
+     - serious
+     - The worst group (the parent array's read data into ``u_unionfind.second_valid``) needs +86.9 ps to reach
+       the 10 ps margin. A placed result at the plan's gate of -55 ps, plus run 11's 47.5 ps gain from placement
+       to routing, ends near -7.5 ps.
+     - The plan says that placement has no timing repair, so its 5% gate only stops a grade that is far off, and
+       that the repairs after the tree and at global route close the gaps. Each group's placed and routed slack
+       goes into the run records.
+     - Placed and routed slack of each group in the grade's run records.
+     - Runs 13 and 14: placed -44.8 ps, +30.0 ps at global route, +42.9 ps routed on the flow's extraction and +54.8 ps at sign-off.
+   * - G2
+     - moderate
+     - The reviewer read the test ports' 40% as a ceiling (444 ps) under the 500 ps budget, and found ``trk_ready``
+       missing from the table of gaps.
+     - No change to the budget, since the limit's second figure is the least ``-max`` that the constraints may
+       set. ``trk_ready`` was added to the table (+91.2 ps at 1.111 ns), and the plan says why the test ports
+       have no functional path.
+     - sdc and slack of the sign-off command.
+     - Run 14: sdc and slack passed; ``trk_ready`` has +136.5 ps.
+   * - G3
+     - moderate
+     - Hold was planned at FF only, and the swap-back rule named no corner, while the requirements time hold at SS
+       and FF.
+     - Hold is repaired and swaps are taken back at SS and FF in both modes.
+     - slack of the sign-off command, and the repair stage's summary.
+     - Run 14: hold +38.8 ps at SS and +12.9 ps at FF; no swap was made, so none was taken back.
+   * - G4
+     - moderate
+     - A later move of the parent array's clock leaf was bounded by the hold of the read address, which the move
+       raises. The hold it costs falls on the read data into the registers, and the macros' 44 ps spread of
+       arrival was set against the 30 ps bound that counts port registers only.
+     - Useful skew is not used. The macros stand outside the port-register bound, and a leaf change would be made
+       in the clock-tree stage with its setup gain and hold cost recorded.
+     - The clock report, and setup and hold at the parent arrays.
+     - Run 14: no leaf change; the macros' clock pins arrive 7.0 to 29.7 ps after the registers' mean at SS.
+   * - G5
+     - moderate
+     - A clock change after the routed Vt swap would leave the swaps' hold checks stale.
+     - No clock change follows the routed repair stage. Any leaf change is made in the clock-tree stage.
+     - The stage order of the flow.
+     - Run 14: the repair stage ran last, with no clock change after it.
+   * - G6
+     - moderate
+     - The leakage estimate covered 5% SLVT, but the stage allows 28%, and the estimate named no corner.
+     - From the kit's Liberty an SLVT inverter leaks 5.1 nW at the typical corner, so 28% adds about 0.2 mW. The
+       power and IR checks both take the typical corner.
+     - power and ir of the sign-off command, and the SLVT share check.
+     - Run 14: 70.8 mW with 1.57 mW of leakage, IR drop 1.7899% (VDD) and 1.786% (VSS), SLVT 0%.
+   * - G7
+     - moderate
+     - The plan put a miss in ``signoff/pending`` only after three attempts, while each miss stands there with its
+       figure until it is closed.
+     - Restated as the requirements give it, with what counts as an attempt, the release going on from the best
+       routed database and the README saying that the grade is not signed off.
+     - ``signoff/pending`` and the README.
+     - Run 14: no miss, so no pending row.
+   * - G8
+     - moderate
+     - Keeping 65% and 45% of the period does not keep the outside logic's share: its delay does not scale with
+       the block's clock, so it must be 88 ps and 60 ps faster.
+     - The plan says so, and gives the block's slack at the 800 MHz budgets (+19.1 and +114.7 ps). The
+       integration notes give the grade's budgets.
+     - Integration notes.
+     - The integration notes' 900 MHz grade section.
+   * - G9
+     - moderate
+     - No ECO revision of the grade was defined, and a cap at the fit's input would meet the grade's tighter
+       accumulate and multiplier paths.
+     - The grade is a base revision only. A later change would need its own timing on the grade's layout.
+     - None in this release.
+     - No ECO revision of the grade is built.
+   * - G10
+     - minor
+     - The utilization after the 1% growth in cell area, the SLVT share's denominator and the steps' criteria were
+       not stated.
+     - The floorplan check's 70% ceiling, the share's count (standard cells with spares, without fill, taps,
+       decaps and macros) and a criterion for each step are stated.
+     - ``check_floorplan`` and ``vt_share`` on the grade.
+     - Run 14: 56.9% placed utilization; SLVT 0% of 66,936 standard cells.
+   * - G11
+     - minor
+     - Found by the grade's sign-off run, not by the review: the plan set the port registers' skew bound at 30 ps,
+       taking the smaller of 5% of the period and 30 ps, while the sign-off holds them to 5% of the period (55.6 ps
+       at 1.111 ns).
+     - The plan gives the sign-off's bound, and the tree keeps its own 30 ps bound.
+     - clocks of the sign-off command.
+     - Run 14: port skew 9.6 ps against 55.6 ps.

@@ -55,11 +55,45 @@ taps. The port budgets are met in both, as the run records show. Software can te
 ``CTRL`` after an APB reset: 0 in the base revision and 1 in the ECO revision. Commissioning silicon takes the
 base revision.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade is a third delivery of the base revision's function at a ``core_clk`` of 1.111 ns. It has the
+base revision's outline, pins and pin order, macros in the same places, the same power grid and the same 618
+spares, so it takes the base revision's place on the chip. Its cells and wiring are its own, and it is built by
+``make grade`` into ``build/pvf900``. It has no ECO revision. What differs at the block's edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz revisions
+     - 900 MHz grade
+   * - ``core_clk`` in functional mode
+     - 1.25 ns
+     - 1.111 ns
+   * - track input delay and ``trk_ready`` output delay
+     - 810 ps
+     - 722 ps
+   * - vertex output delay
+     - 560 ps
+     - 500 ps
+   * - reset and crossing bound
+     - 1.25 ns
+     - 1.111 ns
+   * - power on the workload, static IR drop
+     - 63.1 mW, 1.60%
+     - 70.8 mW, 1.79%
+
+The outside logic keeps its own delay at 900 MHz, so the link receiver must deliver the track bus and take
+``trk_ready`` 88 ps sooner, and the global trigger must take the vertex output 60 ps sooner, than at 800 MHz. APB,
+scan and the reset rules are unchanged.
+
 Views
 -----
 
-``make`` builds the hand-off views of the base revision under ``build/base/views`` and ``make eco`` those of the
-ECO revision under ``build/eco/views``: GDS, abstract LEF, Liberty at the slow and fast corners, the routed
+``make`` builds the hand-off views of the base revision under ``build/base/views``, ``make eco`` those of the
+ECO revision under ``build/eco/views`` and ``make grade`` those of the 900 MHz grade under ``build/pvf900/views``: GDS, abstract LEF, Liberty at the slow and fast corners, the routed
 netlist, SPEF at each corner, the SDC of each mode (``pvf_top_func.sdc``, ``pvf_top_shift.sdc``) and the pin order
 file. The macros' Liberty is typical only and carries a 10% derate inside the block, so the block's own Liberty
 is an estimate at the macro paths.

@@ -517,10 +517,11 @@ at places the flow finds by query from that placement:
   outside every macro, so that the macro pins keep their room for hold buffers.
 - APB registers and configuration synchronizer: at the centroid of the unit's registers.
 - vertex output: two groups, at the centroids of the west and the east half of the ``u_vtx_out`` registers.
-
-A group whose box comes within 8 um of a macro there moves to the nearest place where it does not.
 - spread: a grid of points 36 um apart in x and 34 um apart in y over the core, each point whose box lies outside
   the macros and their halos.
+
+A group of the APB registers, the synchronizer or the vertex output whose box comes within 8 um of a macro there
+moves to the nearest place where it does not.
 
 Each group is laid in a box of 20 by 12 um round its centre (8 by 6 um for a spread point), and detailed
 placement legalizes it with the rest of the design. Spares are named ``spare_GROUP_TYPE_N``, their tie cells
@@ -627,6 +628,9 @@ The project's own checks cover what the command does not measure:
    * - metal-only ECO revision
      - the wiring shapes that differ from the base revision on each layer, none on V7, M8, V8 and M9
      - ``eco-layers``
+   * - the 900 MHz grade's pins
+     - the grade's pin order file equal to the base revision's, line for line
+     - ``pin-order-base``
 
 Each of these checks has a deliberate bad case under ``tests/`` on which it was seen to fail, but the layer
 comparison, whose self-test holds M3, which the change does use. Timing is flat, so
@@ -694,6 +698,11 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
   the long runs, outside the sign-off. The header's ``dropped`` field cannot reach its saturation at 65,535,
   because drops are counted only up to the hand-off, by which at most about 1,530 tracks of an event have been
   transferred.
+- In the 900 MHz grade's sign-off (run 14) a seventh mutant survives, draw 101: lane 0's ``label_less[2][3]``
+  in ``pvf_edges`` stuck at 1. It can give ``is_min`` two set bits when positions 2 and 3 are both linked and
+  position 3 holds the lower label, so it is not argued to be invisible at the ports. The bench is locked for
+  the grade and gained no test. Whether the same draw number picks the same mutant on the 800 MHz netlist has not
+  been checked.
 - The block's Liberty views are written by the layout tool's timing-model writer, which leaves out exceptions
   that end with ``-to``, so those views may be tighter than the block.
 
@@ -728,6 +737,239 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
 All runs of the bench, the ``test_mode`` run and the first millisecond of both long status runs were repeated on
 the sign-off's mutated netlist with each of the six selected, and ``status_truncated`` in full (65,546 cut events)
 with 96, 100 and 109. No run failed that passes on the unmutated netlist.
+
+900 MHz speed grade
+-------------------
+
+Release 1.2 adds a faster grade of the base revision: the same block at a ``core_clk`` of 1.111 ns (900 MHz), in
+the same outline, with the same pins and pin order, macros and spare cells, so that it drops into the same place
+on the chip. It is built from the frozen RTL of the base revision (unchanged since 36a27f5), with the spare-cell
+plan of the floorplan section. The 800 MHz base and ECO revisions of release 1.1 stay as they are. The grade is
+signed off on ``signoff/pvf900.toml`` and built by ``make grade`` into ``build/pvf900``, with the settings of
+``flow/pvf900.mk`` over those of the block.
+
+Period and budgets
+~~~~~~~~~~~~~~~~~~
+
+The budgets keep their share of the period, so the outside logic on each interface keeps its share too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz block
+     - 900 MHz grade
+     - Rule
+   * - ``core_clk``, functional
+     - 1.25 ns
+     - 1.111 ns
+     - the grade
+   * - ``core_clk`` in scan shift, ``apb_clk`` in both modes
+     - 10 ns
+     - 10 ns
+     - unchanged
+   * - uncertainty, hold and setup
+     - 8 ps, 30 ps
+     - 8 ps, 30 ps
+     - unchanged
+   * - track input delay (``trk_valid``, ``trk_data``, ``trk_last``) and ``trk_ready`` output delay
+     - 810 ps
+     - 722 ps
+     - 65% of the period
+   * - vertex output delay (``vtx_valid``, ``vtx_data``, ``vtx_last``)
+     - 560 ps
+     - 500 ps
+     - 45% of the period
+   * - APB input and output delay
+     - 4 ns
+     - 4 ns
+     - of ``apb_clk``, unchanged
+   * - test ports in functional mode
+     - 500 ps
+     - 500 ps
+     - at least 40% of the period (444 ps at the grade)
+   * - bound on the crossings and the resets
+     - 1.25 ns
+     - 1.111 ns
+     - one ``core_clk`` period
+   * - static IR drop, each rail
+     - 2%
+     - 2%
+     - with the macros at 2.25 mW (256x64) and 1.125 mW (64x64), their 800 MHz figures scaled to the clock
+
+The constraints are one set by mode (``constraints/pvf_func.sdc`` and ``pvf_shift.sdc``). They read the period
+and the two port budgets in ps from the grade's settings: ``CORE_PERIOD_PS``, ``TRACK_BUDGET_PS`` and
+``VERTEX_BUDGET_PS`` of ``flow/settings.mk`` (1250, 810, 560) or of ``flow/pvf900.mk`` (1111, 722, 500) in the
+flow, and the same names as each mode's ``vars`` in the sign-off configuration. The grade's design file is the
+block's with the period of ``core_clk`` at 1.111 ns, and the bench takes it as ``+period_ns``. The bench itself
+is the block's, unchanged. Cycles, throughput (one event per 480 cycles at most), the fixed latency of 1,536
+cycles and the register map are those of the block, so an event takes 11% less time in the grade.
+
+Timing gaps of the base revision at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make path_groups`` read the routed base revision of run 11 with its own extraction, once with the block's
+constraints and once with the grade's (``CORE_PERIOD_PS=1111``, 722 and 500 ps). The flow's extraction reads
+setup 18 ps worse than the sign-off on that layout (+62.1 against +80.5 ps), so the gaps below are on the safe
+side. Slack is the worst path of each group at SS in the functional mode, in ps; a negative figure at 1.111 ns
+is the gap that the grade has to close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Worst path (run 11 layout)
+     - At 1.25 ns
+     - At 1.111 ns
+   * - find loop, read data to the next read address
+     - lane 2 parent array ``rdata_out[21]`` to ``raddr_in[5]``
+     - +209.0
+     - +70.0
+   * - find loop, read data to the union-find registers (the block's worst)
+     - lane 0 parent array ``rdata_out[5]`` to ``u_unionfind.second_valid``
+     - +62.1
+     - -76.9
+   * - accumulate loop
+     - lane 0 ``slot_sum_t[2][0]`` to ``slot_sum_t[3][3]``
+     - +189.2
+     - +50.2
+   * - track input port to its capture register
+     - ``trk_data[39]`` to ``u_track_in.capture_data[39]``
+     - +158.1
+     - +107.1
+   * - track capture to the lanes
+     - ``u_track_in.in_first`` to lane 0 ``u_zsort.track_count[7]``
+     - +209.7
+     - +70.7
+   * - ``trk_ready`` output
+     - ``u_track_in.trk_ready`` to its port
+     - +142.2
+     - +91.2
+   * - configuration snapshot into the edge unit
+     - ``u_cfg_sync.zwin[0]`` to lane 0 ``u_edges.union_linked[6]``
+     - +84.8
+     - -54.2
+   * - vertex output
+     - ``u_vtx_out.vtx_data[25]`` to its port
+     - +253.7
+     - +174.7
+   * - the fit's multiplier stages
+     - lane 0 ``u_fit.weight[2]`` to ``u_fit.t_lower[20]``
+     - +81.1
+     - -57.9
+   * - the dividers' remainder step
+     - lane 2 ``u_divide.remainder_t[0]`` to ``remainder_t[17]``
+     - +119.9
+     - -19.1
+   * - the divider's divisor into the remainder
+     - lane 0 ``u_divide.divisor[0]`` to ``remainder_t[16]``
+     - +87.1
+     - -51.9
+   * - APB to core crossing (bound one period)
+     - ``u_apb_regs.zwin[2]`` to ``u_cfg_sync.zwin[2]``
+     - +920.1
+     - +781.1
+   * - core to APB crossing
+     - ``core_rst`` to ``u_apb_regs.u_core_in_reset_sync.meta``
+     - +810.6
+     - +671.6
+   * - sorted store read data to ``weight``
+     - lane 0 ``rd_out[31]`` to ``u_fit.weight[11]``
+     - +905.9
+     - +766.9
+
+Hold does not depend on the period: the worst hold paths of run 11 are scan hops in the fit unit at +14.7 ps at
+FF on the flow's extraction, and every macro input keeps 25 ps or more.
+
+The gaps are 20 to 80 ps, 2 to 7% of the period, and every group that misses is a register-to-register path
+inside a lane (the union-find compare behind the parent array, the multiplier stages, the divider's step, the
+edge unit's window compare). None needs a change of the function's cycles. The track and vertex interfaces keep
+70 ps or more, so no pin or port register moves. The test ports have no functional path, since ``scan_en`` and
+``test_mode`` are held at 0 in that mode, and their 500 ps budget meets the limit's floor of 40% of the period
+(444 ps).
+
+The budgets are 88 ps (track) and 60 ps (vertex) shorter than the 800 MHz block's, and the logic outside the
+block must meet them. At 1.111 ns, run 11's layout would leave +19.1 ps on the track input with the 800 MHz
+block's 810 ps and +114.7 ps on the vertex output with its 560 ps. The integration notes give the grade's
+budgets.
+
+Plan
+~~~~
+
+Each gap is closed without a change to the RTL, in this order, and each step is judged before the next:
+
+1. **Synthesis at the grade's period.** Synthesis reads the grade's constraints, so it sizes and structures the
+   logic for 1.111 ns, with the block's script and the same cell flavours (RVT and LVT). The gaps above come
+   from logic sized for 1.25 ns. A trial synthesis gave 58,124 cells and 8,517.3 um2, against 57,210 cells and
+   8,422.6 um2 at 1.25 ns (1.1% more area). Placement has no timing repair of its own, so its figure is judged
+   loosely: setup at SS, with scan, clock gates, OCV and uncertainty and ideal clocks, within 5% of the period
+   (-55 ps) or the grade stops before the clock tree. The closure comes from the repairs of step 3, which in run
+   11 took the block from +14.6 ps placed to +62.1 ps routed, and the run records give each group's placed and
+   routed slack.
+2. **Placement and macros.** The outline, the macro places and orientations, the halos, the pins and the pin
+   order, the power grid and the placement density are the block's. No group needs a macro to move: the worst
+   macro path, the parent array's read into the union-find registers, stays inside its lane's south channel. The
+   spare cells go in after global placement by the block's plan, with the same 618 cells in the same groups.
+3. **Sizing and buffering.** The flow's repairs after the clock tree and at global route are the block's, with
+   the setup margin of 10 ps and the hold margin of 12 ps on the flow's extraction. Detailed routing starts only
+   within 12 ps of setup at global route and with no overflow. The placed utilization may rise with the 1% more
+   cell area, and the floorplan check holds it to the block's ceiling of 70%.
+4. **Vt.** SLVT is a reserve for the last stage, not a means of closure. On the routed and filled layout, the
+   routed repair stage (``flow/vt_repair.tcl``) swaps the cells of the worst path of each endpoint below the 10 ps
+   setup margin to their SLVT twins, which have the same footprint and pins, so no wire changes, and places fill
+   again. Only combinational data cells may take SLVT. Never: registers (their clock-to-output would move the hold
+   of every path they start), clock gates and the clock tree (the tree stays LVT, so skew and insertion stay
+   those of the block), hold buffers (there to be slow), spare cells and tie cells (the ECO plan maps onto RVT
+   spares) and fill, taps and macros. A swap that takes a hold path under 12 ps, at SS or FF, is taken back. The
+   stage fails on a setup miss, a hold miss under 12 ps or an SLVT share over 28%. The share counts standard
+   cells, spares included, without fill, taps, decaps and macros, as the SLVT share check does. Synthesis does not read SLVT,
+   and the layout reads SLVT timing only where SLVT cells stand, because the layout tool's port buffering and
+   repair took SLVT cells in a trial although ``set_dont_use`` barred them (6.4% of the cells, run 13).
+5. **Clock tree.** The block's tree: LVT buffers, clock wires estimated on M5, skew bounded at 30 ps, the macros'
+   clock pins on leaf buffers of their own at register depth. In run 11 insertion at SS was 191 to 215 ps (mean
+   201 ps, skew 23.5 ps) and the macros' clock pins arrived 11 to 34 ps after the registers' mean, which costs the
+   parent array's read paths that much and gives it to the paths into the macros. The sign-off holds the port
+   registers within 5% of the period of the mean arrival (62.5 ps at 1.25 ns, 55.6 ps at 1.111 ns), and the
+   tree's own 30 ps bound keeps them well inside it. The macros' pins are
+   not port registers and stand outside that bound. Their late arrival is part of the gaps above. Useful skew is
+   not used. A change to the macros' leaves would be made in the clock tree stage, ahead of every repair, with
+   its setup gain on the read paths and its hold cost on the read data into the registers given in the run
+   record.
+6. **Hold.** Unchanged from the block: the repair to 12 ps at SS and FF in both modes, the 13 ps hold
+   uncertainty on the macros' clock pins in the flow, and at least 10 ps at sign-off, which times hold at SS and
+   FF.
+7. **Misses.** Until the grade passes, each miss stands in ``signoff/pending`` with its figure. If a path
+   cannot close on the frozen RTL, a run record gives the path and why placement, sizing, Vt and skew could not
+   close it. After three different, well-founded attempts (each a change of setting or script with its own
+   cause) the miss stays listed with its best figure and cause, the release goes on from the best routed
+   database without an RTL change, and the README says that the grade is not signed off.
+
+The grade has no ECO revision. Its spares are there so that a later change can be made in metal as in the
+block, but such a change would need its own timing on the grade's layout, where the accumulate loop keeps about
+50 ps at 1.111 ns against 189 ps at 1.25 ns.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Before layout, the grade's power on the workload is estimated from run 11's layout, read by the sign-off command's
+power check at its typical corner, which the IR drop check also takes. The workload is the same number of cycles, so its switching and internal power scale with the clock,
+by 1.125, and leakage does not. At 800 MHz the block draws 63.1 mW: 54.8 mW in the macros (their Liberty power and
+the specification's 2.0 and 1.0 mW a macro, which the command adds), 1.6 mW of leakage at the typical corner with
+no SLVT cell, and the rest switching and internal power of the cells. At 900 MHz that gives 61.6 x 1.125 + 1.6,
+about 70.8 mW, 61.7 mW of it the macros at the scaled 2.25 and 1.125 mW. Static IR drop scales with the current:
+from 1.596% on each rail to about 1.79%, under the 2% limit with 0.2 points to spare. At the typical corner an SLVT inverter
+(``INVx1``) leaks 5.1 nW, ten times its LVT twin and a hundred times its RVT twin, so even 5% of the cells in
+SLVT (about 3,400) would add only some 0.03 mW, and the 28% that the share allows some 0.2 mW. The 1.6 mW of
+leakage is nearly all the macros' (1.55 mW). If the drop reached 2%, the grid would need more M5 to M7 straps, as the M8 and M9 mesh is already at the
+widest straps that the layers allow. The bumps are the chip's and stay.
+
+Checks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade passes the sign-off command on ``signoff/pvf900.toml`` and every own check on its build: the four-state
+reset check on the RTL and the routed netlist, scan shift through every chain, the SLVT share, the pin order
+(equal to the base revision's file), the clock report, and the floorplan and spare-cell check. The figures and
+the before-and-after comparison with run 11 are in the grade's run records.
 
 RTL freeze
 ----------

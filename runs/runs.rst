@@ -183,3 +183,58 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,181.7
      - 65,525
      - 12-metal-eco-signoff
+   * - 900 MHz grade, trial B: synthesis with SLVT on offer
+     - before b6953aa, uncommitted
+     - placement
+     - -57.7
+     - -402.9
+     -
+     -
+     -
+     - 9,724.3
+     - 61,671
+     - 13-grade-trials
+   * - 900 MHz grade, trial C: SLVT Liberty in the layout, 4,284 SLVT cells
+     - before b6953aa, uncommitted
+     - GDS
+     - +41.1
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 10,307.4
+     - 66,860
+     - 13-grade-trials
+   * - 900 MHz grade, trials A and D: RVT and LVT, pins placed anew, sign-off
+     - before 5be1e1c, uncommitted
+     - sign-off, FAIL on record only, pins not the base's
+     - +39.8
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 10,323.9
+     - 67,043
+     - 13-grade-trials
+   * - 900 MHz grade, trial E: the base revision's pins
+     - ecafe11
+     - GDS
+     - +42.9 (flow)
+     - 0
+     - +13.6 (flow)
+     - 0
+     - 0
+     - 10,316.8
+     - 66,936
+     - 13-grade-trials
+   * - 900 MHz grade, signoff run --record, own checks
+     - ecafe11
+     - sign-off, PASS, own checks pass after the scan trace's fix (1c5f7de)
+     - +54.8
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 10,316.8
+     - 66,936
+     - 14-grade-signoff

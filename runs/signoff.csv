@@ -33,3 +33,19 @@ pvf-eco,setup_slack_ns,0.051891
 pvf-eco,synth_cells,57250
 pvf-eco,timed_endpoints,53368
 pvf-eco,wire_length_um,402801
+pvf900,bench_event_interval_cycles,480
+pvf900,bench_latency_cycles,1536
+pvf900,bench_truncated_events,0
+pvf900,cell_area_um2,10316.8
+pvf900,core_area_um2,29687.2
+pvf900,die_area_um2,32822.5
+pvf900,excepted_endpoints,376
+pvf900,exceptions,14
+pvf900,hold_slack_ns,0.01286
+pvf900,max_delays_ns,1.111
+pvf900,period_ns,1.111
+pvf900,power_mw,70.7714
+pvf900,setup_slack_ns,0.054816
+pvf900,synth_cells,58112
+pvf900,timed_endpoints,53358
+pvf900,wire_length_um,402549
