@@ -347,7 +347,8 @@ changed. None of the fixes needed a change to the grade's scripts.
        that the repairs after the tree and at global route close the gaps. Each group's placed and routed slack
        goes into the run records.
      - Placed and routed slack of each group in the grade's run records.
-     - Runs 13 and 14: placed -44.8 ps, +30.0 ps at global route, +42.9 ps routed on the flow's extraction and +54.8 ps at sign-off.
+     - Runs 13 and 14: placed -44.8 ps, +30.0 ps at global route, +42.9 ps routed on the flow's extraction
+       and +54.8 ps at sign-off.
    * - G2
      - moderate
      - The reviewer read the test ports' 40% as a ceiling (444 ps) under the 500 ps budget, and found ``trk_ready``

@@ -92,11 +92,11 @@ scan and the reset rules are unchanged.
 Views
 -----
 
-``make`` builds the hand-off views of the base revision under ``build/base/views``, ``make eco`` those of the
-ECO revision under ``build/eco/views`` and ``make grade`` those of the 900 MHz grade under ``build/pvf900/views``: GDS, abstract LEF, Liberty at the slow and fast corners, the routed
-netlist, SPEF at each corner, the SDC of each mode (``pvf_top_func.sdc``, ``pvf_top_shift.sdc``) and the pin order
-file. The macros' Liberty is typical only and carries a 10% derate inside the block, so the block's own Liberty
-is an estimate at the macro paths.
+``make`` builds the hand-off views of the base revision under ``build/base/views``, ``make eco`` those of the ECO
+revision under ``build/eco/views`` and ``make grade`` those of the 900 MHz grade under ``build/pvf900/views``: GDS,
+abstract LEF, Liberty at the slow and fast corners, the routed netlist, SPEF at each corner, the SDC of each mode
+(``pvf_top_func.sdc``, ``pvf_top_shift.sdc``) and the pin order file. The macros' Liberty is typical only and
+carries a 10% derate inside the block, so the block's own Liberty is an estimate at the macro paths.
 
 Clocks and resets
 -----------------

@@ -922,19 +922,19 @@ Each gap is closed without a change to the RTL, in this order, and each step is 
    those of the block), hold buffers (there to be slow), spare cells and tie cells (the ECO plan maps onto RVT
    spares) and fill, taps and macros. A swap that takes a hold path under 12 ps, at SS or FF, is taken back. The
    stage fails on a setup miss, a hold miss under 12 ps or an SLVT share over 28%. The share counts standard
-   cells, spares included, without fill, taps, decaps and macros, as the SLVT share check does. Synthesis does not read SLVT,
-   and the layout reads SLVT timing only where SLVT cells stand, because the layout tool's port buffering and
-   repair took SLVT cells in a trial although ``set_dont_use`` barred them (6.4% of the cells, run 13).
+   cells, spares included, without fill, taps, decaps and macros, as the SLVT share check does. Synthesis does
+   not read SLVT, and the layout reads SLVT timing only where SLVT cells stand, because the layout tool's port
+   buffering and repair took SLVT cells in a trial although ``set_dont_use`` barred them (6.4% of the cells,
+   run 13).
 5. **Clock tree.** The block's tree: LVT buffers, clock wires estimated on M5, skew bounded at 30 ps, the macros'
    clock pins on leaf buffers of their own at register depth. In run 11 insertion at SS was 191 to 215 ps (mean
    201 ps, skew 23.5 ps) and the macros' clock pins arrived 11 to 34 ps after the registers' mean, which costs the
    parent array's read paths that much and gives it to the paths into the macros. The sign-off holds the port
    registers within 5% of the period of the mean arrival (62.5 ps at 1.25 ns, 55.6 ps at 1.111 ns), and the
-   tree's own 30 ps bound keeps them well inside it. The macros' pins are
-   not port registers and stand outside that bound. Their late arrival is part of the gaps above. Useful skew is
-   not used. A change to the macros' leaves would be made in the clock tree stage, ahead of every repair, with
-   its setup gain on the read paths and its hold cost on the read data into the registers given in the run
-   record.
+   tree's own 30 ps bound keeps them well inside it. The macros' pins are not port registers and stand outside
+   that bound. Their late arrival is part of the gaps above. Useful skew is not used. A change to the macros'
+   leaves would be made in the clock tree stage, ahead of every repair, with its setup gain on the read paths
+   and its hold cost on the read data into the registers given in the run record.
 6. **Hold.** Unchanged from the block: the repair to 12 ps at SS and FF in both modes, the 13 ps hold
    uncertainty on the macros' clock pins in the flow, and at least 10 ps at sign-off, which times hold at SS and
    FF.
@@ -951,17 +951,19 @@ block, but such a change would need its own timing on the grade's layout, where 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Before layout, the grade's power on the workload is estimated from run 11's layout, read by the sign-off command's
-power check at its typical corner, which the IR drop check also takes. The workload is the same number of cycles, so its switching and internal power scale with the clock,
-by 1.125, and leakage does not. At 800 MHz the block draws 63.1 mW: 54.8 mW in the macros (their Liberty power and
-the specification's 2.0 and 1.0 mW a macro, which the command adds), 1.6 mW of leakage at the typical corner with
-no SLVT cell, and the rest switching and internal power of the cells. At 900 MHz that gives 61.6 x 1.125 + 1.6,
-about 70.8 mW, 61.7 mW of it the macros at the scaled 2.25 and 1.125 mW. Static IR drop scales with the current:
-from 1.596% on each rail to about 1.79%, under the 2% limit with 0.2 points to spare. At the typical corner an SLVT inverter
-(``INVx1``) leaks 5.1 nW, ten times its LVT twin and a hundred times its RVT twin, so even 5% of the cells in
-SLVT (about 3,400) would add only some 0.03 mW, and the 28% that the share allows some 0.2 mW. The 1.6 mW of
-leakage is nearly all the macros' (1.55 mW). If the drop reached 2%, the grid would need more M5 to M7 straps, as the M8 and M9 mesh is already at the
-widest straps that the layers allow. The bumps are the chip's and stay.
+Before layout, the grade's power on the workload is estimated from run 11's layout, read by the sign-off
+command's power check at its typical corner, which the IR drop check also takes. The workload is the same number
+of cycles, so its switching and internal power scale with the clock, by 1.125, and leakage does not. At 800 MHz
+the block draws 63.1 mW, of which 1.6 mW is leakage, nearly all of it in the macros (1.55 mW). The macros draw
+54.8 mW in all, their Liberty power and the specification's 2.0 and 1.0 mW a macro, which the command adds. At
+900 MHz that gives 61.5 x 1.125 + 1.6, about 70.8 mW, 61.5 mW of it the macros at the scaled 2.25 and 1.125 mW.
+Static IR drop scales with the current, from 1.596% on each rail to about 1.79%, under the 2% limit with 0.2
+points to spare.
+
+At the typical corner an SLVT inverter (``INVx1``) leaks 5.1 nW, ten times its LVT twin and a hundred times its
+RVT twin. Even 5% of the cells in SLVT (about 3,400) would add only some 0.03 mW, and the 28% that the share
+allows some 0.2 mW. If the drop reached 2%, the grid would need more M5 to M7 straps, as the M8 and M9 mesh is
+already at the widest straps that the layers allow. The bumps are the chip's and stay.
 
 Checks of the grade
 ~~~~~~~~~~~~~~~~~~~

@@ -3,9 +3,9 @@
 
 The grade's plan (specification, 900 MHz speed grade section) starts from run 11's routed base revision read at
 1.111 ns with ``make path_groups``: the worst path, lane 0's parent array read data into
-``u_unionfind.second_valid``, misses by 76.9 ps, and four more groups miss by 19 to 58 ps. The trials below ran
-from the working copy before the grade's commits (b6953aa and 5be1e1c), each in a build folder of its own. All timing is the
-flow's, at SS in the functional mode with the flow's extraction, but trial D, which is the sign-off command's.
+``u_unionfind.second_valid``, misses by 76.9 ps, and four more groups miss by 19 to 58 ps. The trials below ran from
+the working copy before the grade's commits (b6953aa and 5be1e1c), each in a build folder of its own. All timing is
+the flow's, at SS in the functional mode with the flow's extraction, but trial D, which is the sign-off command's.
 
 Synthesis
 ---------
