@@ -699,10 +699,10 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
   because drops are counted only up to the hand-off, by which at most about 1,530 tracks of an event have been
   transferred.
 - In the 900 MHz grade's sign-off (run 14) a seventh mutant survives, draw 101: lane 0's ``label_less[2][3]``
-  in ``pvf_edges`` stuck at 1. It can give ``is_min`` two set bits when positions 2 and 3 are both linked and
-  position 3 holds the lower label, so it is not argued to be invisible at the ports. The bench is locked for
-  the grade and gained no test. Whether the same draw number picks the same mutant on the 800 MHz netlist has not
-  been checked.
+  in ``pvf_edges`` stuck at 1. The same draw on the 800 MHz base is the same mutant, and ``test=isolated``
+  catches it there (release 1.2 run). At 1.111 ns no run catches it, and why the isolated run no longer
+  reaches it has not been traced. The mutant can give ``is_min`` two set bits when positions 2 and 3 are both
+  linked and position 3 holds the lower label, so it is not argued to be invisible at the ports. The bench is locked for the grade and gained no test.
 - The block's Liberty views are written by the layout tool's timing-model writer, which leaves out exceptions
   that end with ``-to``, so those views may be tighter than the block.
 

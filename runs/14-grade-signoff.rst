@@ -35,6 +35,27 @@ routed database ("scan chain 1: 0 next stages after 1810 flops"), because the re
 into chain 1 and the chain trace followed only buffers and plain inverters. The trace now follows clock inverters
 too (commit 1c5f7de), and all eight chains then returned their patterns.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran in a fresh clone of commit 6788f7d with an empty build folder,
+on eight threads. It built the base revision, the ECO revision and the grade, and judged each with the release
+bars. Every recorded figure came out equal to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS pvf-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pvf-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pvf900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   pin-order-base: PASS, build/pvf900/views/pvf_top.pins equals build/base/views/pvf_top.pins
+   pin-order-base-selftest: PASS, the comparison failed on two swapped pins
+   make signoff: exit 0
+   real	65m34.119s
+
+The mutant draw of that run catches draw 101 on the base revision with ``test=isolated``, the same mutant that
+survives on the grade (specification, known gaps).
+
 Before and after
 ----------------
 

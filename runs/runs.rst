@@ -238,3 +238,14 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,316.8
      - 66,936
      - 14-grade-signoff
+   * - release 1.2, make signoff --release, three levels
+     - 6788f7d
+     - sign-off, PASS all three, record equal, own checks pass
+     - +80.5, +51.9, +54.8
+     - 0
+     - +14.2, +14.2, +12.9
+     - 0
+     - 0
+     - 10,181.7, 10,181.7, 10,316.8
+     - 65,525, 65,525, 66,936
+     - 14-grade-signoff

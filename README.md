@@ -17,7 +17,13 @@ took: beside the three sorted stores, at the APB registers and the synchronizer,
 
 ## Status
 
-Release 1.1 (commit 1b94001) is signed off in both revisions. The base revision carries 618 spare cells, and the ECO revision (the
+Release 1.2 (commit 6788f7d) is signed off in all three levels: the 800 MHz base and ECO revisions of release
+1.1 and the new 900 MHz grade of the base revision. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of 6788f7d built and judged all three with nothing open and ended **SIGNOFF PASS** for `pvf-base` (29 checks),
+`pvf-eco` (30) and `pvf900` (29), each with the record within 2% of `runs/signoff.csv` (every figure equal), and
+every own check passing, exit 0, in 65.6 minutes on eight threads (run 14).
+
+The base revision carries 618 spare cells, and the ECO revision (the
 weight-saturation change) is made from them in metal alone: the same cells in the same places, with fill, clock
 tree, pins and the supply mesh on M8, V8 and M9 unchanged. `make signoff SIGNOFF_FLAGS=--record` from a clean
 checkout of commit 2bc5703 built the base revision and then the ECO revision and ended **SIGNOFF PASS** for
@@ -25,8 +31,9 @@ checkout of commit 2bc5703 built the base revision and then the ECO revision and
 of the project's own checks passing on both (runs 11 and 12 in `runs/`). One self-test's bad case, which swaps
 cells to SLVT, stopped on a don't-touch spare in that run, and was mended after it (run 11). The 900 MHz grade of the base revision was built
 with `make grade` at commit ecafe11 and passed `signoff run signoff/pvf900.toml --record` with **SIGNOFF PASS**
-`pvf900` (28 checks) and every own check passing on its build (runs 13 and 14). The table gives each target of
-the specification against those runs.
+`pvf900` (28 checks), and every own check passed on its build once the scan chain trace followed clock
+inverters (commit 1c5f7de, runs 13 and 14). The table gives each target of the specification against those runs,
+whose figures the release 1.2 run repeated exactly.
 
 | Target (specification) | Limit | Base revision (run 11) | ECO revision (run 12) | 900 MHz grade (run 14) |
 |---|---|---|---|---|
@@ -66,8 +73,8 @@ What stays open is listed in the specification's known gaps and in run 12: six m
 (each argued there), dropped counts checked as a range, the long status runs outside the sign-off
 (`make bench-long`, run on both RTLs for this release), and three nets beside the change that the router moved
 although their pins did not change, one of them a `core_clk` leaf net. In the grade (run 14), mutant 101 of the
-draw (lane 0's `label_less[2][3]` in `pvf_edges` stuck at 1) survives the bench at 1.111 ns, which is locked for
-the grade, so no test was added and no argument is written yet; the routed repair's SLVT swap has been seen to act
+draw (lane 0's `label_less[2][3]` in `pvf_edges` stuck at 1), which `test=isolated` catches at 1.25 ns, survives
+the bench at 1.111 ns; the bench is locked for the grade, so no test was added; the routed repair's SLVT swap has been seen to act
 only on a copy with a raised margin, and its take-back at the hold margin has not been seen to act; IR drop is
 1.79% of the 2% limit.
 
@@ -77,6 +84,19 @@ only on a copy with a raised margin, and its take-back at the hold margin has no
 |---|---|---|---|
 | 1.0 | e33844d | base revision; ECO revision with 118 added cells (new masks) | `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS pvf-base (29) and pvf-eco (30) |
 | 1.1 | 1b94001 | base revision with 618 spares and hold repaired to 12 ps; ECO revision in metal from the spares | `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS pvf-base (29) and pvf-eco (30) |
+| 1.2 | 6788f7d | release 1.1's two revisions as they were; the 900 MHz grade of the base revision (`make grade`) | `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS pvf-base (29), pvf-eco (30) and pvf900 (29) |
+
+Release 1.2 is commit 6788f7d. The clean run above built the base revision (its final DEF equal to release
+1.1's), the ECO revision and the grade, and every own check passed on each, the grade's pin order check and its
+self-test included. `.ci/run` passed on a fresh clone of 731624f, whose code and scripts are those of 6788f7d, with
+an empty HOME in 15.6 minutes on four threads, the grade's placement and early sign-off pass included. Later
+commits change documents and `tools/README.rst` only. In release 1.2:
+
+- Closed: the grade at 1.111 ns in the base outline with the base revision's pins, macros and spares, its plan
+  and review (specification, 900 MHz speed grade; design review G1 to G11) before its sign-off; one set of
+  constraints for all levels, with the period and budgets from each level's settings; one recipe for each make
+  target (no overriding-recipe warnings).
+- Open: the grade's mutant 101 and the untried take-back of its SLVT swap (above); the grade has no ECO revision.
 
 Release 1.1 is commit 1b94001. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it built both
 revisions and ran the release bars on each, with nothing open: SIGNOFF PASS pvf-base (29 checks) and pvf-eco (30
