@@ -121,7 +121,6 @@ endif
 
 # ROUTED REPAIR OF A SPEED GRADE: SLVT swaps in place on the paths that still miss, and fill placed again
 # The finishing stages read LAYOUT_DB: the routed and filled layout, or a grade's repaired one.
-LAYOUT_DB = $(BUILD)/fill.odb
 ifneq ($(filter $(VARIANT),$(GRADES)),)
 LAYOUT_DB = $(BUILD)/repair.odb
 REPAIR_INPUTS = $(BUILD)/fill.odb $(BUILD)/slow.spef $(BUILD)/fast.spef $(FLOW_SDC) flow/setup.tcl flow/vt_repair.tcl
@@ -133,6 +132,8 @@ $(LAYOUT_DB): $(HASHES)/repair.sum
 	@mkdir -p $(LOGS)
 	$(call pnr,flow/vt_repair.tcl,$(LOGS)/5_vt_repair.log) || { tail -20 $(LOGS)/5_vt_repair.log; exit 1; }
 	@cat $(BUILD)/reports/vt_repair_summary.txt
+else
+LAYOUT_DB = $(BUILD)/fill.odb
 endif
 
 # FINISH: final DEF and database, GDS, hand-off views and the timing of each mode at SS and FF

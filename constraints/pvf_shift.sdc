@@ -1,7 +1,7 @@
 # GRADE
 # The speed grade's core_clk period and port budgets in ps. The flow takes them from the grade's settings
-# (flow/settings.mk, or a grade's own file over it), the sign-off command from the mode's vars, and the hand-off
-# copy of this file sets them in its first lines. An unset one stops the read.
+# (flow/settings.mk, or a grade's own file over it) and the sign-off command from the mode's vars. An unset one
+# stops the read. The hand-off constraints are written from the timing session, with the numbers in place.
 set core_period $::env(CORE_PERIOD_PS)
 
 # CLOCKS

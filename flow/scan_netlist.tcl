@@ -4,7 +4,8 @@ write_verilog $::env(SCAN_NETLIST)
 
 # CHAINS
 # Each chain is followed in the database from scan_in[i] to scan_out[i], through the SI pins of the scan flops and
-# any buffers or inverters that repair put on the way, clock inverters among them. Every stage must lead to exactly one next stage.
+# any buffers or inverters that repair put on the way, clock inverters among them. Every stage must lead to
+# exactly one next stage.
 proc next_stage {net chain} {
     set found {}
     set pending [list [list $net 0]]

@@ -27,7 +27,7 @@ set rounds $::env(VT_REPAIR_ROUNDS)
 proc slvt_twin {inst} {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock] || ![string match CORE* [$master getType]] || [$master getType] ne "CORE"} { return "" }
+    if {[$master isBlock] || [$master getType] ne "CORE"} { return "" }
     if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base]} { return "" }
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|FILL|TAP|DECAP)} $base]} { return "" }
     if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]] || [string match hold* [$inst getName]]} {
