@@ -51,7 +51,7 @@ whose figures the release 1.2 run repeated exactly.
 | Outline (die_area_um2 goal) | 32,400 to 33,200 um2, about 1.6:1 | die 226.80 x 144.72 um = 32,822 um2, core 218.16 x 136.08 um | the same, frozen | the same; pins copied, pin order file equal to the base's (`make pin-order-base`) |
 | Signal layers | M1 to M7, supply M8 and M9 | signals M2 to M7, supply up to M9 | the same | the same |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS clean | 0 markers judged, LVS clean | 0 markers judged, LVS clean |
-| Clock skew and port skew | port registers within 30 ps of the mean | skew 24.1 ps, port skew 14.1 ps | skew 23.9 ps, port skew 14.0 ps | skew 22.3 ps, port skew 9.6 ps |
+| Clock skew and port skew | port registers within 5% of the period of the mean (62.5 ps; grade 55.6 ps) | skew 24.1 ps, port skew 14.1 ps | skew 23.9 ps, port skew 14.0 ps | skew 22.3 ps, port skew 9.6 ps |
 | Cells | about 50,000 planned, 100,000 at most | 57,210 at synthesis, 65,525 routed with 618 spares | the same 65,525 routed | 58,112 at synthesis, 66,936 routed with 618 spares |
 | Spare cells | the plan of the specification's floorplan section | 618 in 22 groups (545 spares, 73 tie cells), checked by `make check_floorplan` | 98 used (93 gates, 5 flops), 447 left | 618 in 22 groups, checked |
 | ECO size | metal only | | 0 cells added, moved, resized or removed; 205 nets rewired | no ECO revision |
@@ -60,7 +60,7 @@ whose figures the release 1.2 run repeated exactly.
 | Testbench, coverage, mutants | all runs pass, 90% lines and branches | 12 runs pass, 100% lines, 99.5% branches, 28 of 30 and 16 of 20 mutants | 12 runs pass, 100%, 99.5%, 28 of 30 and 16 of 20 | the same bench at 1.111 ns: 12 runs pass, 100%, 99.5%, 28 of 30 and 15 of 20 |
 | Equivalence | netlists equal to the RTL | equiv and rtl pass | equiv (to the resynthesized patched RTL) and rtl pass | equiv and rtl pass (rtl: 154 points rest on 20,000 random cycles, as the command notes) |
 
-Power on the workload is 63.1 mW in both revisions (runs 11 and 12), of which 54.8 mW is the macros. The command adds the
+Power on the workload is 63.1 mW in both revisions (runs 11 and 12), of which 54.8 mW is the macros. The 900 MHz grade draws 70.8 mW, 61.5 mW of it the macros at the grade's 2.25 and 1.125 mW, and 1.57 mW of leakage (run 14, commit ecafe11). The command adds the
 specification's 2.0 and 1.0 mW for each macro to what the macros' Liberty already gives, so the IR figure rests on
 about twice the specified macro power. Figures on the macros rest on their abstract, typical-only views and are
 estimates.
