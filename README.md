@@ -92,7 +92,7 @@ self-test included. `.ci/run` passed on a fresh clone of 731624f, whose code and
 an empty HOME in 15.6 minutes on four threads, the grade's placement and early sign-off pass included. Later
 commits change documents and `tools/README.rst`, except a0cba7c, which changes a comment in both SDC files and
 simplifies two conditions (`flow/vt_repair.tcl`, the Makefile); the base revision and the grade rebuilt from it
-gave final DEFs equal to the release run's builds, and the grade's scan shift check passed. In release 1.2:
+gave the same final DEFs as before it (the grade's is run 14's), and the grade's scan shift check passed. In release 1.2:
 
 - Closed: the grade at 1.111 ns in the base outline with the base revision's pins, macros and spares, its plan
   and review (specification, 900 MHz speed grade; design review G1 to G11) before its sign-off; one set of
