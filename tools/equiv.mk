@@ -14,12 +14,12 @@ EQUIV_TOOL = eqcheck
 EQUIV_REF = gatesyn ref --threads $(EQUIV_THREADS)
 EQUIV_PNR = laypnr -threads $(EQUIV_THREADS) -no_splash -exit
 
-EQUIV_TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(EQUIV_DESIGN_JSON))
+EQUIV_TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(EQUIV_DESIGN_JSON) 2>/dev/null)
 EQUIV_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-               $(EQUIV_DESIGN_JSON))
+               $(EQUIV_DESIGN_JSON) 2>/dev/null)
 EQUIV_CLOCKS := $(shell python3 -c 'import json,sys; \
                   print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' \
-                  $(EQUIV_DESIGN_JSON))
+                  $(EQUIV_DESIGN_JSON) 2>/dev/null)
 # The macros' views come last, as in synthesis
 EQUIV_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 

@@ -12,7 +12,9 @@ set_flatten_separator .
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-read_rtl -top $env(DESIGN_TOP) {*}$env(DESIGN_FILES)
+set defines {}
+foreach define $env(DESIGN_DEFINES) { lappend defines -define $define }
+read_rtl -top $env(DESIGN_TOP) {*}$defines {*}$env(DESIGN_FILES)
 link_design $env(DESIGN_TOP)
 
 # CONSTRAINTS

@@ -3,13 +3,16 @@
 XPROP_DESIGN_JSON ?= $(or $(DESIGN_JSON),design.json)
 XPROP_DIR ?= build/checks/xprop
 XPROP_THREADS ?= 2
-CHECK_SIM = poppy sim --timescale 1ns/1ps --seed 1 --threads $(XPROP_THREADS) --build-threads $(XPROP_THREADS)
+CHECK_SIM = poppy sim --timescale 1ns/1ps --seed 1 --threads $(XPROP_THREADS) --build-threads $(XPROP_THREADS) $(XPROP_DEFINES)
 CHECK_PNR = laypnr -threads $(XPROP_THREADS) -no_splash -exit
 
+# A derivative's design file is written by make, so it may not exist yet when this file is read.
 XPROP_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-               $(XPROP_DESIGN_JSON))
+               $(XPROP_DESIGN_JSON) 2>/dev/null)
 XPROP_MACROS := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' \
-                  $(XPROP_DESIGN_JSON))
+                  $(XPROP_DESIGN_JSON) 2>/dev/null)
+XPROP_DEFINES := $(shell python3 -c 'import json,sys; print(" ".join("-D" + d for d in json.load(open(sys.argv[1])).get("defines") or []))' \
+                   $(XPROP_DESIGN_JSON) 2>/dev/null)
 XPROP_MACRO_MODELS = $(foreach macro,$(XPROP_MACROS),tb/models/$(macro).v)
 
 # Gate level: the kit's RVT cell models, with -nospecify. The kit has models of RVT cells only, so the LVT and
