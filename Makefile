@@ -1,7 +1,8 @@
 VARIANT ?= base
-# A speed grade's own settings stand over the 800 MHz block's.
+# A speed grade's or a derivative's own settings stand over the 800 MHz block's.
 GRADES = pvf900
-ifneq ($(filter $(VARIANT),$(GRADES)),)
+DERIVATIVES = pvf2lane
+ifneq ($(filter $(VARIANT),$(GRADES) $(DERIVATIVES)),)
 include flow/$(VARIANT).mk
 endif
 include flow/settings.mk
@@ -26,6 +27,11 @@ SCAN_DIR = build/checks/$(VARIANT)/scan
 SCAN_DB = $(BUILD)/final/pvf_top.odb
 GRADE_DESIGN_JSON = $(BUILD)/design.json
 endif
+# A derivative's design file is the block's with its lane count (derivative-design), and it keeps its checks apart.
+ifneq ($(filter $(VARIANT),$(DERIVATIVES)),)
+XPROP_DIR = build/checks/$(VARIANT)/xprop
+SCAN_DIR = build/checks/$(VARIANT)/scan
+endif
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 LOGS = $(BUILD)/logs
@@ -34,9 +40,10 @@ FINAL = $(BUILD)/final
 VIEWS = $(BUILD)/views
 
 DESIGN_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+DESIGN_DEFINES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_SDC = constraints/pvf_func.sdc
 SHIFT_SDC = constraints/pvf_shift.sdc
-export BUILD SYNTH_DIR NETLIST LOGS DESIGN_FILES FLOW_SDC SHIFT_SDC
+export BUILD SYNTH_DIR NETLIST LOGS DESIGN_FILES DESIGN_DEFINES FLOW_SDC SHIFT_SDC
 
 .PHONY: all synth floorplan place cts route repair final views picture eco-picture power_sources clock_report path_groups check check_flow check_floorplan test_checks early versions clean FORCE
 .DELETE_ON_ERROR:
@@ -59,7 +66,7 @@ PLACE_INPUTS = $(BUILD)/floorplan.odb $(FLOW_SDC) flow/setup.tcl flow/place.tcl 
                flow/scan_stitch.tcl flow/reports.tcl
 
 $(HASHES)/synth.sum: FORCE
-	$(call content_hash,$(SYNTH_INPUTS),"$(DESIGN_TOP)" "$(DONT_USE_CELLS)" "$(SYNTH_SS_LIBS)" "$(MACRO_LIBS)")
+	$(call content_hash,$(SYNTH_INPUTS),"$(DESIGN_TOP)" "$(DESIGN_DEFINES)" "$(DONT_USE_CELLS)" "$(SYNTH_SS_LIBS)" "$(MACRO_LIBS)")
 $(HASHES)/floorplan.sum: $(NETLIST) FORCE
 	$(call content_hash,$(FLOORPLAN_INPUTS),"$(FLOW_DONT_USE_CELLS)" "$(CORE_CELL_AREA)" "$(CORE_UTILIZATION)" \
 	  "$(CORE_ASPECT)" "$(CORE_MARGIN)" "$(CORE_GRID)" "$(MACRO_HALO)" "$(TAP_DISTANCE)" "$(SCAN_EXCLUDE)" \
@@ -193,7 +200,7 @@ doc/images/pvf_eco_layout.png: build/eco/final/$(DESIGN_TOP).def build/eco/repor
 
 # POWER SOURCES: feed points of the bumps on the M9 straps, for the sign-off drop analysis
 power_sources: $(FINAL)/$(DESIGN_TOP).def
-	SOURCES_DB=$(FINAL)/$(DESIGN_TOP).odb SOURCES_FILE=signoff/power_sources.toml \
+	SOURCES_DB=$(FINAL)/$(DESIGN_TOP).odb SOURCES_FILE=$(POWER_SOURCES_FILE) \
 	  $(call pnr,scripts/power_sources.tcl,$(LOGS)/7_power_sources.log) || { tail -20 $(LOGS)/7_power_sources.log; exit 1; }
 	@grep "power sources" $(LOGS)/7_power_sources.log
 
@@ -312,6 +319,26 @@ $(GRADE_DESIGN_JSON): design.json flow/$(VARIANT).mk
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); c = d["clocks"][0]; assert c["port"] == "core_clk"; \
 	  c["period_ns"] = c["target_ns"] = int(sys.argv[2]) / 1000; d["flow"]["config"] = sys.argv[3]; \
 	  open(sys.argv[4], "w").write(json.dumps(d, indent=2) + "\n")' design.json $(CORE_PERIOD_PS) flow/$(VARIANT).mk $@
+doc/images/$(VARIANT)_layout.png: $(FINAL)/$(DESIGN_TOP).def scripts/layout_picture.tcl scripts/picture_scale.py
+	$(call draw_picture,$<,$(BUILD))
+endif
+
+# DERIVATIVES
+# make derivative builds the two-lane derivative in build/pvf2lane, with the settings of flow/pvf2lane.mk, from the
+# block's sources with the lane count set in its design file.
+.PHONY: derivative derivative-design derivative-picture
+derivative:
+	$(MAKE) VARIANT=pvf2lane derivative-design
+	$(MAKE) VARIANT=pvf2lane final
+derivative-picture:
+	$(MAKE) VARIANT=pvf2lane doc/images/pvf2lane_layout.png
+
+ifneq ($(filter $(VARIANT),$(DERIVATIVES)),)
+derivative-design: $(DESIGN_JSON)
+$(DESIGN_JSON): design.json flow/$(VARIANT).mk scripts/derivative_design.py
+	@mkdir -p $(@D)
+	python3 scripts/derivative_design.py design.json $@ --lanes $(LANES) --config flow/$(VARIANT).mk \
+	  --interval $(EVENT_INTERVAL) --data $(BENCH_DATA)
 doc/images/$(VARIANT)_layout.png: $(FINAL)/$(DESIGN_TOP).def scripts/layout_picture.tcl scripts/picture_scale.py
 	$(call draw_picture,$<,$(BUILD))
 endif

@@ -36,7 +36,12 @@ set south_groups [list \
     [get_ports {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr}] \
     [get_ports {core_clk core_rst_n scan_en test_mode}] \
     [get_ports {scan_in[*] scan_out[*]}]]
-foreach lane [lsort -integer [dict keys $channels]] group $south_groups {
+# With two lanes the east channel also takes the scan ports.
+set lanes [lsort -integer [dict keys $channels]]
+while {[llength $south_groups] > [llength $lanes]} {
+    set south_groups [lreplace $south_groups end-1 end [concat [lindex $south_groups end-1] [lindex $south_groups end]]]
+}
+foreach lane $lanes group $south_groups {
     if {$group eq ""} continue
     set left [expr {[dict get $channels $lane left] + $halo_x}]
     set right [expr {[dict get $channels $lane right] - $halo_x}]

@@ -1,5 +1,6 @@
 # DESIGN
 DESIGN_TOP ?= pvf_top
+LANES ?= 3
 DESIGN_JSON ?= design.json
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
@@ -72,6 +73,8 @@ BUMP_ORIGIN_VSS ?= 10.57 35
 BUMP_PAD ?= 16
 # Feed points along the strap under each pad
 BUMP_POINT_STEP ?= 2
+# The feed points, written from the routed block for the sign-off drop analysis
+POWER_SOURCES_FILE ?= signoff/power_sources.toml
 
 # PLACEMENT
 PLACE_DENSITY ?= 0.62
@@ -111,6 +114,8 @@ FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER
 # Gate types of the spare groups (flow/spare_plan.tcl), onto which the ECO stage maps its cones, from the slow RVT
 # Liberty
 SPARE_GATES ?= $(foreach type,AND2x2 OR2x2 NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 XOR2x1 XNOR2x1 BUFx2,$(type)_ASAP7_75t_R)
+# Spread points of single spare gates over the core, at least
+SPARE_SPREAD_MIN ?= 12
 SPARE_MAP_LIBS = $(filter %_RVT_SS_nldm_211120.lib.gz %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(SS_LIBS))
 
 # REPORTS

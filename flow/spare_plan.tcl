@@ -13,10 +13,9 @@ set spare_tie_fanout 16
 
 # GROUPS
 # Group, kind of mix and clock of its flops
-set spare_groups {
-    lane0 lane core_clk
-    lane1 lane core_clk
-    lane2 lane core_clk
+set spare_groups {}
+for {set lane 0} {$lane < $::env(LANES)} {incr lane} { lappend spare_groups lane$lane lane core_clk }
+lappend spare_groups {*}{
     apb apb apb_clk
     sync sync core_clk
     vtx_west vtx core_clk

@@ -74,7 +74,7 @@ proc register_places {pattern} {
 
 # GROUP CENTRES
 set centres {}
-foreach lane {0 1 2} {
+for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
     set store [$block findInst "g_lane\\\[$lane\\\].u_lane.u_sorted_store.u_ram"]
     if {$store eq "NULL"} { error "no sorted store in lane $lane" }
     set pins {}

@@ -1,6 +1,12 @@
 // Top level of the primary-vertex finder.
+
+// The two-lane derivative sets the lane count by this define, from its design file.
+`ifndef PVF_NUM_LANES
+`define PVF_NUM_LANES 3
+`endif
+
 module pvf_top #(
-  parameter int NUM_LANES = 3
+  parameter int NUM_LANES = `PVF_NUM_LANES
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

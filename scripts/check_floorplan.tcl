@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
 }
 set lane_count [dict size $lanes]
-if {$lane_count != 3} { lappend faults "$lane_count lanes, not 3" }
+if {$lane_count != $::env(LANES)} { lappend faults "$lane_count lanes, not $::env(LANES)" }
 set slice_width [expr {$core_width / max($lane_count, 1)}]
 dict for {lane roles} $lanes {
     if {[dict size $roles] != 4} { lappend faults "lane $lane has [dict size $roles] macros" }
@@ -90,7 +90,11 @@ dict for {lane roles} $lanes {
         if {[dict get $rule edge] eq "north" && ![near $top $core_top]} { lappend faults "$name is not flush with the north edge" }
         if {[dict get $rule edge] eq "south" && ![near $bottom $core_bottom]} { lappend faults "$name is not flush with the south edge" }
         if {[dict get $rule side] eq "west" && ![near $left $slice_left]} { lappend faults [format "%s is not at its slice's west side (%.2f, not %.2f)" $name $left $slice_left] }
-        if {[dict get $rule side] eq "east" && ![near $right $slice_right]} { lappend faults [format "%s is not at its slice's east side (%.2f, not %.2f)" $name $right $slice_right] }
+        # An east macro with a slice beyond it stands up to one site more to the west, for the wide-metal spacing.
+        set east_room [expr {$lane < $lane_count - 1 ? 0.054 + 0.072 : 0.06}]
+        if {[dict get $rule side] eq "east" && ($right > $slice_right + 0.001 || $right < $slice_right - $east_room)} {
+            lappend faults [format "%s is not at its slice's east side (%.2f, not %.2f)" $name $right $slice_right]
+        }
     }
 }
 foreach inst $macros {
@@ -377,9 +381,9 @@ dict for {group members} $groups {
 foreach {group kind clock} $spare_groups {
     if {![dict exists $groups $group]} { lappend faults "no group $group" }
 }
-if {$spread < 12} { lappend faults "$spread spread points, fewer than 12" }
+if {$spread < $::env(SPARE_SPREAD_MIN)} { lappend faults "$spread spread points, fewer than $::env(SPARE_SPREAD_MIN)" }
 
-foreach lane {0 1 2} {
+foreach lane [lsort -integer [dict keys $lanes]] {
     if {![dict exists $groups lane$lane]} continue
     set members [dict get $groups lane$lane]
     set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
