@@ -130,7 +130,8 @@ endif
 # The finishing stages read LAYOUT_DB: the routed and filled layout, or a grade's repaired one.
 ifneq ($(filter $(VARIANT),$(GRADES)),)
 LAYOUT_DB = $(BUILD)/repair.odb
-REPAIR_INPUTS = $(BUILD)/fill.odb $(BUILD)/slow.spef $(BUILD)/fast.spef $(FLOW_SDC) flow/setup.tcl flow/vt_repair.tcl
+REPAIR_INPUTS = $(BUILD)/fill.odb $(BUILD)/slow.spef $(BUILD)/fast.spef $(FLOW_SDC) flow/setup.tcl flow/vt_repair.tcl \
+                scripts/vt_class.tcl
 $(HASHES)/repair.sum: $(BUILD)/fill.odb FORCE
 	$(call content_hash,$(REPAIR_INPUTS),"$(SETUP_MARGIN)" "$(HOLD_MARGIN)" "$(SLVT_SHARE_MAX)" \
 	  "$(VT_REPAIR_ROUNDS)" "$(VT_REPAIR_FILL_CELLS)")

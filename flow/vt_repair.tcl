@@ -42,14 +42,13 @@ proc slvt_twin {inst} {
     return $twin
 }
 
-# Standard cells without fill, taps and decaps, as the SLVT share check counts them
+# Standard cells without fill, taps, decaps and macros, by the SLVT share check's own rule (scripts/vt_class.tcl)
+source scripts/vt_class.tcl
 proc counted_cells {} {
     set counts [dict create all 0 SL 0]
     foreach inst [$::block getInsts] {
-        set master [$inst getMaster]
-        set type [$master getType]
-        if {[$master isBlock] || ![string match CORE* $type] || $type in {CORE_WELLTAP CORE_SPACER}} continue
-        if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} continue
+        set vt [vt_class $inst]
+        if {$vt ni {SL L R}} continue
         dict incr counts all
         if {$vt eq "SL"} { dict incr counts SL }
     }

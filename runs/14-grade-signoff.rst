@@ -173,8 +173,8 @@ layout, whose total (63.12 mW) and drop (1.5956%) equal run 11's. The power esti
 held.
 
 Each gap closed at synthesis and in the repairs after the clock tree, with no SLVT cell and no change of clock,
-placement rules or macro places. Synthesis at 1.111 ns took 1.6% more cells and nearly twice the LVT cells, , and
-the flow added 276 more hold buffers than in run 11. The worst hold paths are still scan
+placement rules or macro places. Synthesis at 1.111 ns took 1.6% more cells and nearly twice the LVT cells, and the
+flow added 276 more hold buffers than in run 11. The worst hold paths are still scan
 hops between neighbouring flops (``u_track_in.in_data[26]`` to ``in_data[41]``, +13.6 ps at FF on the flow's
 extraction). The block's worst setup path is the same as run 11's,
 a parent array's read data into ``u_unionfind.second_valid``, now in lane 1.

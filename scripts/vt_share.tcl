@@ -8,26 +8,21 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 set block [ord::get_db_block]
 
 # CELLS BY VT
-# Fill, tap and decap cells carry no logic and are left out of the count, as are the macros.
+# Fill, tap and decap cells carry no logic and are left out of the count, as are the macros. The rule is
+# scripts/vt_class.tcl, which the routed repair stage reads too.
+source scripts/vt_class.tcl
 set counts [dict create SL 0 L 0 R 0]
 set excluded [dict create fill 0 tap 0 decap 0 macro 0]
 set unknown {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    set type [$master getType]
-    if {[$master isBlock]} {
-        dict incr excluded macro
-    } elseif {$type eq "CORE_WELLTAP"} {
-        dict incr excluded tap
-    } elseif {$type eq "CORE_SPACER" && [string match DECAP* $name]} {
-        dict incr excluded decap
-    } elseif {$type eq "CORE_SPACER"} {
-        dict incr excluded fill
-    } elseif {![string match CORE* $type] || ![regexp {_ASAP7_75t_(SL|L|R)$} $name -> vt]} {
-        lappend unknown "[$inst getName] ($name, $type)"
+    set class [vt_class $inst]
+    if {[dict exists $counts $class]} {
+        dict incr counts $class
+    } elseif {[dict exists $excluded $class]} {
+        dict incr excluded $class
     } else {
-        dict incr counts $vt
+        set master [$inst getMaster]
+        lappend unknown "[$inst getName] ([$master getName], [$master getType])"
     }
 }
 set total [expr {[dict get $counts SL] + [dict get $counts L] + [dict get $counts R]}]
