@@ -31,6 +31,7 @@ endif
 ifneq ($(filter $(VARIANT),$(DERIVATIVES)),)
 XPROP_DIR = build/checks/$(VARIANT)/xprop
 SCAN_DIR = build/checks/$(VARIANT)/scan
+SCAN_DB = $(BUILD)/final/pvf_top.odb
 endif
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -368,7 +369,8 @@ bench-long: eco-src
 # CONTINUOUS INTEGRATION
 # Function and mutants first, then the flow through placement with its checks, equivalence of the placed netlist,
 # the reset check and the early pass of the sign-off command on the placed DEF, then the ECO revision's bench on
-# the patched sources, and the 900 MHz grade through placement with the early pass on its placed DEF.
+# the patched sources, the 900 MHz grade through placement with the early pass on its placed DEF, and the two-lane
+# derivative's bench, placement and early pass.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 	$(MAKE) place check test_checks equiv equiv-selftest xprop xprop-selftest
@@ -377,6 +379,10 @@ ci:
 	signoff run signoff/pvf_eco.toml --only design,bench --out $(CI_OUT)/eco-function -j $(THREADS)
 	$(MAKE) VARIANT=pvf900 grade-design place check_floorplan
 	signoff run signoff/pvf900.toml --early build/pvf900/place.def --out $(CI_OUT)/grade-early -j $(THREADS)
+	$(MAKE) VARIANT=pvf2lane derivative-design
+	signoff run signoff/pvf2lane.toml --only design,bench --out $(CI_OUT)/derivative-function -j $(THREADS)
+	$(MAKE) VARIANT=pvf2lane place check_floorplan
+	signoff run signoff/pvf2lane.toml --early build/pvf2lane/place.def --out $(CI_OUT)/derivative-early -j $(THREADS)
 
 # TARGETS CHECKS
 # The Vt mix and the pin sides of the routed block, which the sign-off command does not measure. The Vt mix counts
@@ -444,13 +450,14 @@ eco-layers-selftest:
 # SIGN-OFF RUN
 # From a clean checkout: the layout, then the sign-off command, then the project's own checks of what the command
 # does not measure. Every part runs, and the target fails if any part failed.
-# Both revisions and the 900 MHz grade are built and judged, base first. The ECO revision's and the grade's checks run
-# the same scripts on their own builds; the self-tests, which show that each check can fail, run once.
+# Both revisions, the 900 MHz grade and the two-lane derivative are built and judged, base first. The other levels'
+# checks run the same scripts on their own builds; the self-tests, which show that each check can fail, run once.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_order clock_report targets-selftest
 ECO_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report eco-layers eco-layers-selftest
 GRADE_OWN_CHECKS = xprop scan-shift vt_share pin_order pin-order-base pin-order-base-selftest clock_report \
                    check_floorplan
+DERIVATIVE_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report check_floorplan
 
 .PHONY: signoff
 signoff: all
@@ -463,5 +470,9 @@ signoff: all
 	$(MAKE) grade || status=1; \
 	signoff run signoff/pvf900.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k VARIANT=pvf900 xprop-netlist XPROP_NETLIST=build/pvf900/views/$(DESIGN_TOP).v $(GRADE_OWN_CHECKS) || status=1; \
+	$(MAKE) derivative || status=1; \
+	signoff run signoff/pvf2lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k VARIANT=pvf2lane xprop-netlist XPROP_NETLIST=build/pvf2lane/views/$(DESIGN_TOP).v $(DERIVATIVE_OWN_CHECKS) || \
+	  status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status

@@ -5,8 +5,7 @@ The routed repair stage of the grade (``flow/vt_repair.tcl``) takes a swapped ce
 after the SLVT swaps, it lies on the worst hold path of an endpoint under ``HOLD_MARGIN``. In run 14 the stage
 swapped nothing, and its demonstration at a 70 ps setup margin swapped 517 cells and took none back, so the
 take-back had never been seen to act. This run shows it act once, as the stage's failing case, on a copy of the
-grade's routed and filled database in a folder of its own. The scripts are those of the working tree on top of
-commit 2cb1705, in which the repair stage and the SLVT share check read one counting rule
+grade's routed and filled database in a folder of its own. The scripts are those of commit 7a12134, in which the repair stage and the SLVT share check read one counting rule
 (``scripts/vt_class.tcl``); the same run with the scripts of 2cb1705 itself wrote a byte-identical ``repair.odb``
 and the same summary.
 

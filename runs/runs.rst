@@ -250,7 +250,7 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 65,525, 65,525, 66,936
      - 14-grade-signoff
    * - 900 MHz grade, routed repair on a copy, margins 70 ps setup and 25 ps hold: 517 swaps, 2 taken back
-     - 2cb1705 and the Vt rule of its next commit
+     - 7a12134
      - routed repair, FAIL on hold as it must (13.6 ps under 25 ps)
      - +70.7 (flow)
      - 0
