@@ -1,5 +1,4 @@
-diff --git a/design.json b/design.json
-index 5c4470a..f5153dc 100644
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -57,7 +57,8 @@
@@ -24,11 +23,10 @@ index 5c4470a..f5153dc 100644
      ]
    },
    "spec": "doc/specification.rst",
-diff --git a/doc/interface.rst b/doc/interface.rst
-index 614835d..881dd35 100644
+diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -213,7 +213,8 @@ at once, and the rest of the event is taken at full rate and dropped.
+@@ -214,7 +214,8 @@
  Vertex finding
  --------------
  
@@ -38,7 +36,7 @@ index 614835d..881dd35 100644
  
  1. The accepted tracks are put in a stable order by z bin. The bin of a track is ``z0[15:10]`` with bit 15
     inverted, which is ``(z0 + 32768) >> 10``: 64 bins of 10.24 mm from -327.68 mm. Tracks in one bin keep their
-@@ -221,7 +222,9 @@ The result of an event is defined here exactly, so that a model can predict ever
+@@ -222,7 +223,9 @@
  2. Tracks ``i < j`` are linked when ``j - i <= 8``, ``|z0_j - z0_i| <= ZWIN`` and ``|time_j - time_i| <= TWIN``,
     with the differences taken exactly (17 bits) and ``ZWIN`` and ``TWIN`` the unsigned 16-bit windows set over APB.
  3. A *component* is a connected set of linked tracks. Its *root* is its lowest index.
@@ -49,7 +47,7 @@ index 614835d..881dd35 100644
  
     - ``sum_w``, the sum of ``w`` (20 bits, unsigned, cannot overflow),
     - ``sum_z``, the sum of ``floor(w * z0 / 64)``, saturated to the signed 22-bit range after every addition,
-@@ -341,8 +344,8 @@ zero otherwise. ``apb_pready`` is low while the APB logic is in reset, so no tra
+@@ -342,8 +345,8 @@
     * - 0x004
       - ``CTRL``
       - read/write
@@ -60,7 +58,7 @@ index 614835d..881dd35 100644
     * - 0x008
       - ``ZWIN``
       - read/write
-@@ -364,20 +367,45 @@ zero otherwise. ``apb_pready`` is low while the APB logic is in reset, so no tra
+@@ -365,20 +368,45 @@
       - 0
       - 23:0 sum of the dropped counts of lists sent (saturating), 31:24 zero
  
@@ -114,11 +112,10 @@ index 614835d..881dd35 100644
  Status reads
  ~~~~~~~~~~~~
  
-diff --git a/model/pvf_model.py b/model/pvf_model.py
-index 6f3cdfe..0dd25f1 100644
+diff -ruN a/model/pvf_model.py b/model/pvf_model.py
 --- a/model/pvf_model.py
 +++ b/model/pvf_model.py
-@@ -16,6 +16,7 @@ SLOT = 1536
+@@ -17,6 +17,7 @@
  ZWIN_RESET = 0x96
  TWIN_RESET = 0x64
  WEIGHT_CAP = 400
@@ -126,7 +123,7 @@ index 6f3cdfe..0dd25f1 100644
  SUM_LOW = -(1 << 21)
  SUM_HIGH = (1 << 21) - 1
  DROPPED_MAX = 0xFFFF
-@@ -176,7 +177,7 @@ def find_root(parent, is_root, index):
+@@ -177,7 +178,7 @@
      return index
  
  
@@ -135,7 +132,7 @@ index 6f3cdfe..0dd25f1 100644
      accepted = [track for track in candidates if track.passes_cuts()]
      ordered = sorted(accepted, key=Track.z_bin)
      parent, is_root, joins = build_edges(ordered, zwin, twin)
-@@ -521,7 +522,7 @@ def admit(entries, ready_from=0):
+@@ -522,7 +523,7 @@
      return events
  
  
@@ -144,7 +141,7 @@ index 6f3cdfe..0dd25f1 100644
      events = admit(entries, ready_from)
      back_idle = [-NEVER] * NUM_LANES
      buffer_free = [-NEVER] * NUM_LANES
-@@ -621,7 +622,7 @@ def run_workload(count, seed, splitting):
+@@ -622,7 +623,7 @@
  
      for _ in range(count):
          event = workload_event(rng)
@@ -153,7 +150,7 @@ index 6f3cdfe..0dd25f1 100644
          schedule = lane_schedule(finding, MAX_CANDIDATES - 1, splitting=splitting)
          for phase in phases:
              lengths[phase].append(schedule.lengths[phase])
-@@ -881,6 +882,10 @@ def write_vectors(directory):
+@@ -914,6 +915,10 @@
          with open(os.path.join(directory, name), "w") as handle:
              handle.write("\n".join(lines) + "\n")
      print(f"{len(events)} events, {len(tracks_lines)} track lines, {len(expect_lines)} expected lines")
@@ -164,7 +161,7 @@ index 6f3cdfe..0dd25f1 100644
      for (name, _, _), event in zip(named, events):
          print(f"event {event.number} {name:26s} start {event.start:5d} accepted {event.accepted:3d} "
                f"dropped {event.dropped:3d} vertices {len(event.vertices)} {describe_take(event)}")
-@@ -913,7 +918,8 @@ def expect_file(tracks_path, out_path, zwin, twin, sat_en):
+@@ -946,7 +951,8 @@
              offsets = []
      events = run_stream(entries, zwin, twin, sat_en)
  
@@ -174,7 +171,7 @@ index 6f3cdfe..0dd25f1 100644
      for event in events:
          lines.append(f"// event {event.number} lane {event.lane}, header at edge {event.words[0][0]}")
          lines += [f"{1 << 65 | last << 64 | word:017x}" for _, last, word in event.words]
-@@ -946,18 +952,28 @@ def hand_cases():
+@@ -979,18 +985,28 @@
  
      # saturation after every addition, with and without the weight cap
      tracks = [Track(32000, 0, 65535)] * 3
@@ -206,7 +203,7 @@ index 6f3cdfe..0dd25f1 100644
      # rounding toward zero and clipping
      vertex = find_vertices([Track(-5, -1, 384)]).vertices()[0]
      expect("negative mean", (vertex.sum_z, vertex.z(), vertex.sum_t, vertex.t()), (-2, -5, -1, -2))
-@@ -1086,7 +1102,7 @@ def main():
+@@ -1126,7 +1142,7 @@
      expect.add_argument("--out", required=True)
      expect.add_argument("--zwin", type=lambda text: int(text, 0), default=ZWIN_RESET)
      expect.add_argument("--twin", type=lambda text: int(text, 0), default=TWIN_RESET)
@@ -215,11 +212,10 @@ index 6f3cdfe..0dd25f1 100644
  
      check = commands.add_parser("check", help="hand-worked cases")
      check.add_argument("--corrupt", metavar="CASE", help="spoil the expected value of one case")
-diff --git a/rtl/pvf_apb_regs.sv b/rtl/pvf_apb_regs.sv
-index b6f8d89..e4621b0 100644
+diff -ruN a/rtl/pvf_apb_regs.sv b/rtl/pvf_apb_regs.sv
 --- a/rtl/pvf_apb_regs.sv
 +++ b/rtl/pvf_apb_regs.sv
-@@ -12,6 +12,7 @@ module pvf_apb_regs (
+@@ -12,6 +12,7 @@
    output logic        pslverr,
    output logic [15:0] zwin,            // configuration snapshot, held for the core
    output logic [15:0] twin,
@@ -227,7 +223,7 @@ index b6f8d89..e4621b0 100644
    output logic        cfg_toggle,
    input  logic        cfg_ack,         // core_clk domain
    output logic        status_req,
-@@ -88,6 +89,7 @@ module pvf_apb_regs (
+@@ -88,6 +89,7 @@
          read_data = BLOCK_ID;
        end
        ADDR_CTRL: begin
@@ -235,7 +231,7 @@ index b6f8d89..e4621b0 100644
          writable = 1'b1;
        end
        ADDR_ZWIN: begin
-@@ -147,7 +149,10 @@ module pvf_apb_regs (
+@@ -147,7 +149,10 @@
      if (rst) begin
        zwin <= ZWIN_RESET;
        twin <= TWIN_RESET;
@@ -246,11 +242,10 @@ index b6f8d89..e4621b0 100644
        if (word_address == ADDR_ZWIN)
          zwin <= pwdata[15:0];
        if (word_address == ADDR_TWIN)
-diff --git a/rtl/pvf_cfg_sync.sv b/rtl/pvf_cfg_sync.sv
-index 4faa209..28b2d34 100644
+diff -ruN a/rtl/pvf_cfg_sync.sv b/rtl/pvf_cfg_sync.sv
 --- a/rtl/pvf_cfg_sync.sv
 +++ b/rtl/pvf_cfg_sync.sv
-@@ -5,9 +5,11 @@ module pvf_cfg_sync (
+@@ -5,9 +5,11 @@
    input  logic        cfg_toggle,   // apb_clk domain
    input  logic [15:0] zwin_apb,     // apb_clk domain, held until the acknowledge returns
    input  logic [15:0] twin_apb,
@@ -263,7 +258,7 @@ index 4faa209..28b2d34 100644
  );
  
    logic toggle_sync;
-@@ -31,6 +33,7 @@ module pvf_cfg_sync (
+@@ -31,6 +33,7 @@
      if (load) begin
        zwin <= zwin_apb;
        twin <= twin_apb;
@@ -271,11 +266,10 @@ index 4faa209..28b2d34 100644
        cfg_ack <= toggle_sync;
      end
    end
-diff --git a/rtl/pvf_fit.sv b/rtl/pvf_fit.sv
-index f75f238..8341f0b 100644
+diff -ruN a/rtl/pvf_fit.sv b/rtl/pvf_fit.sv
 --- a/rtl/pvf_fit.sv
 +++ b/rtl/pvf_fit.sv
-@@ -6,6 +6,7 @@ module pvf_fit (
+@@ -6,6 +6,7 @@
    input  logic        start,
    input  logic        abort,
    input  logic [8:0]  track_count,
@@ -283,7 +277,7 @@ index f75f238..8341f0b 100644
  
    // roots from the find loop, in index order
    input  logic        found_valid,
-@@ -32,6 +33,7 @@ module pvf_fit (
+@@ -32,6 +33,7 @@
    localparam int SLOTS = 8;
    localparam logic signed [21:0] SUM_MAX = 22'sh1fffff;
    localparam logic signed [21:0] SUM_MIN = ~SUM_MAX;
@@ -291,7 +285,7 @@ index f75f238..8341f0b 100644
  
    logic active;
  
-@@ -59,6 +61,16 @@ module pvf_fit (
+@@ -59,6 +61,16 @@
    logic [11:0]       weight;
    logic signed [15:0] weight_z;
    logic signed [15:0] weight_t;
@@ -308,7 +302,7 @@ index f75f238..8341f0b 100644
  
    always_ff @(posedge clk) begin
      if (rst || abort)
-@@ -67,7 +79,7 @@ module pvf_fit (
+@@ -67,7 +79,7 @@
        weight_valid <= read_valid;
      weight_index <= read_index;
      weight_root <= read_root;
@@ -317,11 +311,10 @@ index f75f238..8341f0b 100644
      weight_z <= sorted_rdata[63:48];
      weight_t <= sorted_rdata[47:32];
    end
-diff --git a/rtl/pvf_lane.sv b/rtl/pvf_lane.sv
-index 9c1e391..5bc487b 100644
+diff -ruN a/rtl/pvf_lane.sv b/rtl/pvf_lane.sv
 --- a/rtl/pvf_lane.sv
 +++ b/rtl/pvf_lane.sv
-@@ -13,6 +13,7 @@ module pvf_lane #(
+@@ -13,6 +13,7 @@
    input  logic [11:0] in_stamp,
    input  logic [15:0] zwin,
    input  logic [15:0] twin,
@@ -329,7 +322,7 @@ index 9c1e391..5bc487b 100644
    input  logic        out_free,
    output logic        ho_valid,
    output logic        ho_last,
-@@ -214,6 +215,7 @@ module pvf_lane #(
+@@ -214,6 +215,7 @@
      .start        (fit_start),
      .abort        (front_abort),
      .track_count  (track_count),
@@ -337,11 +330,10 @@ index 9c1e391..5bc487b 100644
      .found_valid  (found_valid),
      .found_index  (found_index),
      .found_root   (found_root),
-diff --git a/rtl/pvf_top.sv b/rtl/pvf_top.sv
-index c6f2b66..7f32242 100644
+diff -ruN a/rtl/pvf_top.sv b/rtl/pvf_top.sv
 --- a/rtl/pvf_top.sv
 +++ b/rtl/pvf_top.sv
-@@ -81,6 +81,7 @@ module pvf_top #(
+@@ -87,6 +87,7 @@
    // LANES
    logic [15:0]                zwin;
    logic [15:0]                twin;
@@ -349,7 +341,7 @@ index c6f2b66..7f32242 100644
    logic [NUM_LANES-1:0]       out_free;
    logic [NUM_LANES-1:0]       ho_valid;
    logic [NUM_LANES-1:0]       ho_last;
-@@ -102,6 +103,7 @@ module pvf_top #(
+@@ -108,6 +109,7 @@
        .in_stamp  (in_stamp),
        .zwin      (zwin),
        .twin      (twin),
@@ -357,7 +349,7 @@ index c6f2b66..7f32242 100644
        .out_free  (out_free[lane]),
        .ho_valid  (ho_valid[lane]),
        .ho_last   (ho_last[lane]),
-@@ -139,6 +141,7 @@ module pvf_top #(
+@@ -145,6 +147,7 @@
    // APB REGISTERS
    logic [15:0] zwin_apb;
    logic [15:0] twin_apb;
@@ -365,7 +357,7 @@ index c6f2b66..7f32242 100644
    logic        cfg_toggle;
    logic        cfg_ack;
    logic        status_req;
-@@ -160,6 +163,7 @@ module pvf_top #(
+@@ -166,6 +169,7 @@
      .pslverr        (apb_pslverr),
      .zwin           (zwin_apb),
      .twin           (twin_apb),
@@ -373,7 +365,7 @@ index c6f2b66..7f32242 100644
      .cfg_toggle     (cfg_toggle),
      .cfg_ack        (cfg_ack),
      .status_req     (status_req),
-@@ -177,9 +181,11 @@ module pvf_top #(
+@@ -183,9 +187,11 @@
      .cfg_toggle (cfg_toggle),
      .zwin_apb   (zwin_apb),
      .twin_apb   (twin_apb),
@@ -386,10 +378,8 @@ index c6f2b66..7f32242 100644
    );
  
    pvf_status_sync u_status_sync (
-diff --git a/tb/pvf_eco_tests.svh b/tb/pvf_eco_tests.svh
-new file mode 100644
-index 0000000..1009356
---- /dev/null
+diff -ruN a/tb/pvf_eco_tests.svh b/tb/pvf_eco_tests.svh
+--- a/tb/pvf_eco_tests.svh
 +++ b/tb/pvf_eco_tests.svh
 @@ -0,0 +1,212 @@
 +  // WEIGHT SATURATION EVENTS
@@ -604,11 +594,10 @@ index 0000000..1009356
 +    wait_quiet();
 +    check_status();
 +  endtask
-diff --git a/tb/pvf_scoreboard.sv b/tb/pvf_scoreboard.sv
-index 7fd478e..3248687 100644
+diff -ruN a/tb/pvf_scoreboard.sv b/tb/pvf_scoreboard.sv
 --- a/tb/pvf_scoreboard.sv
 +++ b/tb/pvf_scoreboard.sv
-@@ -11,6 +11,8 @@ package pvf_scoreboard_pkg;
+@@ -17,6 +17,8 @@
    localparam int LINK_SPAN = 8;
    localparam int ZWIN_RESET = 'h96;
    localparam int TWIN_RESET = 'h64;
@@ -617,7 +606,7 @@ index 7fd478e..3248687 100644
    localparam int STATUS_WAIT_LIMIT = 12;
  
    typedef struct {
-@@ -421,7 +423,8 @@ package pvf_scoreboard_pkg;
+@@ -427,7 +429,8 @@
      // builds it, every other joined root under the lowest, because the find loop's timing depends on it.
      static function void find_components(input logic [63:0] accepted[$], input int zwin, input int twin,
                                           output component_t ranked[$], output int parent[], output bit is_root[],
@@ -627,7 +616,7 @@ index 7fd478e..3248687 100644
        logic [63:0] sorted[$];
        int label[];
        component_t by_root[];
-@@ -477,6 +480,7 @@ package pvf_scoreboard_pkg;
+@@ -483,6 +486,7 @@
          while (!is_root[root]) root = parent[root];
          root_of[j] = root;
          weight = track_weight(sorted[j]);
@@ -635,7 +624,7 @@ index 7fd478e..3248687 100644
          if (!open[root]) begin
            open[root] = 1'b1;
            by_root[root] = '{root: root, sum_w: 0, sum_z: 0, sum_t: 0, count: 0};
-@@ -501,7 +505,7 @@ package pvf_scoreboard_pkg;
+@@ -507,7 +511,7 @@
      // Compares a received list with the event, for each window pair the core may have used. The lane's cycles
      // decide whether the event is cut and which components were offered by then.
      function void check_list(input logic [63:0] words[$], input int zwins[$], input int twins[$],
@@ -644,7 +633,7 @@ index 7fd478e..3248687 100644
        logic [63:0] header;
        int lane;
        int vertices;
-@@ -547,8 +551,9 @@ package pvf_scoreboard_pkg;
+@@ -553,8 +557,9 @@
          longint idle_edge;
          string trial[$];
          string windows;
@@ -656,7 +645,7 @@ index 7fd478e..3248687 100644
          gate = lanes[lane].back_idle - start;
          if (gate < -NEVER) gate = -NEVER;
          cycles = lane_cycles(parent, is_root, root_of, extra, last_candidate, int'(gate));
-@@ -611,6 +616,7 @@ package pvf_scoreboard_pkg;
+@@ -617,6 +622,7 @@
      longint sure_edge;               // events starting here or later use them
      int zwin;
      int twin;
@@ -664,7 +653,7 @@ index 7fd478e..3248687 100644
    } config_t;
  
    typedef struct {
-@@ -631,7 +637,7 @@ package pvf_scoreboard_pkg;
+@@ -637,7 +643,7 @@
      int longest_status_read;
  
      function new();
@@ -673,7 +662,7 @@ index 7fd478e..3248687 100644
        statuses.push_back('{seen_edge: 0, events: 0, truncated: 0, dropped: 0});
        capture_events = '0;
        capture_dropped = '0;
-@@ -639,31 +645,35 @@ package pvf_scoreboard_pkg;
+@@ -645,31 +651,35 @@
        longest_status_read = 0;
      endfunction
  
@@ -714,11 +703,10 @@ index 7fd478e..3248687 100644
            end
          end
      endfunction
-diff --git a/tb/pvf_tb.sv b/tb/pvf_tb.sv
-index 378c2e0..269a3d3 100644
+diff -ruN a/tb/pvf_tb.sv b/tb/pvf_tb.sv
 --- a/tb/pvf_tb.sv
 +++ b/tb/pvf_tb.sv
-@@ -181,6 +181,7 @@ module pvf_tb;
+@@ -181,6 +181,7 @@
    pvf_history history = new();
    int apb_zwin = ZWIN_RESET;
    int apb_twin = TWIN_RESET;
@@ -726,7 +714,7 @@ index 378c2e0..269a3d3 100644
  
    function automatic longint write_settle_edges();
      return longint'($ceil(2.0 * APB_PERIOD_NS / core_period)) + 8 + 1;
-@@ -309,9 +310,10 @@ module pvf_tb;
+@@ -316,9 +317,10 @@
        string problems[$];
        int zwins[$];
        int twins[$];
@@ -739,7 +727,7 @@ index 378c2e0..269a3d3 100644
        foreach (problems[i])
          fail($sformatf("event %0d started at edge %0d: %s", receiving.number, receiving.start, problems[i]));
        if (problems.size() != 0 && errors <= ERROR_LIMIT)
-@@ -437,6 +439,7 @@ module pvf_tb;
+@@ -444,6 +446,7 @@
      apb_fall_edges = 0;
      apb_zwin = ZWIN_RESET;
      apb_twin = TWIN_RESET;
@@ -747,7 +735,7 @@ index 378c2e0..269a3d3 100644
      history.config_change(cycle, ZWIN_RESET, TWIN_RESET, 64'h7FFF_FFFF_FFFF_FFFF);
      history.apb_reset();
    end
-@@ -536,8 +539,9 @@ module pvf_tb;
+@@ -543,8 +546,9 @@
        if (reply_done && request_write && !reply_error && !apb_in_reset) begin
          if (request_address[11:2] == ADDR_ZWIN[11:2]) apb_zwin = int'(request_wdata[15:0]);
          if (request_address[11:2] == ADDR_TWIN[11:2]) apb_twin = int'(request_wdata[15:0]);
@@ -759,7 +747,7 @@ index 378c2e0..269a3d3 100644
        end
        apb_request = 1'b0;
      end
-@@ -581,7 +585,7 @@ module pvf_tb;
+@@ -588,7 +592,7 @@
  
    task automatic check_registers();
      apb_read_check(ADDR_ID, ID_VALUE);
@@ -768,7 +756,7 @@ index 378c2e0..269a3d3 100644
      apb_read_check(ADDR_ZWIN, 32'(apb_zwin));
      apb_read_check(ADDR_TWIN, 32'(apb_twin));
    endtask
-@@ -708,6 +712,8 @@ module pvf_tb;
+@@ -715,6 +719,8 @@
      send_event(tracks);
    endfunction
  
@@ -777,7 +765,7 @@ index 378c2e0..269a3d3 100644
    // TESTS
    // Reference workload at the full input rate, also the activity for power
    task automatic test_workload();
-@@ -1059,7 +1065,7 @@ module pvf_tb;
+@@ -1067,7 +1073,7 @@
  
      // reserved bits and the ignored address bits
      apb_write(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0, 0);
@@ -786,41 +774,30 @@ index 378c2e0..269a3d3 100644
      wait_edges(40);
      apb_write(ADDR_ZWIN, 32'hFFFF_1234, 1'b0, 0);
      apb_read_check(ADDR_ZWIN, 32'h0000_1234);
-@@ -1387,31 +1393,33 @@ module pvf_tb;
+@@ -1395,14 +1401,18 @@
    endtask
  
    // Bit-exact comparison with the reference model's vectors
 -  task automatic test_vectors();
-+  task automatic test_vectors(input string expect_name = "vectors_expect.hex", input bit from_power_on = 1'b1);
++  task automatic test_vectors(input string expect_file = "", input bit from_power_on = 1'b1);
      logic [81:0] track_words[0:8191];   // transfer offset in 81:66
      int file;
      int events;
      logic [63:0] tracks[$];
      int at[$];
--    file = $fopen("tests/cases/vectors_tracks.hex", "r");
+-    string tracks_name = {"tests/cases/", vector_file("tracks")};
+-    string expect_name = {"tests/cases/", vector_file("expect")};
 +    string cases = "tests/cases";
++    string tracks_name;
++    string expect_name;
 +    void'($value$plusargs("cases=%s", cases));
-+    file = $fopen({cases, "/vectors_tracks.hex"}, "r");
++    tracks_name = {cases, "/", vector_file("tracks")};
++    expect_name = {cases, "/", expect_file == "" ? vector_file("expect") : expect_file};
+     file = $fopen(tracks_name, "r");
      if (file == 0) begin
--      fail("tests/cases/vectors_tracks.hex not found");
-+      fail({cases, "/vectors_tracks.hex not found"});
-       return;
-     end
-     $fclose(file);
--    file = $fopen("tests/cases/vectors_expect.hex", "r");
-+    file = $fopen({cases, "/", expect_name}, "r");
-     if (file == 0) begin
--      fail("tests/cases/vectors_expect.hex not found");
-+      fail({cases, "/", expect_name, " not found"});
-       return;
-     end
-     $fclose(file);
-     foreach (track_words[i]) track_words[i] = '0;
-     foreach (vector_expect[i]) vector_expect[i] = '0;
--    $readmemh("tests/cases/vectors_tracks.hex", track_words);
--    $readmemh("tests/cases/vectors_expect.hex", vector_expect);
-+    $readmemh({cases, "/vectors_tracks.hex"}, track_words);
-+    $readmemh({cases, "/", expect_name}, vector_expect);
+       fail({tracks_name, " not found"});
+@@ -1421,7 +1431,7 @@
+     $readmemh(expect_name, vector_expect);
      vector_mode = 1'b1;
  
 -    power_on(0.5, 100.0);
@@ -828,7 +805,7 @@ index 378c2e0..269a3d3 100644
      events = 0;
      tracks = {};
      for (int i = 0; i < 8192 && track_words[i][65]; i++) begin
-@@ -1514,6 +1522,7 @@ module pvf_tb;
+@@ -1524,6 +1534,7 @@
        end
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();
@@ -836,8 +813,7 @@ index 378c2e0..269a3d3 100644
        "both_resets": test_both_resets();
        "reset_sweep": test_reset_sweep();
        "vectors": test_vectors();
-diff --git a/tests/cases/vectors_expect.hex b/tests/cases/vectors_expect.hex
-index 0775ba7..91e6900 100644
+diff -ruN a/tests/cases/vectors_expect.hex b/tests/cases/vectors_expect.hex
 --- a/tests/cases/vectors_expect.hex
 +++ b/tests/cases/vectors_expect.hex
 @@ -2,7 +2,7 @@
@@ -896,10 +872,8 @@ index 0775ba7..91e6900 100644
  2df53fece0010000c
  2c6a0004e000c6009
  23353ff83000be00a
-diff --git a/tests/cases/vectors_expect_clear.hex b/tests/cases/vectors_expect_clear.hex
-new file mode 100644
-index 0000000..a982069
---- /dev/null
+diff -ruN a/tests/cases/vectors_expect_clear.hex b/tests/cases/vectors_expect_clear.hex
+--- a/tests/cases/vectors_expect_clear.hex
 +++ b/tests/cases/vectors_expect_clear.hex
 @@ -0,0 +1,110 @@
 +// Generated by python3 model/pvf_model.py expect vectors_tracks.hex --no-sat-en
