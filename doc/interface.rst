@@ -189,15 +189,16 @@ Admission
 ~~~~~~~~~
 
 We call the edge that transfers an event's first track the event's start edge, ``S``. Events are numbered from 0
-after each core reset, and event ``k`` is given to lane ``k mod NUM_LANES`` (``NUM_LANES`` is 3).
+after each core reset, and event ``k`` is given to lane ``k mod NUM_LANES``. ``NUM_LANES`` is 3, and 2 in the
+two-lane derivative, whose figures follow in parentheses.
 
 - ``trk_ready`` stays high from an event's first transfer up to and including the edge that transfers its last
   track, and is low in the cycle after that edge. The block never holds the source off inside an event, while the
   source may pause inside an event by holding ``trk_valid`` low. An event ends only with ``trk_last``.
 - The first track of the next event is taken at the earliest on edge ``max(S + 1440 / NUM_LANES, L + 2)``, where
-  ``S + 1440 / NUM_LANES`` is ``S + 480`` and ``L`` is the edge that took the previous event's last track.
-  ``trk_ready`` is high in the cycle that ends with that edge, so a source that always has a track ready starts an
-  event exactly every 480 cycles when each event lasts fewer than 479 cycles.
+  ``S + 1440 / NUM_LANES`` is ``S + 480`` (``S + 720``) and ``L`` is the edge that took the previous event's last
+  track. ``trk_ready`` is high in the cycle that ends with that edge, so a source that always has a track ready
+  starts an event exactly every 480 (720) cycles when each event lasts fewer than 479 (719) cycles.
 - ``trk_ready`` is low while the core is in reset and for at least 8 cycles after the core reset ends.
 - A track with ``trk_valid`` low is ignored. ``trk_data`` and ``trk_last`` are don't-care then.
 
@@ -266,7 +267,7 @@ the cycle that ends with edge ``S + 1536``, so the receiver samples the header o
 follow on consecutive cycles in rank order. ``vtx_last`` is high on the final word of the list, which is the header
 itself when there are no vertices. ``vtx_valid`` is low between lists, and ``vtx_data`` and ``vtx_last`` are zero
 then. There is no backpressure. Lists of different events never overlap, since start edges are at least 480
-cycles apart.
+(720) cycles apart.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -449,7 +450,7 @@ Where requests meet
        earlier list has been sent. Neither event's output changes.
    * - Vertex output
      - Lists of two lanes
-     - Never meet, since start edges are at least 480 cycles apart and a list is at most 9 words.
+     - Never meet, since start edges are at least 480 (720) cycles apart and a list is at most 9 words.
    * - Parent array word
      - A path-halving write and a find read of the same word on one cycle
      - Never issued: the halving write is dropped. Results do not change, only the number of find steps.
