@@ -426,3 +426,100 @@ changed. None of the fixes needed a change to the grade's scripts.
      - The plan gives the sign-off's bound, and the tree keeps its own 30 ps bound.
      - clocks of the sign-off command.
      - Run 14: port skew 9.6 ps against 55.6 ps.
+
+Two-lane derivative
+-------------------
+
+The derivative's plan (specification, two-lane derivative section) was read by a reviewer who had not written it
+and who had only the requirements, the derivative's locked limits and the plan, with the sections of the
+specification that the plan relies on. The reviewer recomputed the outline and die from the cell and macro areas,
+the macro places and the gap at the slices' meeting edge, the pin counts against each edge and channel, the deal
+of events to two lanes, the 720-cycle gap against the lane schedule and the slot, the spare groups and spread
+points, the scan chain lengths, the power and the drop, and found them as stated. The plan was reviewed after the
+trial synthesis, placement and routing whose figures it quotes (run 16), and after the derivative's settings and
+the flow's generalization to two lanes had been written for that trial. None of the fixes needed a script change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 20 12
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - D1
+     - moderate
+     - The plan gave the bump rows but not the columns, and the block's word "checkerboard" reads as VSS columns
+       25 um from the VDD columns. Four such columns of each rail need a die 191 um wide against 187.92 um, which
+       leaves 6 VSS bumps and, scaled by the current a bump, a 2.66% drop.
+     - The plan gives each rail's columns: VSS stands 6.25 um west of VDD (x = 10.57 to 160.57 um against 16.82
+       to 166.82 um), so both rails keep four columns, 12 VDD and 8 VSS bumps.
+     - The power sources written from the layout, and ir of the sign-off command.
+     - Run 16: 12 VDD bumps (96 points) and 8 VSS bumps (72 points); drop 1.628% and 1.650%.
+   * - D2
+     - moderate
+     - The plan's checks left out what the requirements ask of every level: CI's early pass and flow through
+       placement, the equivalence proof, and the rebuild to GDS in ``make signoff``.
+     - The plan names them: ``make signoff`` builds and judges the derivative, CI runs its bench, placement,
+       floorplan check and early pass, and its netlists are proved by the sign-off command's equivalence and
+       RTL checks, as CI's own proof stays the block's.
+     - ``make ci`` and ``make signoff``.
+     - Run 17.
+   * - D3
+     - minor
+     - The locked bench goals (at most 720 cycles, exactly 1,536, no truncation) were not named.
+     - Named in the plan's checks, with the run that measures them.
+     - goals of the sign-off command on the workload.
+     - Run 17.
+   * - D4
+     - minor
+     - Only the pin order file was named among the hand-off views, and no ECO revision was ruled in or out.
+     - The plan lists the views (GDS, LEF, Liberty at each corner in a session of its own, netlist, SPEF, SDC,
+       pin order) and says that the derivative has no ECO revision.
+     - The views of ``make derivative``.
+     - Run 17.
+   * - D5
+     - minor
+     - The lane schedule's table of the block gave 100 cycles of readback and division and ended the hand-off at
+       cycle 1393, while the cycle rule hands the header over at ``T + 8 + 9V``, 80 cycles after the take with
+       eight vertices, and the slot argument rests on the rule's 89 cycles.
+     - The table now agrees with the rule: 80 cycles, ending at 1364, and the hand-off by 1373.
+     - ``test=deadline`` and the vector run, which predict every list from the rule.
+     - Run 17: both pass at two lanes, as they do at three.
+   * - D6
+     - minor
+     - The macros' power in the plan (36.5 mW) is not the locked 14.0 mW (2.0 and 1.0 mW a macro), and the plan
+       did not say which figure the drop used.
+     - The plan says that the sign-off's power check adds the specification's figures to the macros' Liberty
+       power, 14.0 of the 36.57 mW, and that the drop is computed from that sum.
+     - power and ir of the sign-off command.
+     - Run 17.
+   * - D7
+     - minor
+     - The core height before snapping is 111.65 um, not 111.3 um.
+     - Corrected. The snapped 112.32 um is unchanged.
+     - The floorplan check.
+     - Run 16: core 179.28 x 112.32 um.
+   * - D8
+     - minor
+     - Rounding each side lands at 51.5% against the 52% start. The pair of 82 by 52 steps gives 52.1% at 1.58:1.
+     - No change. The plan keeps the block's rule of rounding each side, and gives the check's 2-point tolerance.
+     - The floorplan check.
+     - Run 16: sized for 51.5%, passing.
+   * - D9
+     - minor
+     - Lane 0's channels are 0.074 um narrower than the table, not one site, and lane 1's east macros end
+       0.020 um inside the core edge.
+     - Corrected in the plan.
+     - The floorplan check's macro rule.
+     - Run 16: passing.
+   * - D10
+     - minor
+     - The 30 ps skew bound was not defined and the sign-off's 62.5 ps port-skew bound not given, hold was given
+       at FF only, and the block's sections describe the M8 and M9 mesh in two ways.
+     - The plan separates the tree builder's 30 ps (``CTS_MAX_SKEW``) from the sign-off's 5% of the period, gives
+       hold at SS as well, and states the mesh of the grid script (2 um straps, four of each net in 50 um).
+     - clocks and slack of the sign-off command.
+     - Run 16: port skew 6.9 ps; hold +37.2 ps at SS and +13.8 ps at FF.

@@ -14,7 +14,8 @@ Structure
 
 The work is split into ``NUM_LANES`` identical lanes (3; the trial synthesis chose between 2 and 3), and events are
 dealt to them round robin. Each lane sorts its event by z bin, links neighbouring tracks into connected
-components, fits each component and keeps the best eight.
+components, fits each component and keeps the best eight. The two-lane derivative builds the same RTL with
+``NUM_LANES`` at 2 (section *Two-lane derivative*).
 
 .. list-table::
    :header-rows: 1
@@ -149,13 +150,13 @@ Cycles count from the event's start edge. The table gives each phase's length fo
    * - read back the winners, divide
      - ``pvf_select``, ``pvf_divide``
      - accumulator read
-     - 100
-     - 1384
+     - 80
+     - 1364
    * - hand-off to the output unit
      - ``pvf_lane_ctrl``
      -
      - 9
-     - 1393
+     - 1373
 
 The deadline is at cycle 1420. A phase before readback that is still running then is cut, readback and division
 (never cut) run on the top-8 list as it stands, and the header is flagged truncated. Readback, division and
@@ -311,7 +312,8 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With three lanes the block takes one event every 480 cycles (1.67 MHz at 800 MHz), and each list leaves 1536
-cycles (1.92 us) after its first track.
+cycles (1.92 us) after its first track. With two lanes it takes one event every 720 cycles, with the same
+latency.
 
 Clocks and resets
 -----------------
@@ -564,12 +566,12 @@ The late change needed none (run 12).
 Power grid
 ~~~~~~~~~~
 
-Rails run on M1 and M2. Straps on M5 (2.16 um pitch), M6 (4.32 um) and M7 (5.4 um) carry the supply up to a mesh on
-M8 and M9 of 1.6 um straps, 25 um apart for each net. The M7 pitch puts a strap of each net over every macro, the
-8.36 um parent array included. A macro grid doubles the M5 and M6 straps over the macros, since the parent array's
-drop was set by its two M5 straps of each net. The chip's bumps are modelled as one of each net every 50 um, each
-spread over a 16 um pad on the M9 straps beneath it. The two rails form a checkerboard: VDD rows at y = 10, 60
-and 110 um, VSS rows 25 um above them, five columns of each. The die margin of two 2.16 um steps is what lets three
+Rails run on M1 and M2. Straps on M5 (2.16 um pitch), M6 (4.32 um) and M7 (5.4 um) carry the supply up to a mesh
+on M8 and M9. The M7 pitch puts a strap of each net over every macro, the 8.36 um parent array included. A macro
+grid doubles the M5 and M6 straps over the macros, since the parent array's drop was set by its two M5 straps of
+each net. The chip's bumps are modelled as one of each net every 50 um, each spread over a 16 um pad on the M9
+straps beneath it. The rails alternate by rows: VDD rows at y = 10, 60 and 110 um and VSS rows 25 um above them,
+with each VSS column 6.25 um west of a VDD column (x = 16.82 and 10.57 um first), five columns of each. The die margin of two 2.16 um steps is what lets three
 rows of pads of each rail fit the die's height. M8 and M9 carry four 2 um straps of each net per 50 um, the widest
 that the layers allow, since the mesh set the drop with thinner and fewer straps.
 
@@ -972,6 +974,207 @@ The grade passes the sign-off command on ``signoff/pvf900.toml`` and every own c
 reset check on the RTL and the routed netlist, scan shift through every chain, the SLVT share, the pin order
 (equal to the base revision's file), the clock report, and the floorplan and spare-cell check. The figures and
 the before-and-after comparison with run 11 are in the grade's run records.
+
+Two-lane derivative
+-------------------
+
+The two-lane derivative is the same finder for lower-rate use, with two lanes instead of three and eight SRAM
+macros. It takes one event every 720 cycles, in a die of its own of about two thirds of the block's area. The
+level is ``pvf2lane``, built by ``make derivative`` into ``build/pvf2lane`` with ``flow/pvf2lane.mk`` over the
+settings of the block, and signed off on ``signoff/pvf2lane.toml``. Its locked limits keep the clocks, port
+budgets, macro power, drop limit and layers of the 800 MHz block.
+
+The RTL is the frozen base revision (unchanged since 36a27f5) with ``NUM_LANES`` at 2. ``pvf_top`` takes the
+default of ``NUM_LANES`` from the define ``PVF_NUM_LANES`` (3 when absent), which the derivative's design file
+sets to 2, and nothing else in the RTL changes. ``make derivative`` writes that file, ``build/pvf2lane/design.json``,
+from ``design.json``. The three-lane block is unchanged by this. Its synthesized netlist and its final DEF, rebuilt
+with the flow scripts that now follow the lane count, are byte for byte those of release 1.2. Figures below are
+marked as estimates made before layout or as measured on the trial synthesis and layout of run 16.
+
+Function and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The function, the register map, the word formats and the cycles of a lane are those of the base revision.
+
+- The one-hot ``lane_next`` of ``pvf_track_in`` rotates over two bits, so event ``k`` goes to lane ``k mod 2``.
+- Starts are at least 1440 / ``NUM_LANES`` = 720 cycles apart (``START_GAP``, whose counter grows to 10 bits),
+  so the derivative takes 1.11 MHz of events at 800 MHz against 1.67 MHz for the block.
+- Each lane still gets at most one event every 1440 cycles, so the lane schedule, the deadline at cycle 1420, the
+  hand-off by cycle 1509 and the slot at cycle 1536 do not change. The output unit has two result buffers.
+- The header's ``lane`` field (bits 47:46) holds 0 or 1. The ``event`` number counts every event, so ``lane`` is
+  the event number modulo 2. ``EVENTS`` and ``DROPPED`` count the lists of both lanes.
+
+Floorplan
+~~~~~~~~~
+
+The trial synthesis gives 38,324 cells and 5,690.1 um2 (67.5% of the block's 8,425.6 um2) with 8,684 flops, well
+inside the 70,000 cells of the locked limits. Each lane holds three ``fakeram_256x64`` (raw store, sorted store,
+accumulator) and one ``fakeregfile_64x64`` parent array, 2,340.8 um2. By the rule of the block, cells and macros
+fill 52% of a 1.6:1 core, 19,945.6 um2, and each side is rounded to the nearest whole step of 2.16 um. The width
+of 178.6 um becomes 179.28 um (83 steps) and the height of 111.7 um becomes 112.32 um (52 steps), 51.5% full. We
+keep the block's rounding rather than pick the pair of steps nearest 52% (82 by 52 steps gives 52.1% at 1.58:1),
+and the floorplan check allows 2 points either side of 52%. The settings freeze that cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - Derivative (trial floorplan, run 16)
+   * - core
+     - 218.16 x 136.08 um, 29,687 um2
+     - 179.28 x 112.32 um, 20,137 um2
+   * - die, with a 4.32 um margin
+     - 226.80 x 144.72 um, 32,823 um2
+     - 187.92 x 120.96 um, 22,731 um2 (goal 22,000 to 23,600 um2)
+   * - lane slice, lane 0 to the west
+     - 72.72 um
+     - 89.64 um
+   * - north and south channels
+     - 39.28 and 47.64 um
+     - 56.20 and 64.56 um
+   * - centre band between the macro rows
+     - 52.08 um
+     - 28.32 um, as the core is 23.76 um lower
+   * - macro halo
+     - 2.16 um in x, 1.08 um in y
+     - 2.16 um in x, 1.08 um in y
+
+Each slice keeps the macro roles and orientations of the block. The north macros stand at y = 74.640 um and the
+south ones at y = 4.320 um, at these x positions (lower-left corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Raw store and parent array, MY
+     - Sorted store and accumulator, R0
+   * - 0
+     - 4.320 um
+     - 77.166 um
+   * - 1
+     - 93.960 um
+     - 166.860 um
+
+Where the slices meet (x = 93.96 um), the full-height M4 obstructions of lane 0's east macros face those of
+lane 1's west macros. Snapping alone would leave 0.020 um between them, so lane 0's east macros stand one site
+(0.054 um) further west for the 0.072 um wide-metal spacing, by the rule that also moves lane 0 of the block.
+Lane 0's channels are therefore 0.074 um narrower than the table gives (56.13 and 64.49 um). Lane 1's east
+macros end 0.020 um inside the core edge, so its channels are 56.18 and 64.54 um.
+
+The 236 pins keep their edges, with the track pins west and the vertex pins east in the centre band less the halo
+(47.40 to 73.56 um). Lane 0's south channel takes the 83 APB pins, ``apb_clk`` and ``apb_rst_n`` included.
+Lane 1's takes ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode`` and the 16 scan data pins, which the
+block spreads over lanes 1 and 2. The derivative writes a separate pin order file
+(``build/pvf2lane/views/pvf_top.pins``, from ``make pin_order``), a hand-off view.
+
+Clock tree, hold, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree settings are those of the block. With 8,593 ``core_clk`` sinks against 12,672 we expected a shallower
+tree, an insertion below the block's 200.6 ps mean at SS and skew within the tree builder's 30 ps bound
+(``CTS_MAX_SKEW``). Sign-off holds the port registers to 5% of the period of the mean arrival, 62.5 ps. The routed trial is 4
+to 5 buffers deep (block 5 to 6), with a mean of 185.9 ps at SS (181.0 to 192.5 ps, skew 11.6 ps) and 108.5 ps
+at FF (skew 13.5 ps). The port registers stay within 6.0 ps of the mean, and the macros' clock pins arrive 11 to
+34 ps after it, as in the block.
+
+Hold is repaired to 12 ps as in the block, with 13 ps of hold uncertainty on the macros' clock pins in the
+flow. At two thirds of the macro input pins we expected about 2,700 hold buffers (4,053 in release 1.2), and the
+routed trial has 2,679. It keeps +13.9 ps of hold at FF on the flow's extraction, and at sign-off +37.2 ps at SS
+and +13.8 ps at FF. Setup
+at SS is +82.3 ps placed (block +14.6 ps) and +68.3 ps routed (+80.2 ps at sign-off), on the path that is also
+worst in the block, the parent array's read data into ``u_unionfind``. The scan ports are unchanged, so there
+are eight chains, seven on ``core_clk`` and one on ``apb_clk``. The trial stitched core chains of 1,227 or 1,228
+flops (about 1,800 in the block) and an APB chain of 101.
+
+The spare groups follow the lane count, each with the mix and placement rule of the spare cells section. The
+36 by 34 um spread grid leaves 10 points clear of the macros, and the floorplan check's minimum is a setting
+(12 for the block, 8 here). The trial placement made 468 cells in 16 groups, ties included (block 618 in 22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, cells each
+     - Block
+     - Derivative
+   * - lane, 115
+     - 3
+     - 2
+   * - spread point, 7
+     - 15
+     - 10
+   * - APB registers (61), configuration synchronizer (31), vertex output west and east (38)
+     - 1 each
+     - 1 each
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of the block, with the M8 and M9 mesh of ``flow/power_grid.tcl``: 2 um straps, four of each net
+in every 50 um. The bumps are the chip's, one of each rail every 50 um in x and y, at the block's origins. VDD
+bumps stand at x = 16.82, 66.82, 116.82 and 166.82 um and y = 10, 60 and 110 um. VSS bumps stand 6.25 um to the
+west and 25 um above them, at x = 10.57, 60.57, 110.57 and 160.57 um and y = 35 and 85 um, since a third VSS row
+(135 um) would need a die 143 um high. That is 12 VDD bumps (96 feed points on the M9 straps) and 8 VSS bumps
+(72), against 15 of each in the block. Every pad of 16 um lies inside the die.
+
+Each lane works at the same duty at either lane count and the shared units see two thirds of the event rate, so
+we estimated two thirds of the block's power, about 42 mW. Scaled by the current a bump, VSS would drop 2.0%, at
+the limit. That is an upper bound, because the worst drop of both rails has always been inside a parent array,
+set by its M5 straps and its current. The derivative keeps both, under the same grid and within about 25 um of a
+bump of each rail, so we estimated about 1.6% on each rail, a little more on VSS for its fewer bumps. On the routed
+trial both rails are worst at lane 1's parent array (98.14, 18.24).
+
+.. list-table:: Power on the workload and static drop (trial figures from the sign-off command)
+   :header-rows: 1
+
+   * - Figure
+     - Block, run 11
+     - Estimate
+     - Trial, run 16
+   * - power on the workload, typical corner (macros)
+     - 63.1 mW (54.8)
+     - 42 mW (36.5)
+     - 42.38 mW (36.57)
+   * - static drop, VDD and VSS
+     - 1.596% each
+     - 1.6%, VSS at most 2.0%
+     - 1.628 and 1.650%
+
+The macro power is what the sign-off command's power check gives, which is the macros' Liberty power with the
+specification's 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeregfile_64x64`` added, 14.0 mW of
+the 36.57 mW here and 21.0 of the block's 54.8 mW. The drop is computed from those powers, so it rests on more than
+the specified macro power alone, as the block's does.
+
+Checks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative must pass the sign-off command on ``signoff/pvf2lane.toml``, with its bench goals of at most 720
+cycles between event starts, a latency of exactly 1,536 cycles and no truncated event on the workload, and, with
+``VARIANT=pvf2lane``, the four-state reset check on the RTL and the routed netlist, scan shift through each chain
+of the routed database, the SLVT share (expected to be zero, as the derivative reads RVT and LVT alone), the pin
+order, the clock report, and the floorplan and spare-cell check. ``make signoff`` builds the derivative from a
+clean checkout after the block's levels and runs all of these. CI runs the derivative's bench, its flow through
+placement with the floorplan check, and the sign-off command's early pass on its placed DEF. CI's equivalence
+proof of the placed netlist stays the block's, and the derivative's netlists are proved by the sign-off
+command's equivalence and RTL checks.
+
+``make derivative`` writes the hand-off views under ``build/pvf2lane/views`` as for the block: GDS, abstract LEF,
+Liberty at the slow and fast corners (each written in a session of its own), the routed netlist, SPEF at each
+corner, the SDC of each mode and the pin order file. The derivative has no ECO revision. Its spares are there so
+that a later change can be made in metal, with its own timing on the derivative's layout.
+
+On the trial the floorplan check (all seven items, at placement) and the pin order check passed. The other own
+checks and the bench goals are in the derivative's sign-off record (run 17). The sign-off command ran its logic, timing, layout, deck and
+project groups on the routed trial. Every check there that applies and needs neither the bench nor the record
+passed, all 36 slack items and the die area goal included. Power and drop could not run, because the bench was still
+three-lane and expected ``trk_ready`` 480 cycles after a start, so the workload failed on the two-lane netlist.
+The power table is from a separate run of those two checks with the bench at two lanes.
+
+The testbench, its scoreboard and the reference model take the lane count from the same define as the RTL, so
+admission, the lane of each event and the interval goal follow it. The vector run compares each list bit for
+bit with the model's vectors for that lane count (``tests/cases/vectors_2lane_tracks.hex`` and
+``vectors_2lane_expect.hex`` at two lanes). The hand-written hub cut list plays on lane 0 after a core reset, so
+it holds at both counts. The block is still signed off at three lanes on ``design.json``.
 
 RTL freeze
 ----------
