@@ -260,3 +260,58 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      -
      - 66,936
      - 15-vt-repair-take-back
+   * - two-lane derivative, trial synthesis
+     - 2cb1705
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,690.1
+     - 38,324
+     - 16-derivative-trials
+   * - two-lane derivative, trial placement
+     - 2cb1705
+     - placement, floorplan check PASS after two fixes to the check's rules
+     - +82.3
+     - 0
+     -
+     -
+     -
+     - 6,593.5
+     - 41,157
+     - 16-derivative-trials
+   * - two-lane derivative, trial routing, sign-off command without the bench
+     - 2cb1705
+     - routed; physical checks pass, power and goals fail on the three-lane bench
+     - +80.2
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 6,898.6
+     - 43,917
+     - 16-derivative-trials
+   * - two-lane derivative, sign-off --record, own checks
+     - 2785179
+     - sign-off, PASS, own checks pass
+     - +80.2
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 6,898.6
+     - 43,917
+     - 17-derivative-signoff
+   * - 900 MHz grade, mutant check with the fixed isolated case
+     - 1a64c04
+     - mutants PASS, 101 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 18-grade-mutant-101

@@ -33,6 +33,22 @@ pvf-eco,setup_slack_ns,0.051891
 pvf-eco,synth_cells,57250
 pvf-eco,timed_endpoints,53368
 pvf-eco,wire_length_um,402801
+pvf2lane,bench_event_interval_cycles,720
+pvf2lane,bench_latency_cycles,1536
+pvf2lane,bench_truncated_events,0
+pvf2lane,cell_area_um2,6898.59
+pvf2lane,core_area_um2,20136.7
+pvf2lane,die_area_um2,22730.8
+pvf2lane,excepted_endpoints,376
+pvf2lane,exceptions,14
+pvf2lane,hold_slack_ns,0.013799
+pvf2lane,max_delays_ns,1.25
+pvf2lane,period_ns,1.25
+pvf2lane,power_mw,42.3798
+pvf2lane,setup_slack_ns,0.080221
+pvf2lane,synth_cells,38316
+pvf2lane,timed_endpoints,36354
+pvf2lane,wire_length_um,269721
 pvf900,bench_event_interval_cycles,480
 pvf900,bench_latency_cycles,1536
 pvf900,bench_truncated_events,0
