@@ -700,11 +700,15 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
   the long runs, outside the sign-off. The header's ``dropped`` field cannot reach its saturation at 65,535,
   because drops are counted only up to the hand-off, by which at most about 1,530 tracks of an event have been
   transferred.
-- In the 900 MHz grade's sign-off (run 14) a seventh mutant survives, draw 101: lane 0's ``label_less[2][3]``
-  in ``pvf_edges`` stuck at 1. The same draw on the 800 MHz base is the same mutant, and ``test=isolated``
-  catches it there (release 1.2 run). At 1.111 ns no run catches it, and why the isolated run no longer
-  reaches it has not been traced. The mutant can give ``is_min`` two set bits when positions 2 and 3 are both
-  linked and position 3 holds the lower label, so it is not argued to be invisible at the ports. The bench is locked for the grade and gained no test.
+- The two-lane derivative's draw (run 17) leaves six survivors. Five are the kinds of the table below at other
+  draw numbers (10, 31, 93, 94 and 96). The sixth, 102, inverts a constant bit in ``pvf_select``'s list clear
+  for lane 0's ``entry_count``, so that a cleared entry keeps a count. An invalid entry's count is never read,
+  since a valid entry takes its count from an offer or from a valid neighbour. These were argued from the RTL
+  and not repeated on the mutated netlist.
+- The bench's random runs draw from a generator that also advances on idle core edges, and power-up ends on
+  ``apb_clk`` edges, so each period plays other random events. The 900 MHz grade's runs therefore judge events
+  that the block's do not, and the reverse, which is how draw 101 escaped the grade's bench in release 1.2
+  (run 18). The fixed case at the end of ``test=isolated`` now catches it at either period.
 - The block's Liberty views are written by the layout tool's timing-model writer, which leaves out exceptions
   that end with ``-to``, so those views may be tighter than the block.
 
