@@ -89,11 +89,47 @@ The outside logic keeps its own delay at 900 MHz, so the link receiver must deli
 ``trk_ready`` 88 ps sooner, and the global trigger must take the vertex output 60 ps sooner, than at 800 MHz. APB,
 scan and the reset rules are unchanged.
 
+Two-lane derivative
+-------------------
+
+The two-lane derivative is a separate hard block for lower-rate use: the block's function with two lanes and eight
+macros, one event every 720 cycles, in a die of 187.92 x 120.96 um. It is built by ``make derivative`` into
+``build/pvf2lane``. Its pins are on the block's edges in the same groups, but at positions of its own, given by its
+pin order file, so it does not drop into the block's place. What differs at its edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - Two-lane derivative
+   * - die
+     - 226.80 x 144.72 um
+     - 187.92 x 120.96 um
+   * - events
+     - one every 480 cycles at most
+     - one every 720 cycles at most
+   * - ``trk_ready``
+     - high again 480 cycles after an event's start edge at the earliest
+     - 720 cycles
+   * - header ``lane`` field
+     - 0 to 2
+     - 0 or 1
+   * - bumps over the die (50 um pitch)
+     - 15 of each rail
+     - 12 of VDD, 8 of VSS
+   * - power on the workload, static IR drop
+     - 63.1 mW, 1.60%
+     - 42.4 mW, 1.65%
+
+``core_clk``, ``apb_clk``, the port budgets, APB, scan and the reset rules are those of the block.
+
 Views
 -----
 
 ``make`` builds the hand-off views of the base revision under ``build/base/views``, ``make eco`` those of the ECO
-revision under ``build/eco/views`` and ``make grade`` those of the 900 MHz grade under ``build/pvf900/views``: GDS,
+revision under ``build/eco/views``, ``make grade`` those of the 900 MHz grade under ``build/pvf900/views`` and
+``make derivative`` those of the two-lane derivative under ``build/pvf2lane/views``: GDS,
 abstract LEF, Liberty at the slow and fast corners, the routed netlist, SPEF at each corner, the SDC of each mode
 (``pvf_top_func.sdc``, ``pvf_top_shift.sdc``) and the pin order file. The macros' Liberty is typical only and
 carries a 10% derate inside the block, so the block's own Liberty is an estimate at the macro paths.

@@ -1,0 +1,71 @@
+Releases
+========
+
+Each release is the commit at which ``make signoff SIGNOFF_FLAGS=--release``, run in a clean clone with an empty
+build folder, gave SIGNOFF PASS for every level it names, with every own check passing. Each earlier release stays
+buildable from its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - What it holds
+     - Sign-off
+   * - 1.0
+     - e33844d
+     - base revision; ECO revision with 118 added cells (new masks)
+     - SIGNOFF PASS pvf-base (29 checks) and pvf-eco (30)
+   * - 1.1
+     - 1b94001
+     - base revision with 618 spares and hold repaired to 12 ps; ECO revision in metal from the spares
+     - SIGNOFF PASS pvf-base (29) and pvf-eco (30)
+   * - 1.2
+     - 6788f7d
+     - release 1.1's two revisions as they were; the 900 MHz grade of the base revision (``make grade``)
+     - SIGNOFF PASS pvf-base (29), pvf-eco (30) and pvf900 (29)
+
+Release 1.2
+-----------
+
+The clean run of 6788f7d built the base revision (its final DEF equal to release 1.1's), the ECO revision and the
+grade, in 65.6 minutes on eight threads, and every recorded figure came out equal to ``runs/signoff.csv`` (run
+14). ``.ci/run`` passed on a fresh clone of 731624f, whose code and scripts are those of 6788f7d, with an empty
+HOME in 15.6 minutes on four threads. Later commits changed documents and ``tools/README.rst``, except a0cba7c,
+which changed a comment in both SDC files and simplified two conditions; the base revision and the grade rebuilt
+from it gave the same final DEFs.
+
+- Closed: the grade at 1.111 ns in the base outline with the base revision's pins, macros and spares, its plan
+  and review (specification, *900 MHz speed grade*; design review G1 to G11) before its sign-off; one set of
+  constraints for every level, with the period and budgets from each level's settings; one recipe for each make
+  target.
+- Open: the grade's mutant 101 (lane 0's ``label_less[2][3]`` in ``pvf_edges`` stuck at 1), which survived the
+  bench at 1.111 ns while ``test=isolated`` caught it at 1.25 ns; the routed repair's take-back of an SLVT swap
+  at the hold margin, never seen to act; IR drop of the grade at 1.79% of the 2% limit; no ECO revision of the
+  grade.
+
+Release 1.1
+-----------
+
+The clean run of 1b94001 built both revisions and ran the release bars on each, with nothing open: SIGNOFF PASS
+pvf-base and pvf-eco (frozen with V7, M8, V8 and M9 held, and the record within 2% of runs 11 and 12), every own
+check passing. ``.ci/run`` passed on a fresh clone of 1b94001 with an empty HOME in 11.9 minutes on four threads.
+Later, 81e5ac7 changed the ECO stage, ``scripts/eco_cones.py`` and ``scripts/layer_changes.py`` without changing
+their results (the ECO DEF rebuilt from it was byte-identical).
+
+- Closed: spare cells in the base revision by the specification's plan, reviewed before its scripts (design
+  review S1 to S10); the ECO revision as a metal-only change with no cell added, moved, resized or removed; hold
+  back above 10 ps at its cause (+14.2 ps, from +3.8 ps); both rails' IR drop given; the long status runs on the
+  final base RTL and on the patched RTL; a cut list written by hand from the specification's cycle rule and
+  compared bit for bit in the vector run.
+- Open: the router moved three nets beside the ECO whose pins did not change, one of them a ``core_clk`` leaf
+  net; M1 to M7 and V1 to V6 all change in the ECO revision, so only V7, M8, V8 and M9 (with the base layers) are
+  shared masks; the ECO's cut taps a base net on a critical path, which costs 28.6 ps of setup (+51.9 ps remain);
+  the ECO stage fails on a hold miss of the change but does not put in a spare hold buffer by itself (this change
+  needed none).
+
+Release 1.0
+-----------
+
+The base revision and an ECO revision of the weight-saturation change with 118 added cells, so new masks for the
+changed layers. Both passed ``make signoff SIGNOFF_FLAGS=--release`` at e33844d.
