@@ -369,19 +369,24 @@ bench-long: eco-src
 # CONTINUOUS INTEGRATION
 # Function and mutants first, then the flow through placement with its checks, equivalence of the placed netlist,
 # the reset check and the early pass of the sign-off command on the placed DEF, then the ECO revision's bench on
-# the patched sources, the 900 MHz grade through placement with the early pass on its placed DEF, and the two-lane
-# derivative's bench, placement and early pass.
+# the patched sources, and the 900 MHz grade through placement with the early pass on its placed DEF. The two-lane
+# derivative shares no build folder with these, so its bench, placement and early pass run beside them. Each
+# branch runs its own steps one at a time.
+.PHONY: ci-block ci-derivative
 ci:
+	$(MAKE) -j 2 ci-block ci-derivative
+ci-block:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
-	$(MAKE) place check test_checks equiv equiv-selftest xprop xprop-selftest
+	$(MAKE) -j 1 place check test_checks equiv equiv-selftest xprop xprop-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early -j $(THREADS)
-	$(MAKE) eco-src
+	$(MAKE) -j 1 eco-src
 	signoff run signoff/pvf_eco.toml --only design,bench --out $(CI_OUT)/eco-function -j $(THREADS)
-	$(MAKE) VARIANT=pvf900 grade-design place check_floorplan
+	$(MAKE) -j 1 VARIANT=pvf900 grade-design place check_floorplan
 	signoff run signoff/pvf900.toml --early build/pvf900/place.def --out $(CI_OUT)/grade-early -j $(THREADS)
-	$(MAKE) VARIANT=pvf2lane derivative-design
+ci-derivative:
+	$(MAKE) -j 1 VARIANT=pvf2lane derivative-design
 	signoff run signoff/pvf2lane.toml --only design,bench --out $(CI_OUT)/derivative-function -j $(THREADS)
-	$(MAKE) VARIANT=pvf2lane place check_floorplan
+	$(MAKE) -j 1 VARIANT=pvf2lane place check_floorplan
 	signoff run signoff/pvf2lane.toml --early build/pvf2lane/place.def --out $(CI_OUT)/derivative-early -j $(THREADS)
 
 # TARGETS CHECKS
