@@ -24,6 +24,28 @@ buildable from its commit.
      - 6788f7d
      - release 1.1's two revisions as they were; the 900 MHz grade of the base revision (``make grade``)
      - SIGNOFF PASS pvf-base (29), pvf-eco (30) and pvf900 (29)
+   * - 1.3
+     - 2446353
+     - release 1.2's three levels as they were; the two-lane derivative (``make derivative``)
+     - SIGNOFF PASS pvf-base (29), pvf-eco (30), pvf900 (29) and pvf2lane (29)
+
+Release 1.3
+-----------
+
+The clean run of 2446353 built the four levels in 95.8 minutes on eight threads, and every recorded figure came
+out equal to ``runs/signoff.csv`` (run 17). The base, ECO and grade final DEFs are byte for byte release 1.2's.
+``.ci/run`` passed on a fresh clone of 2446353 with an empty HOME in 17.8 minutes on four threads.
+
+- Closed: the two-lane derivative at 1.25 ns in its own outline (187.92 x 120.96 um), built from the base
+  revision's RTL with the lane count set by a define in its design file, its plan and review (specification,
+  *Two-lane derivative*; design review D1 to D10) and its sign-off; one bench, scoreboard and reference model
+  for either lane count; the grade's mutant 101 caught at every period by a fixed case (run 18); one rule for
+  counting cells by Vt; the routed repair's take-back seen to act on a copy (run 15); the release history moved
+  out of the README.
+- Open: the take-back has not been seen followed by a pass, and the stage does not name what it restores (run
+  15); the derivative's six mutant survivors were argued from the RTL and not repeated on the mutated netlist;
+  the bench's random runs play other events at each period; the grade and the derivative have no ECO revision;
+  release 1.1's open points on the ECO revision.
 
 Release 1.2
 -----------

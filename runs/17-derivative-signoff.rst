@@ -138,8 +138,26 @@ now in lane 1. The track input's two groups have 21 and 45 ps less slack than in
 traced, as both keep over 130 ps. The plan's power estimate (42 mW) held, and its drop estimate of about 1.6% on
 each rail held within 0.05 points.
 
-Not checked here
-----------------
+Release run
+-----------
 
-The grade's mutant check, with the fixed isolated case, is run 18. A clean checkout's ``make signoff`` of all four
-levels and CI on a fresh clone are the release run.
+``make signoff SIGNOFF_FLAGS=--release`` then ran in a fresh clone of commit 2446353 with an empty build folder,
+on eight threads. It built the base revision, the ECO revision, the grade and the derivative, and judged each
+with the release bars. Every recorded figure came out equal to ``runs/signoff.csv``, and the four final DEFs are
+byte for byte those above (base, ECO and grade as in release 1.2, the derivative as in run 16):
+
+.. code-block:: text
+
+   SIGNOFF PASS pvf-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pvf-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pvf900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS pvf2lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   make signoff: exit 0
+   real	95m45.807s
+
+Every own check passed on each level, and each self-test failed on its bad case as it must. Each level's mutant
+draw caught 28 of 30 and 16 of 20, and on the grade ``test=isolated`` caught draw 101 with the fixed case of run
+18. ``.ci/run`` passed on a fresh clone of 2446353 with an empty
+HOME in 17.8 minutes on four threads, the derivative's branch beside the block's (the same CI run one step at a
+time took 22.4 minutes on a clone of 774d83f).

@@ -17,11 +17,13 @@ parent arrays and accumulators on the south edge. The other levels are drawn in
 
 ## Status
 
-Release 1.2 (commit 6788f7d) is signed off in three levels: the 800 MHz base and ECO revisions and the 900 MHz
-grade, each SIGNOFF PASS under `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, with every own check
-passing. The two-lane derivative passed `signoff run signoff/pvf2lane.toml --record` with **SIGNOFF PASS**
-`pvf2lane` (28 checks) and every own check on its build (run 17), and the three released levels rebuilt with the
-generalized scripts gave the same final DEFs as in release 1.2.
+Release 1.3 (commit 2446353) is signed off in all four levels. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of 2446353 built and judged the base revision, the ECO revision, the 900 MHz grade and the two-lane
+derivative, with nothing open, and ended **SIGNOFF PASS** for `pvf-base` (29 checks), `pvf-eco` (30), `pvf900`
+(29) and `pvf2lane` (29), every recorded figure equal to `runs/signoff.csv` and every own check passing, exit 0,
+in 95.8 minutes on eight threads (run 17). The base, ECO and grade layouts are byte for byte release 1.2's.
+`.ci/run` passed on a fresh clone of 2446353 with an empty HOME in 17.8 minutes on four threads. Commits after
+2446353 change documents only.
 
 Each column gives the figures of the run and commit that it names. The release run repeated them.
 
