@@ -466,20 +466,21 @@ the flow's generalization to two lanes had been written for that trial. None of 
        floorplan check and early pass, and its netlists are proved by the sign-off command's equivalence and
        RTL checks, as CI's own proof stays the block's.
      - ``make ci`` and ``make signoff``.
-     - Run 17.
+     - Run 17: the release run built and judged the derivative with the other levels, and CI passed with its
+       branch in 17.8 minutes.
    * - D3
      - minor
      - The locked bench goals (at most 720 cycles, exactly 1,536, no truncation) were not named.
      - Named in the plan's checks, with the run that measures them.
      - goals of the sign-off command on the workload.
-     - Run 17.
+     - Run 17: 720 cycles, 1,536 cycles, no truncated event.
    * - D4
      - minor
      - Only the pin order file was named among the hand-off views, and no ECO revision was ruled in or out.
      - The plan lists the views (GDS, LEF, Liberty at each corner in a session of its own, netlist, SPEF, SDC,
        pin order) and says that the derivative has no ECO revision.
      - The views of ``make derivative``.
-     - Run 17.
+     - Run 17: every view written under ``build/pvf2lane/views``.
    * - D5
      - minor
      - The lane schedule's table of the block gave 100 cycles of readback and division and ended the hand-off at
@@ -495,7 +496,7 @@ the flow's generalization to two lanes had been written for that trial. None of 
      - The plan says that the sign-off's power check adds the specification's figures to the macros' Liberty
        power, 14.0 of the 36.57 mW, and that the drop is computed from that sum.
      - power and ir of the sign-off command.
-     - Run 17.
+     - Run 17: 42.38 mW, of which 36.57 mW the macros, and a drop of 1.628% and 1.650%.
    * - D7
      - minor
      - The core height before snapping is 111.65 um, not 111.3 um.
