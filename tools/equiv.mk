@@ -17,6 +17,8 @@ EQUIV_PNR = laypnr -threads $(EQUIV_THREADS) -no_splash -exit
 EQUIV_TOP := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(EQUIV_DESIGN_JSON) 2>/dev/null)
 EQUIV_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                $(EQUIV_DESIGN_JSON) 2>/dev/null)
+EQUIV_DEFINES := $(shell python3 -c 'import json,sys; print(" ".join("-D" + d for d in json.load(open(sys.argv[1])).get("defines") or []))' \
+                   $(EQUIV_DESIGN_JSON) 2>/dev/null)
 EQUIV_CLOCKS := $(shell python3 -c 'import json,sys; \
                   print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' \
                   $(EQUIV_DESIGN_JSON) 2>/dev/null)
@@ -27,9 +29,10 @@ EQUIV_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 # $(call equiv_job,FOLDER,REFERENCE OPTIONS,TEMPLATE)
 # The checker refuses a path through a symbolic link, so the libraries and hints are resolved first.
 equiv_job = test -n "$(EQUIV_LIBS)" || { echo "equiv: no libraries, the flow settings are not included"; exit 1; }; \
+  test -n "$(EQUIV_RTL)" || { echo "equiv: no RTL, $(EQUIV_DESIGN_JSON) could not be read"; exit 1; }; \
   test -d "$(EQUIV_SYNTH_DIR)/stages" || { echo "equiv: no synthesis stages in $(EQUIV_SYNTH_DIR)"; exit 1; }; \
   $(EQUIV_REF) --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(2) --findings $(1)/in/ref.findings \
-    -o $(1)/in/ref.v $(EQUIV_RTL) > $(1)/reference.log 2>&1 || \
+    -o $(1)/in/ref.v $(EQUIV_DEFINES) $(EQUIV_RTL) > $(1)/reference.log 2>&1 || \
     { tail -5 $(1)/reference.log; echo "equiv: no reference"; exit 1; }; \
   grep -v -E "^(wire|memory|module|file|box) " $(1)/in/ref.findings | sed 's/^/equiv: reference finding: /'; \
   liberty=$$(realpath $(EQUIV_LIBS) | sed "s/.*/'&'/" | paste -s -d, | sed 's/,/, /g') && \

@@ -41,6 +41,7 @@ XPROP_NETLIST ?= $(or $(NETLIST),$(BUILD)/synth/pvf_top.v)
 xprop_run = $(call check_run,pvf_xprop_tb,xprop,$(1),$(2),$(3))
 
 xprop:
+	@test -n "$(XPROP_RTL)" || { echo "xprop: no RTL, $(XPROP_DESIGN_JSON) could not be read"; exit 1; }
 	@$(call xprop_run,$(XPROP_DIR)/rtl.log,$(XPROP_RTL) tb/models/*.v $(XPROP_BENCH))
 
 xprop-netlist:
