@@ -19,19 +19,16 @@ XPROP_DIR = build/checks/eco/xprop
 SCAN_DIR = build/checks/eco/scan
 SCAN_DB = build/eco/final/pvf_top.odb
 endif
-# A speed grade keeps its checks apart, and its design file, which the sign-off command reads, is the block's with
-# the grade's period (grade-design).
-ifneq ($(filter $(VARIANT),$(GRADES)),)
+# A speed grade and a derivative keep their checks apart, and scan shift reads their routed database. Their design
+# files are the block's with the grade's period (grade-design), which only the sign-off command reads, or with the
+# derivative's lane count (derivative-design), from which the derivative is also built.
+ifneq ($(filter $(VARIANT),$(GRADES) $(DERIVATIVES)),)
 XPROP_DIR = build/checks/$(VARIANT)/xprop
 SCAN_DIR = build/checks/$(VARIANT)/scan
 SCAN_DB = $(BUILD)/final/pvf_top.odb
-GRADE_DESIGN_JSON = $(BUILD)/design.json
 endif
-# A derivative's design file is the block's with its lane count (derivative-design), and it keeps its checks apart.
-ifneq ($(filter $(VARIANT),$(DERIVATIVES)),)
-XPROP_DIR = build/checks/$(VARIANT)/xprop
-SCAN_DIR = build/checks/$(VARIANT)/scan
-SCAN_DB = $(BUILD)/final/pvf_top.odb
+ifneq ($(filter $(VARIANT),$(GRADES)),)
+GRADE_DESIGN_JSON = $(BUILD)/design.json
 endif
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -53,10 +50,10 @@ all: final
 
 # CONTENT HASHES
 # A stage runs again only when the content of its inputs or settings changes. Each stamp is rewritten only when
-# its sum differs, so a rebuilt input with the same content stops the chain there.
+# its sum differs, so a rebuilt input with the same content stops the chain there. A missing input stops the stage.
 define content_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' $(2) | sha256sum; } > $@.new
+	@{ sha256sum $(1) || { rm -f $@.new; exit 1; }; printf '%s\n' $(2) | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
@@ -316,13 +313,9 @@ grade-picture:
 
 ifneq ($(filter $(VARIANT),$(GRADES)),)
 grade-design: $(GRADE_DESIGN_JSON)
-$(GRADE_DESIGN_JSON): design.json flow/$(VARIANT).mk
+$(GRADE_DESIGN_JSON): design.json flow/$(VARIANT).mk scripts/level_design.py
 	@mkdir -p $(@D)
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); c = d["clocks"][0]; assert c["port"] == "core_clk"; \
-	  c["period_ns"] = c["target_ns"] = int(sys.argv[2]) / 1000; d["flow"]["config"] = sys.argv[3]; \
-	  open(sys.argv[4], "w").write(json.dumps(d, indent=2) + "\n")' design.json $(CORE_PERIOD_PS) flow/$(VARIANT).mk $@
-doc/images/$(VARIANT)_layout.png: $(FINAL)/$(DESIGN_TOP).def scripts/layout_picture.tcl scripts/picture_scale.py
-	$(call draw_picture,$<,$(BUILD))
+	python3 scripts/level_design.py design.json $@ --config flow/$(VARIANT).mk --period-ps $(CORE_PERIOD_PS)
 endif
 
 # DERIVATIVES
@@ -337,10 +330,15 @@ derivative-picture:
 
 ifneq ($(filter $(VARIANT),$(DERIVATIVES)),)
 derivative-design: $(DESIGN_JSON)
-$(DESIGN_JSON): design.json flow/$(VARIANT).mk scripts/derivative_design.py
+$(DESIGN_JSON): design.json flow/$(VARIANT).mk scripts/level_design.py
 	@mkdir -p $(@D)
-	python3 scripts/derivative_design.py design.json $@ --lanes $(LANES) --config flow/$(VARIANT).mk \
+	python3 scripts/level_design.py design.json $@ --config flow/$(VARIANT).mk --lanes $(LANES) \
 	  --interval $(EVENT_INTERVAL) --data $(BENCH_DATA)
+# Synthesis reads the sources and defines from the design file, so make writes it first.
+$(HASHES)/synth.sum: $(DESIGN_JSON)
+endif
+
+ifneq ($(filter $(VARIANT),$(GRADES) $(DERIVATIVES)),)
 doc/images/$(VARIANT)_layout.png: $(FINAL)/$(DESIGN_TOP).def scripts/layout_picture.tcl scripts/picture_scale.py
 	$(call draw_picture,$<,$(BUILD))
 endif
