@@ -25,16 +25,19 @@ buildable from its commit.
      - release 1.1's two revisions as they were; the 900 MHz grade of the base revision (``make grade``)
      - SIGNOFF PASS pvf-base (29), pvf-eco (30) and pvf900 (29)
    * - 1.3
-     - 2446353
+     - f8c7d88
      - release 1.2's three levels as they were; the two-lane derivative (``make derivative``)
      - SIGNOFF PASS pvf-base (29), pvf-eco (30), pvf900 (29) and pvf2lane (29)
 
 Release 1.3
 -----------
 
-The clean run of 2446353 built the four levels in 95.8 minutes on eight threads, and every recorded figure came
+The clean run of f8c7d88 built the four levels in 95.2 minutes on eight threads, and every recorded figure came
 out equal to ``runs/signoff.csv`` (run 17). The base, ECO and grade final DEFs are byte for byte release 1.2's.
-``.ci/run`` passed on a fresh clone of 2446353 with an empty HOME in 17.8 minutes on four threads.
+``.ci/run`` passed on a fresh clone of f8c7d88 with an empty HOME in 20.9 minutes on four threads, beside the
+release run on the same machine. The same release run passed on 2446353, with CI in 17.8 minutes, before
+7dfc3b7 and f8c7d88 gave the levels' design files one generator, made a content stamp stop on a missing input and
+passed the design file's defines to the equivalence reference; neither changed a stamp or a layout.
 
 - Closed: the two-lane derivative at 1.25 ns in its own outline (187.92 x 120.96 um), built from the base
   revision's RTL with the lane count set by a define in its design file, its plan and review (specification,

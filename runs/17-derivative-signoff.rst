@@ -161,3 +161,11 @@ draw caught 28 of 30 and 16 of 20, and on the grade ``test=isolated`` caught dra
 18. ``.ci/run`` passed on a fresh clone of 2446353 with an empty
 HOME in 17.8 minutes on four threads, the derivative's branch beside the block's (the same CI run one step at a
 time took 22.4 minutes on a clone of 774d83f).
+
+Commits 7dfc3b7 and f8c7d88 then tidied the scripts: one generator for the grade's and the derivative's design
+files (both byte for byte as before), a content stamp that stops on a missing input, the design file's defines
+for the equivalence reference, and the four-state and equivalence checks stopping on an unread design file. No
+stamp changed, and the release run was repeated in a fresh clone of f8c7d88 with the same result: SIGNOFF PASS for
+pvf-base (29), pvf-eco (30), pvf900 (29) and pvf2lane (29), every recorded figure equal, the four final DEFs
+byte for byte those above, every own check passing, exit 0, in 95.2 minutes. ``.ci/run`` on a fresh clone of
+f8c7d88 passed in 20.9 minutes on four threads, beside that run.

@@ -326,3 +326,14 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,181.7, 10,181.7, 10,316.8, 6,898.6
      - 65,525, 65,525, 66,936, 43,917
      - 17-derivative-signoff
+   * - release 1.3, make signoff --release after the script tidy, four levels
+     - f8c7d88
+     - sign-off, PASS all four, record equal, own checks pass
+     - +80.5, +51.9, +54.8, +80.2
+     - 0
+     - +14.2, +14.2, +12.9, +13.8
+     - 0
+     - 0
+     - 10,181.7, 10,181.7, 10,316.8, 6,898.6
+     - 65,525, 65,525, 66,936, 43,917
+     - 17-derivative-signoff

@@ -17,13 +17,14 @@ parent arrays and accumulators on the south edge. The other levels are drawn in
 
 ## Status
 
-Release 1.3 (commit 2446353) is signed off in all four levels. `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of 2446353 built and judged the base revision, the ECO revision, the 900 MHz grade and the two-lane
+Release 1.3 (commit f8c7d88) is signed off in all four levels. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of f8c7d88 built and judged the base revision, the ECO revision, the 900 MHz grade and the two-lane
 derivative, with nothing open, and ended **SIGNOFF PASS** for `pvf-base` (29 checks), `pvf-eco` (30), `pvf900`
 (29) and `pvf2lane` (29), every recorded figure equal to `runs/signoff.csv` and every own check passing, exit 0,
-in 95.8 minutes on eight threads (run 17). The base, ECO and grade layouts are byte for byte release 1.2's.
-`.ci/run` passed on a fresh clone of 2446353 with an empty HOME in 17.8 minutes on four threads. Commits after
-2446353 change documents only.
+in 95.2 minutes on eight threads (run 17). The base, ECO and grade layouts are byte for byte release 1.2's.
+`.ci/run` passed on a fresh clone of f8c7d88 with an empty HOME in 20.9 minutes on four threads, beside that
+run. The same release run had passed on 2446353 before two commits tidied the scripts (run 17). Later commits
+change documents only.
 
 Each column gives the figures of the run and commit that it names. The release run repeated them.
 
