@@ -703,8 +703,9 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
 - The two-lane derivative's draw (run 17) leaves six survivors. Five are the kinds of the table below at other
   draw numbers (10, 31, 93, 94 and 96). The sixth, 102, inverts a constant bit in ``pvf_select``'s list clear
   for lane 0's ``entry_count``, so that a cleared entry keeps a count. An invalid entry's count is never read,
-  since a valid entry takes its count from an offer or from a valid neighbour. These were argued from the RTL
-  and not repeated on the mutated netlist.
+  since a valid entry takes its count from an offer or from a valid neighbour. Each of the six was run alone on
+  the sign-off's mutated netlist in every bench run and in the first millisecond of both status runs, and no run
+  caught it (run 20).
 - The bench's random runs draw from a generator that also advances on idle core edges, and power-up ends on
   ``apb_clk`` edges, so each period plays other random events. The 900 MHz grade's runs therefore judge events
   that the block's do not, and the reverse, which is how draw 101 escaped the grade's bench in release 1.2
@@ -1300,3 +1301,117 @@ five registers took spare flops (run 12).
 The figures before and after the change come from the same timing script run on both databases. The compare
 ``w > 400`` could be written ``w >= 400`` with the same result, since a weight of 400 is replaced by 400, so a
 mutant that makes that change cannot be caught by any test.
+
+Fewer masks and the derivative's change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 makes the change again on both products with one improved stage: on the block from the base revision's
+final DEF (``pvf-eco``), and on the two-lane derivative from its own (``pvf2lane-eco``, ``make derivative-eco`` into
+``build/pvf2lane_eco``). The base revision, the grade and the derivative's base are not rebuilt differently, so
+their final DEFs stay those of release 1.3. The patch in ``eco/`` is the same for both products. At two lanes it
+gives the same function in each lane, and the bench runs at two lanes with the saturation cases.
+
+We want each ECO revision to give away at most 10 ps of setup at SS against its base (block +80.5 ps, derivative
++80.2 ps), to reroute no net whose pins do not change, and to leave as many upper masks as possible shared with the
+base revision.
+
+Cells at two lanes
+^^^^^^^^^^^^^^^^^^
+
+A trial synthesis of the patched RTL at two lanes, compared with the derivative's base netlist by the cone script,
+gives the figures below. With one lane less the change takes 28 spare gates and one flop fewer than the block.
+
+.. list-table:: The change against the spares
+   :header-rows: 1
+
+   * - Figure
+     - Block (run 12)
+     - Derivative (trial)
+   * - endpoints changed, new registers
+     - 37, 5
+     - 25, 4
+   * - cone gates after the cut, cut nets
+     - 76, 13
+     - 54, 14
+   * - spare gates after mapping
+     - 93 (AND2 33, OR2 26, AOI21 9, OAI21 9, INV 9, NOR2 4, NAND2 3)
+     - 65 (AND2 24, OR2 15, OAI21 7, INV 7, AOI21 6, NAND2 3, NOR2 3)
+   * - spare gates and flops in the layout
+     - 531 and 14
+     - 401 and 12
+   * - left after the change
+     - 438 and 9
+     - 336 and 8
+
+Each lane's group of the derivative holds 100 gates (94 logic gates and 6 buffers), so a lane's share of about
+20 gates leaves about four fifths of the group. The APB group and the synchronizer group take about the same 18
+and 4 cells (each with its flop) as on the block. A gate whose group has no free spare of its type takes the
+nearest free one of another group, which no rule bounds. The lane flops are ``spare_lane0_SDFHx1_0`` and
+``spare_lane1_SDFHx1_0``, and the enable's two copies are ``spare_apb_SDFHx1_0`` and ``spare_sync_SDFHx1_0``, so
+the enable's crossing entry and the reset behaviour are those of the block. The run record gives the use by group.
+
+The release 1.1 stage cannot build the derivative's change. Its cut takes the first base net of each value, and on
+the derivative that net's driver is a gate which placement repair removed (``_43167_``), so the stage stops.
+
+Taps
+^^^^
+
+Every cone input is a tap on a base net, which gains a load. In run 12 two taps of 155 and 181 ps at the driver cost
+46 ps for 32 um and 140 ps for 70 um of new wire on an x1 inverter, about 1.5 to 2 ps a micron, and the second
+became the block's worst path (+51.9 ps). The new rule is:
+
+1. The cone script lists, for each cone input, every base driver of the same value on the patterns that stands in
+   the base revision's final DEF, registers, ports and macros first.
+2. The stage takes the first driver of that list that it finds in the layout.
+3. If the chosen driver's slack, less 2 ps for every micron from the driver to its farthest new load, would fall
+   below the base layout's worst slack plus 20 ps, the new loads hang on a free spare buffer (``BUFx2``, else
+   ``HB1xp67``) next to the driver, provided that the buffer stands nearer the driver than those loads. The driver
+   then sees one input pin and a short wire.
+
+The plan first took, among the listed drivers, the one of most setup slack whose net stays on M5 or below. On the
+derivative that picked an ``AO21`` whose output equals its alternatives on every random pattern but not in every
+state, and both equivalence checks failed at the change's spare flops (run 19). Values that agree on patterns are
+not proved equal, so the stage keeps the cone script's order, and slack is won by the isolation rule alone.
+
+Layers
+^^^^^^
+
+Only nets whose pins change are routed. Each other net is held as fixed wiring during the route, so that the router
+cannot move it. The route runs in a session of its own that reads the edited DEF, turns every other net's wiring
+into special wiring, routes the changed nets, and writes them back into the edited DEF. The changed nets use M2 up
+to the highest layer that the rerouted nets' base wiring already alters, at least M5. A higher layer changes no
+further mask, and a first route on M2 to M5 left four spare inputs of one long cone net over the 320 ps slew limit
+(run 19). A net that only
+loses pins (a spare's tie net, or the net of a displaced driver) keeps its wiring, less the branches that led only
+to the removed pins.
+
+A net that gains a pin is routed again in whole. A trial on the block's base DEF showed why. A read-data net of a
+sorted store (``_013106_``, M2 to M7), given one new load and left with its wiring, was rerouted by the router on
+M2 to M5, and only 4 of its 31 shapes remained. So a net that gains a pin loses its base wiring above M5, and the
+highest layer changed is the highest of M5 and of the base wiring of such nets.
+
+On the block, the nets of release 1.1 that gain pins include three read-data nets of the sorted stores (two on M6,
+one on M7), lane 1's ``fit_start`` (M7) and the net behind the ``apb_paddr`` input buffer that the cut taps (M7).
+The read-data nets and the port have no other source, so the block's highest changed layer stays M7, with V7 and
+above held, as in release 1.1. The difference is that M6 and M7 only lose shapes of those few nets. On the
+derivative the same count is made from its base DEF in the run record, and every layer above the highest one
+found is held. The aim of M1 to M5 changed, with V5 and above held, is met only on a product whose tapped nets all
+stay on M5 or below.
+
+Hold
+^^^^
+
+After the route and extraction, every endpoint of the change whose hold slack at FF is under ``HOLD_MARGIN``
+(12 ps) gets a free spare ``HB1xp67`` (else ``BUFx2``) of any group, the nearest to the endpoint, put in front of
+its data pin. Its two nets are routed by the same held route, and the stage stops if hold is still under the
+margin. The block's change endpoints had 32.6 ps of hold at FF in run 12, so the rule is expected not to act. Its
+failing case is a copy of the stage with ``HOLD_MARGIN`` raised to 40 ps, which must insert buffers and then pass. This rule is not written in release 1.4. The stage still stops when an endpoint of the change has less hold than
+``HOLD_MARGIN``, which neither product reached (run 19).
+
+Checks of both ECO revisions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both revisions pass every own check of their level (reset check on the patched RTL and the routed netlist, scan
+shift through every chain, SLVT share, pin order, clock report, floorplan and spare check) and the sign-off command
+with its ``[frozen]`` table. That table holds base layers, clock tree, pins, pin order and outline, and the layers
+above the highest changed one. The layer comparison reports zero nets rerouted whose pins did not change.
