@@ -7,38 +7,7 @@ set reports $::env(BUILD)/reports
 file mkdir $reports
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-proc worst_slack {corner side} {
-    set slacks [lmap path [find_timing_paths -scenes $corner -path_delay $side] { get_property $path slack }]
-    if {![llength $slacks]} { error "no $side path at $corner" }
-    return [tcl::mathfunc::min {*}$slacks]
-}
-proc total_negative_slack {corner} {
-    set total 0.0
-    foreach path [find_timing_paths -scenes $corner -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-        set total [expr {$total + [get_property $path slack]}]
-    }
-    return $total
-}
-proc timing_lines {stage} {
-    set lines {}
-    foreach corner $::corners {
-        lappend lines [format "%s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $stage $corner \
-                           [worst_slack $corner max] [total_negative_slack $corner] [worst_slack $corner min]]
-        puts "eco: [lindex $lines end]"
-    }
-    return $lines
-}
-
-# Cells that count for the change: no fill, taps or macros
-proc counted_cells {block} {
-    set cells {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
-        dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $cells
-}
+source flow/eco_procs.tcl
 
 # BASE REVISION
 foreach corner $corners {
@@ -47,17 +16,12 @@ foreach corner $corners {
 set timing_before [timing_lines base]
 set cells_before [counted_cells $block]
 
-# INCREMENTAL SESSION
-# Nothing is placed or removed, so fill stays where it is. The router follows every edit from here on.
-global_route -start_incremental
-
 # EDITS
 # scripts/eco_cones.py compares the base and the new synthesized netlist endpoint by endpoint, on the same random
 # patterns at the registers, ports and macros of both. The cones of the endpoints that differ are cut at base nets
 # of equal value and mapped onto the spare types. The equivalence checks then prove the result.
 source $::env(ECO_EDITS)
 
-proc plain {name} { return [string map {\\ {}} $name] }
 proc location {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -95,7 +59,7 @@ proc free_by_group {free} {
 set free_before [free_by_group $free]
 
 # The nearest free spare of a master to x y
-proc take_spare {master x y} {
+proc nearest_spare {master x y} {
     set best ""
     set best_distance 1e18
     foreach inst [expr {[dict exists $::free $master] ? [dict get $::free $master] : {}}] {
@@ -106,6 +70,10 @@ proc take_spare {master x y} {
             set best_distance $distance
         }
     }
+    return $best
+}
+proc take_spare {master x y} {
+    set best [nearest_spare $master $x $y]
     if {$best eq ""} { error "no free spare $master left" }
     return [claim $master $best]
 }
@@ -146,13 +114,6 @@ foreach register $eco_registers {
     puts "eco: [lindex $register_lines end]"
 }
 
-proc find_instance {block name} {
-    if {[dict exists $::renamed $name]} { set name [dict get $::renamed $name] }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]] }
-    if {$inst eq "NULL"} { error "no instance $name in the database" }
-    return $inst
-}
 proc pin_net {block inst_name pin} {
     set iterm [[find_instance $block $inst_name] findITerm $pin]
     if {$iterm eq "NULL"} { error "no pin $pin on $inst_name" }
@@ -174,9 +135,56 @@ proc port_net {block name} {
     }
     return $net
 }
+# TAPS
+# A cut net may come from any base driver of its value, in the cone script's order. Drivers that repair removed are
+# skipped. The values agree only on the cone script's random patterns, so a later driver can differ in a state that
+# they miss: the first one standing is taken, and the equivalence checks prove the result.
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set change_top [lsearch $layer_order $::env(ECO_TOP_LAYER)]
+proc top_layer {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return -1 }
+    set top -1
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} continue
+        set top [expr {max($top, [lsearch $::layer_order [[$shape getTechLayer] getName]])}]
+    }
+    return $top
+}
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [get_pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] }
+    }
+    return ""
+}
+proc driver_slack {net} {
+    set pin [driver_pin $net]
+    if {$pin eq ""} { return 1e9 }
+    set slack [get_property $pin slack_max]
+    return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+set chosen {}
+set tap_lines {}
+proc choose {block reference} {
+    if {[dict exists $::chosen $reference]} { return [dict get $::chosen $reference] }
+    set index 0
+    foreach choice [lrange $reference 1 end] {
+        incr index
+        if {[catch {resolve $block $choice} net]} continue
+        dict set ::chosen $reference $choice
+        lappend ::tap_lines [format "tap %s slack_ps %.1f top %s choice %d of %d" $choice [driver_slack $net] \
+                                 [lindex $::layer_order [top_layer $net]] $index [expr {[llength $reference] - 1}]]
+        return $choice
+    }
+    error "no driver of [lrange $reference 1 end] is in the layout"
+}
 proc resolve {block reference} {
     lassign $reference kind first second
     switch $kind {
+        any { return [resolve $block [choose $block $reference]] }
         pin { return [pin_net $block $first $second] }
         port { return [port_net $block $first] }
         net {
@@ -205,6 +213,7 @@ set touched_nets {}
 proc reference_place {block reference} {
     lassign $reference kind first second
     switch $kind {
+        any { return [reference_place $block [choose $block $reference]] }
         pin { return [location [find_instance $block $first]] }
         port {
             set net [port_net $block $first]
@@ -268,15 +277,66 @@ for {set round 0} {$round < 20} {incr round} {
 
 set used {}
 set gate_lines {}
+set tap_slack {}
+set tap_loads {}
 foreach gate $eco_gates {
     lassign $gate name master inputs outputs
     if {![dict exists $places $name]} { error "no place for $name" }
     set spare [take_spare $master {*}[dict get $places $name]]
     foreach {pin reference} [concat $inputs $outputs] {
-        connect [$spare findITerm $pin] [resolve $block $reference]
+        set net [resolve $block $reference]
+        if {[lindex $reference 0] ne "net" && $pin in [lmap {input_pin input_reference} $inputs { set input_pin }]} {
+            if {![dict exists $tap_slack [$net getName]]} { dict set tap_slack [$net getName] [driver_slack $net] }
+            dict lappend tap_loads [$net getName] [$spare findITerm $pin]
+        }
+        connect [$spare findITerm $pin] $net
     }
     lappend used $spare
     lappend gate_lines "gate $name [$spare getName]"
+}
+
+# ISOLATED TAPS
+# A new load costs its driver about 2 ps for each micron of new wire at SS (run 12). Where that would bring the
+# driver's paths within 20 ps of the base revision's worst slack, the new loads hang on a spare buffer next to it.
+set base_worst [lindex [lsearch -inline $timing_before "base slow *"] 3]
+set isolation_lines {}
+dict for {net_name loads} $tap_loads {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} continue
+    lassign [location $driver] driver_x driver_y
+    set reach 0
+    foreach load $loads {
+        lassign [location [$load getInst]] load_x load_y
+        set reach [expr {max($reach, (abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0)}]
+    }
+    set slack [dict get $tap_slack $net_name]
+    if {$slack - 2.0 * $reach >= $base_worst + 20.0} continue
+
+    # The buffer's own wire costs the driver too, so a buffer farther away than the loads is no gain.
+    set buffer ""
+    foreach master {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R} {
+        set candidate [nearest_spare $master $driver_x $driver_y]
+        if {$candidate ne ""} { set buffer $candidate; break }
+    }
+    if {$buffer eq ""} { error "no free spare buffer to isolate the tap on $net_name" }
+    lassign [location $buffer] buffer_x buffer_y
+    set buffer_reach [expr {(abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)) / 1000.0}]
+    if {$buffer_reach >= $reach} {
+        lappend isolation_lines [format "direct %s slack_ps %.1f reach_um %.1f nearest buffer at %.1f um" \
+                                     [plain $net_name] $slack $reach $buffer_reach]
+        continue
+    }
+    set buffer [claim [[$buffer getMaster] getName] $buffer]
+    set branch [odb::dbNet_create $block "eco_net_tap_[$buffer getName]"]
+    connect [$buffer findITerm A] $net
+    connect [$buffer findITerm Y] $branch
+    foreach load $loads { connect $load $branch }
+    lappend used $buffer
+    lappend isolation_lines [format "isolated %s slack_ps %.1f reach_um %.1f buffer %s at %.1f um" [plain $net_name] \
+                                 $slack $reach [$buffer getName] $buffer_reach]
+    puts "eco: [lindex $isolation_lines end]"
 }
 
 # ENDPOINTS
@@ -316,107 +376,33 @@ foreach endpoint $eco_endpoints {
 puts "eco: [llength $used] spare gates and [dict size $renamed] spare flops used, [llength $displaced] drivers left open"
 global_connect
 
-# ROUTING
-# Only the nets whose pins changed lose their wires. The detailed router keeps every other wire.
+# HAND-OFF TO THE HELD ROUTE
+# Only the nets whose pins changed lose their wires. flow/eco_route.tcl routes them with every other net held. The
+# highest layer of their base wiring is the highest layer that the change alters besides its own.
+set rerouted_top 1
 foreach name [dict keys $touched_nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
+    set rerouted_top [expr {max($rerouted_top, [top_layer $net])}]
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental
-estimate_parasitics -global_routing
-set timing_global [timing_lines global_route]
-write_db $::env(BUILD)/eco_grt.odb
+write_def $::env(BUILD)/eco_edit.def
+set stream [open $::env(BUILD)/eco_nets.txt w]
+foreach name [lsort [dict keys $touched_nets]] { if {[$block findNet $name] ne "NULL"} { puts $stream $name } }
+close $stream
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations violations after detailed route"
-check_placement -verbose
-write_db $::env(BUILD)/fill.odb
+set stream [open $::env(BUILD)/eco_state.tcl w]
+foreach name {timing_before cells_before free_before renamed register_lines gate_lines tap_lines isolation_lines displaced touched_nets} {
+    puts $stream [list set $name [set $name]]
+}
+puts $stream [list set spares_used [llength $used]]
+puts $stream [list set rerouted_top_layer [lindex $layer_order $rerouted_top]]
+puts $stream [list set free_after [free_by_group $free]]
+close $stream
 
-# EXTRACTION
-extract_parasitics -ext_model_file $extraction_rules
-foreach corner $corners {
-    write_spef $::env(BUILD)/$corner.spef
-}
-foreach corner $corners {
-    read_spef -corner $corner $::env(BUILD)/$corner.spef
-}
-set timing_after [timing_lines eco]
-set antennas [check_antennas]
-with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-puts $electrical
-
-# Hold and setup at the endpoints of the change
-set endpoint_slack {}
-foreach endpoint $eco_endpoints {
-    if {[lindex $endpoint 0] ne "pin"} continue
-    lassign $endpoint kind inst_name pin
-    set full_name "[plain [[find_instance $block $inst_name] getName]]/$pin"
-    set pin_object [get_pins -quiet $full_name]
-    if {![llength $pin_object]} { error "no timing pin $full_name" }
-    foreach {corner side} {slow max fast min} {
-        set paths [find_timing_paths -scenes $corner -path_delay $side -to $pin_object]
-        if {![llength $paths]} continue
-        dict set endpoint_slack $full_name $side [get_property [lindex $paths 0] slack]
-    }
-}
-set worst_hold 1e9
-set worst_setup 1e9
-dict for {name slacks} $endpoint_slack {
-    if {[dict exists $slacks min]} { set worst_hold [expr {min($worst_hold, [dict get $slacks min])}] }
-    if {[dict exists $slacks max]} { set worst_setup [expr {min($worst_setup, [dict get $slacks max])}] }
-}
-
-# SUMMARY
-# Cells are counted as in the final timing report, without fill, taps and macros.
-set cells_after [counted_cells $block]
-set added {}
-set moved {}
-set resized {}
-set removed {}
-dict for {name before} $cells_before {
-    if {![dict exists $cells_after $name]} {
-        lappend removed "$name [lindex $before 0]"
-        continue
-    }
-    set after [dict get $cells_after $name]
-    if {[lindex $after 0] ne [lindex $before 0]} { lappend resized $name }
-    if {[lrange $after 1 end] ne [lrange $before 1 end]} { lappend moved $name }
-}
-dict for {name after} $cells_after {
-    if {![dict exists $cells_before $name]} { lappend added $name }
-}
-set free_after [free_by_group $free]
-
-set summary [open $reports/eco_summary.txt w]
-puts $summary "cells_added [llength $added]"
-puts $summary "cells_moved [llength $moved]"
-puts $summary "cells_resized [llength $resized]"
-puts $summary "cells_removed [llength $removed]"
-puts $summary "spare_gates_used [llength $used]"
-puts $summary "spare_flops_used [dict size $renamed]"
-puts $summary "drivers_left_open [llength $displaced]"
-puts $summary "nets_rerouted [dict size $touched_nets]"
-foreach line [concat $timing_before $timing_after] { puts $summary $line }
-puts $summary [format "change_endpoints %d setup_wns_ps %.1f hold_wns_ps %.1f" [dict size $endpoint_slack] $worst_setup $worst_hold]
-puts $summary "detailed_route_violations $violations"
-puts $summary "antenna_violations $antennas"
-dict for {group count} $free_before {
-    set left [expr {[dict exists $free_after $group] ? [dict get $free_after $group] : 0}]
-    puts $summary "spares $group used [expr {$count - $left}] left $left"
-}
-foreach line [concat $register_lines $gate_lines] { puts $summary $line }
-foreach name $displaced { puts $summary "open [plain $name]" }
-foreach name [concat $added $moved $resized] { puts $summary "changed [plain $name]" }
-foreach line $removed { puts $summary "removed $line" }
-close $summary
-
-if {$violations > 0} { error "detailed route left $violations violations" }
-if {[llength [concat $added $moved $resized $removed]]} { error "the change added, moved, resized or removed cells" }
-foreach line $timing_after {
-    if {[lindex $line 3] < 0 || [lindex $line 7] < 0} { error "the change misses timing: $line" }
-}
-if {$worst_hold < $::env(HOLD_MARGIN)} { error "an endpoint of the change has $worst_hold ps of hold, under $::env(HOLD_MARGIN)" }
+# The change's own wiring may use every layer up to the highest one that the rerouted nets already alter, since
+# that shares no fewer masks and the upper layers carry long new nets with less resistance.
+set stream [open $::env(BUILD)/eco_top_layer.txt w]
+puts $stream [lindex $layer_order [expr {max($change_top, $rerouted_top)}]]
+close $stream

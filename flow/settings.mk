@@ -116,6 +116,8 @@ FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER
 SPARE_GATES ?= $(foreach type,AND2x2 OR2x2 NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 XOR2x1 XNOR2x1 BUFx2,$(type)_ASAP7_75t_R)
 # Spread points of single spare gates over the core, at least
 SPARE_SPREAD_MIN ?= 12
+# The change's wiring stays on M2 to this layer, so that the masks above it are shared with the base revision.
+ECO_TOP_LAYER ?= M5
 SPARE_MAP_LIBS = $(filter %_RVT_SS_nldm_211120.lib.gz %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(SS_LIBS))
 
 # REPORTS

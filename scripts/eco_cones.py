@@ -322,6 +322,7 @@ def main():
     parser.add_argument("--max-cells", type=int, default=400)
     parser.add_argument("--cone", help="folder for the cone and its mapping onto the spare types")
     parser.add_argument("--map-command", help="maps CONE.v onto the spare types as MAPPED.v, given both paths")
+    parser.add_argument("--layout", help="the base revision's final DEF, whose instances alone can be tapped")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
@@ -358,12 +359,22 @@ def main():
     # With a cone folder, a net of the new netlist whose value equals a base net's on the same patterns is taken
     # from the base layout, so the cone stops there. Registers, ports and macros are preferred as sources.
     mask = (1 << arguments.patterns) - 1
+    placed = None
+    if arguments.layout:
+        components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", open(arguments.layout).read(), re.S | re.M)
+        if not components:
+            sys.exit(f"eco_cones: no COMPONENTS in {arguments.layout}")
+        placed = {line.split()[1].replace("\\", "") for line in components.group(1).splitlines() if line.strip().startswith("- ")}
     base_sources = {}
     if arguments.cone:
         for net, value in sorted(base_values.items(), key=lambda item: (not base.is_leaf_net(item[0]), item[0])):
             if value in (0, mask) or net.startswith("const_") or net not in base.driver:
                 continue
-            base_sources.setdefault(value, base.driver[net])
+            # Placement repair removes and renames some gates of the synthesized netlist.
+            instance = base.driver[net][0]
+            if placed is not None and instance is not None and instance not in placed:
+                continue
+            base_sources.setdefault(value, []).append(base.driver[net])
     cut = {}
     roots = [eco_endpoints[key] for key, _ in changed]
     if arguments.cone:
@@ -386,8 +397,10 @@ def main():
         if net.startswith("const_"):
             sys.exit(f"eco_cones: constant {net} at a cone's edge")
         if net in cut:
-            instance, pin = cut[net]
-            return f"port {tcl_word(pin)}" if instance is None else f"pin {tcl_word(instance)} {pin}"
+            # Every base driver of the value is offered, and the stage takes one by slack and layers.
+            choices = [f"{{port {tcl_word(pin)}}}" if instance is None else f"{{pin {tcl_word(instance)} {pin}}}"
+                       for instance, pin in cut[net][:20]]
+            return "any " + " ".join(choices)
         if (None, net) in changed_keys:
             return f"net {tcl_word('eco_net_' + re.sub(r'[^0-9A-Za-z]+', '_', net).strip('_'))}"
         instance, pin = eco.driver[net]

@@ -109,6 +109,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--held", nargs="*", default=[], help="layers that may not change")
     parser.add_argument("--nets", help="file for the names of the nets whose wiring changed")
+    parser.add_argument("--changed-pins", help="names of the nets whose pins changed; no other net may be rewired")
     args = parser.parse_args()
 
     before_text = open(args.before).read()
@@ -144,6 +145,11 @@ def main():
         report.write("nets_changed %d\n" % len(set().union(*nets_changed.values())))
         unchanged = [layer for layer in args.held if layer not in layers]
         report.write("held_unchanged %s\n" % " ".join(unchanged))
+        untouched = []
+        if args.changed_pins:
+            expected = set(open(args.changed_pins).read().split())
+            untouched = sorted(set().union(*nets_changed.values()) - expected)
+            report.write("untouched_nets_rerouted %d %s\n" % (len(untouched), " ".join(untouched[:20])))
     if args.nets:
         with open(args.nets, "w") as names:
             names.write("".join(name + "\n" for name in sorted(set().union(*nets_changed.values()))))
@@ -151,6 +157,9 @@ def main():
     broken = [layer for layer in args.held if layer in layers]
     if broken:
         print("layers that must not change did: %s" % " ".join(broken))
+        return 1
+    if untouched:
+        print("nets whose pins did not change were rerouted: %s" % " ".join(untouched[:20]))
         return 1
     return 0
 
