@@ -3,8 +3,9 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
-set site_width 0.054
-set obstruction_spacing 0.072
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+# The last row of the M4 spacing table holds the spacing of wide metal, such as a macro's full-height obstruction.
+set obstruction_spacing [ord::dbu_to_microns [lindex [[$tech findLayer M4] getV55SpacingTable] end end]]
 
 # LANE SLICES
 # The raw store and parent array are mirrored so that their pins face east, into the slice. Slices meet back to

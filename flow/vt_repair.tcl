@@ -102,18 +102,23 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
 # HOLD
 # A swapped cell on a hold path under the target goes back to its own flavour.
-set restored 0
+set restored {}
 set hold_paths [find_timing_paths -path_delay min -sort_by_slack -slack_max $hold_target -group_path_count 2000 \
                     -endpoint_path_count 1]
 foreach path $hold_paths {
+    set reason ""
     foreach inst [path_instances $path] {
         set name [$inst getName]
         if {![dict exists $swapped $name]} continue
         set master [[ord::get_db] findMaster [dict get $swapped $name]]
         if {$master eq "NULL"} { error "no master [dict get $swapped $name] to restore $name" }
+        if {$reason eq ""} {
+            set reason [format "endpoint %s hold_slack_ps %.1f" [get_full_name [get_property $path endpoint]] \
+                            [get_property $path slack]]
+        }
         $inst swapMaster $master
         dict unset swapped $name
-        incr restored
+        lappend restored "restore $name [$master getName] $reason"
     }
 }
 
@@ -131,10 +136,11 @@ set counts [counted_cells]
 set share [expr {100.0 * [dict get $counts SL] / [dict get $counts all]}]
 puts $summary [format "after setup_wns_ps %.1f hold_wns_ps %.1f" $end_setup $end_hold]
 puts $summary [format "slvt_cells %d of %d share_pct %.2f swapped %d restored %d" [dict get $counts SL] \
-                   [dict get $counts all] $share [dict size $swapped] $restored]
+                   [dict get $counts all] $share [dict size $swapped] [llength $restored]]
 foreach name [lsort [dict keys $swapped]] {
     puts $summary "swap $name [dict get $swapped $name] -> [[[$block findInst $name] getMaster] getName]"
 }
+foreach line $restored { puts $summary $line }
 close $summary
 puts "vt_repair: setup [format %.1f $end_setup] ps, hold [format %.1f $end_hold] ps, [dict size $swapped] cells in SLVT ([format %.2f $share]%)"
 write_db $::env(BUILD)/repair.odb

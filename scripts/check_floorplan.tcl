@@ -78,6 +78,8 @@ foreach inst [$block getInsts] {
 set lane_count [dict size $lanes]
 if {$lane_count != $::env(LANES)} { lappend faults "$lane_count lanes, not $::env(LANES)" }
 set slice_width [expr {$core_width / max($lane_count, 1)}]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set obstruction_spacing [microns [lindex [[[ord::get_db_tech] findLayer M4] getV55SpacingTable] end end]]
 dict for {lane roles} $lanes {
     if {[dict size $roles] != 4} { lappend faults "lane $lane has [dict size $roles] macros" }
     set slice_left [expr {$core_left + $lane * $slice_width}]
@@ -91,7 +93,7 @@ dict for {lane roles} $lanes {
         if {[dict get $rule edge] eq "south" && ![near $bottom $core_bottom]} { lappend faults "$name is not flush with the south edge" }
         if {[dict get $rule side] eq "west" && ![near $left $slice_left]} { lappend faults [format "%s is not at its slice's west side (%.2f, not %.2f)" $name $left $slice_left] }
         # An east macro with a slice beyond it stands up to one site more to the west, for the wide-metal spacing.
-        set east_room [expr {$lane < $lane_count - 1 ? 0.054 + 0.072 : 0.06}]
+        set east_room [expr {$lane < $lane_count - 1 ? $site_width + $obstruction_spacing : 0.06}]
         if {[dict get $rule side] eq "east" && ($right > $slice_right + 0.001 || $right < $slice_right - $east_room)} {
             lappend faults [format "%s is not at its slice's east side (%.2f, not %.2f)" $name $right $slice_right]
         }
