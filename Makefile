@@ -2,22 +2,27 @@ VARIANT ?= base
 # A speed grade's or a derivative's own settings stand over the 800 MHz block's.
 GRADES = pvf900
 DERIVATIVES = pvf2lane
+# The derivative's ECO revision (pvf2lane_eco) takes the derivative's settings.
+ECO_VARIANTS = eco pvf2lane_eco
 ifneq ($(filter $(VARIANT),$(GRADES) $(DERIVATIVES)),)
 include flow/$(VARIANT).mk
+endif
+ifeq ($(VARIANT),pvf2lane_eco)
+include flow/pvf2lane.mk
 endif
 include flow/settings.mk
 include tools/tools.mk
 
 BUILD = build/$(VARIANT)
-BASE_BUILD = build/base
+BASE_BUILD = $(if $(filter pvf2lane_eco,$(VARIANT)),build/pvf2lane,build/base)
 
 # The ECO revision is synthesized from a patched copy of the sources, which eco-src writes.
 ECO_SRC = build/eco/src
-ifeq ($(VARIANT),eco)
-DESIGN_JSON = build/eco/design.json
-XPROP_DIR = build/checks/eco/xprop
-SCAN_DIR = build/checks/eco/scan
-SCAN_DB = build/eco/final/pvf_top.odb
+ifneq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
+DESIGN_JSON = $(BUILD)/design.json
+XPROP_DIR = build/checks/$(VARIANT)/xprop
+SCAN_DIR = build/checks/$(VARIANT)/scan
+SCAN_DB = $(BUILD)/final/pvf_top.odb
 endif
 # A speed grade and a derivative keep their checks apart, and scan shift reads their routed database. Their design
 # files are the block's with the grade's period (grade-design), which only the sign-off command reads, or with the
@@ -70,7 +75,7 @@ $(HASHES)/floorplan.sum: $(NETLIST) FORCE
 	  "$(CORE_ASPECT)" "$(CORE_MARGIN)" "$(CORE_GRID)" "$(MACRO_HALO)" "$(TAP_DISTANCE)" "$(SCAN_EXCLUDE)" \
 	  "$(BUMP_PITCH)" "$(SIGNAL_LAYERS)" "$(CLOCK_LAYERS)")
 # The ECO revision has stage rules of its own (ECO REVISION below), so these stand for every other build.
-ifneq ($(VARIANT),eco)
+ifeq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 $(HASHES)/place.sum: $(BUILD)/floorplan.odb FORCE
 	$(call content_hash,$(PLACE_INPUTS),"$(PLACE_DENSITY)" "$(SCAN_CHAINS_CORE)" "$(SCAN_CHAINS_APB)" \
 	  "$(ACCUMULATE_REGISTERS)")
@@ -95,7 +100,7 @@ $(NETLIST): $(HASHES)/synth.sum
 	@cat $(SYNTH_DIR)/figures.txt
 $(SYNTH_DIR)/figures.txt: $(NETLIST)
 
-ifneq ($(VARIANT),eco)
+ifeq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 # FLOORPLAN: outline, macros, taps, power grid, pins, scan swap
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(HASHES)/floorplan.sum
@@ -191,11 +196,18 @@ doc/images/pvf_layout.png: $(FINAL)/$(DESIGN_TOP).def scripts/layout_picture.tcl
 doc/images/pvf_placed.png: $(BUILD)/place.def scripts/layout_picture.tcl scripts/picture_scale.py
 	$(call draw_picture,$<,$(BUILD))
 
-# The ECO revision, with the spares that the change took marked
+# The ECO revisions, with the spares that the change took marked
+.PHONY: derivative-eco-picture
 eco-picture: doc/images/pvf_eco_layout.png
-doc/images/pvf_eco_layout.png: build/eco/final/$(DESIGN_TOP).def build/eco/reports/eco_summary.txt scripts/layout_picture.tcl \
-                               scripts/picture_scale.py
-	$(call draw_picture,$<,build/eco,$(shell awk '/^(gate|register) /{print $$3}' build/eco/reports/eco_summary.txt))
+derivative-eco-picture: doc/images/pvf2lane_eco_layout.png
+eco_spares = $(shell awk '/^(gate|register) /{print $$3} /^isolated /{print $$8}' $(1)/reports/eco_summary.txt)
+unexport eco_spares
+doc/images/pvf_eco_layout.png: build/eco/final/$(DESIGN_TOP).def build/eco/reports/eco_summary.txt \
+                               scripts/layout_picture.tcl scripts/picture_scale.py
+	$(call draw_picture,$<,build/eco,$(call eco_spares,build/eco))
+doc/images/pvf2lane_eco_layout.png: build/pvf2lane_eco/final/$(DESIGN_TOP).def build/pvf2lane_eco/reports/eco_summary.txt \
+                                    scripts/layout_picture.tcl scripts/picture_scale.py
+	$(call draw_picture,$<,build/pvf2lane_eco,$(call eco_spares,build/pvf2lane_eco))
 
 # POWER SOURCES: feed points of the bumps on the M9 straps, for the sign-off drop analysis
 power_sources: $(FINAL)/$(DESIGN_TOP).def
@@ -276,8 +288,9 @@ build/eco/design.json: $(ECO_PATCH) scripts/eco_design.py $(shell git ls-files $
 # so those targets are empty for it.
 ECO_EDITS = $(BUILD)/eco_edits.tcl
 ECO_CELLS_MAX ?= 400
-ECO_INPUTS = $(BASE_BUILD)/fill.odb $(BASE_BUILD)/slow.spef $(BASE_BUILD)/fast.spef $(BASE_BUILD)/synth/$(DESIGN_TOP).v \
-             $(NETLIST) $(FLOW_SDC) flow/setup.tcl flow/eco.tcl scripts/eco_cones.py tools/spare_map.tcl
+ECO_INPUTS = $(BASE_BUILD)/final/$(DESIGN_TOP).def $(BASE_BUILD)/fill.odb $(BASE_BUILD)/slow.spef $(BASE_BUILD)/fast.spef $(BASE_BUILD)/synth/$(DESIGN_TOP).v \
+             $(NETLIST) $(FLOW_SDC) flow/setup.tcl flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/eco_db.tcl \
+             flow/eco_finish.tcl scripts/eco_cones.py scripts/eco_splice.py tools/spare_map.tcl
 export ECO_EDITS ECO_CELLS_MAX
 
 .PHONY: eco
@@ -286,16 +299,21 @@ eco:
 	$(MAKE) eco-src
 	$(MAKE) VARIANT=eco final
 
-ifeq ($(VARIANT),eco)
+ifneq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 $(HASHES)/route.sum: $(NETLIST) FORCE
 	$(call content_hash,$(ECO_INPUTS),"$(GRT_LAYERS)" "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" \
-	  "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ECO_CELLS_MAX)" "$(SPARE_GATES)")
+	  "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ECO_CELLS_MAX)" "$(SPARE_GATES)" "$(ECO_TOP_LAYER)")
 $(BUILD)/fill.odb: $(HASHES)/route.sum
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	python3 scripts/eco_cones.py --base $(BASE_BUILD)/synth/$(DESIGN_TOP).v --eco $(NETLIST) \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(filter %.gz,$(SS_LIBS)) --max-cells $(ECO_CELLS_MAX) \
-	  --tcl $(ECO_EDITS) --report $(BUILD)/reports/eco_endpoints.txt --cone $(BUILD)/cone --map-command "$(SPARE_MAP_CMD)"
+	  --tcl $(ECO_EDITS) --report $(BUILD)/reports/eco_endpoints.txt --cone $(BUILD)/cone --map-command "$(SPARE_MAP_CMD)" \
+	  --layout $(BASE_BUILD)/final/$(DESIGN_TOP).def
 	ECO_BASE_BUILD=$(BASE_BUILD) $(call pnr,flow/eco.tcl,$(LOGS)/5_eco.log) || { tail -20 $(LOGS)/5_eco.log; exit 1; }
+	$(call pnr,flow/eco_route.tcl,$(LOGS)/5_eco_route.log) || { tail -20 $(LOGS)/5_eco_route.log; exit 1; }
+	python3 scripts/eco_splice.py $(BUILD)/eco_edit.def $(BUILD)/eco_route.def $(BUILD)/eco_nets.txt $(BUILD)/eco_routed.def
+	$(call pnr,flow/eco_db.tcl,$(LOGS)/5_eco_db.log) || { tail -20 $(LOGS)/5_eco_db.log; exit 1; }
+	$(call pnr,flow/eco_finish.tcl,$(LOGS)/5_eco_finish.log) || { tail -20 $(LOGS)/5_eco_finish.log; exit 1; }
 	@cat $(BUILD)/reports/eco_summary.txt
 $(BUILD)/floorplan.odb $(HASHES)/place.sum $(BUILD)/place.odb $(HASHES)/cts.sum $(BUILD)/cts.odb: ;
 endif
@@ -327,6 +345,25 @@ derivative:
 	$(MAKE) VARIANT=pvf2lane final
 derivative-picture:
 	$(MAKE) VARIANT=pvf2lane doc/images/pvf2lane_layout.png
+
+# make derivative-eco makes the late change on the derivative's routed layout, as make eco does on the block's. Its
+# design file is the patched copy's at two lanes.
+.PHONY: derivative-eco
+derivative-eco:
+	$(MAKE) derivative
+	$(MAKE) eco-src
+	$(MAKE) VARIANT=pvf2lane_eco derivative-eco-design
+	$(MAKE) VARIANT=pvf2lane_eco final
+ifeq ($(VARIANT),pvf2lane_eco)
+ECO_BENCH_DATA = $(foreach file,$(BENCH_DATA) tests/cases/vectors_2lane_expect_clear.hex,$(ECO_SRC)/$(file))
+.PHONY: derivative-eco-design
+derivative-eco-design: $(DESIGN_JSON)
+$(DESIGN_JSON): build/eco/design.json flow/pvf2lane.mk scripts/level_design.py
+	@mkdir -p $(@D)
+	python3 scripts/level_design.py build/eco/design.json $@ --config flow/pvf2lane.mk --lanes $(LANES) \
+	  --interval $(EVENT_INTERVAL) --data $(ECO_BENCH_DATA)
+$(HASHES)/synth.sum: $(DESIGN_JSON)
+endif
 
 ifneq ($(filter $(VARIANT),$(DERIVATIVES)),)
 derivative-design: $(DESIGN_JSON)
@@ -366,26 +403,33 @@ bench-long: eco-src
 
 # CONTINUOUS INTEGRATION
 # Function and mutants first, then the flow through placement with its checks, equivalence of the placed netlist,
-# the reset check and the early pass of the sign-off command on the placed DEF, then the ECO revision's bench on
-# the patched sources, and the 900 MHz grade through placement with the early pass on its placed DEF. The two-lane
-# derivative shares no build folder with these, so its bench, placement and early pass run beside them. Each
-# branch runs its own steps one at a time.
+# the reset check and the early pass of the sign-off command on the placed DEF, then the bench of both ECO
+# revisions on the patched sources. The two-lane derivative and the 900 MHz grade share no build folder with these,
+# so their benches, placements and early passes run beside them. Each branch runs its own steps one at a time.
 .PHONY: ci-block ci-derivative
 ci:
 	$(MAKE) -j 2 ci-block ci-derivative
 ci-block:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
-	$(MAKE) -j 1 place check test_checks equiv equiv-selftest xprop xprop-selftest
+	$(MAKE) SERIAL_STEPS=1 place check test_checks equiv equiv-selftest xprop xprop-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early -j $(THREADS)
-	$(MAKE) -j 1 eco-src
+	$(MAKE) SERIAL_STEPS=1 eco-src
 	signoff run signoff/pvf_eco.toml --only design,bench --out $(CI_OUT)/eco-function -j $(THREADS)
-	$(MAKE) -j 1 VARIANT=pvf900 grade-design place check_floorplan
-	signoff run signoff/pvf900.toml --early build/pvf900/place.def --out $(CI_OUT)/grade-early -j $(THREADS)
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane_eco derivative-eco-design
+	signoff run signoff/pvf2lane_eco.toml --only design,bench --out $(CI_OUT)/derivative-eco-function -j $(THREADS)
 ci-derivative:
-	$(MAKE) -j 1 VARIANT=pvf2lane derivative-design
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane derivative-design
 	signoff run signoff/pvf2lane.toml --only design,bench --out $(CI_OUT)/derivative-function -j $(THREADS)
-	$(MAKE) -j 1 VARIANT=pvf2lane place check_floorplan
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane place check_floorplan
 	signoff run signoff/pvf2lane.toml --early build/pvf2lane/place.def --out $(CI_OUT)/derivative-early -j $(THREADS)
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf900 grade-design place check_floorplan
+	signoff run signoff/pvf900.toml --early build/pvf900/place.def --out $(CI_OUT)/grade-early -j $(THREADS)
+
+# A branch's sub-make takes its goals one at a time by .NOTPARALLEL and keeps to the jobserver. With -j 1 instead,
+# GNU make leaves the jobserver and warns from every sub-make.
+ifeq ($(SERIAL_STEPS),1)
+.NOTPARALLEL:
+endif
 
 # TARGETS CHECKS
 # The Vt mix and the pin sides of the routed block, which the sign-off command does not measure. The Vt mix counts
@@ -435,25 +479,25 @@ pin-order-base-selftest: $(PIN_ORDER)
 	  echo "pin-order-base-selftest: FAIL, the comparison passed two swapped pins"; exit 1; fi
 	@echo "pin-order-base-selftest: PASS, the comparison failed on two swapped pins"
 
-# MASKS OF THE ECO REVISION
-# The wiring shapes that differ from the base revision, layer by layer. The supply mesh and V7 below it must not change,
-# and the self-test holds M3, which the change does use.
+# MASKS OF AN ECO REVISION
+# The wiring shapes that differ from the base revision, layer by layer. The held layers must not change, and no net
+# may be rewired but those whose pins the change altered. The self-test holds M3, which the change does use.
 HELD_LAYERS ?= V7 M8 V8 M9
 LAYER_CHANGES = python3 scripts/layer_changes.py --tech-lef $(TECH_LEF) --before $(BASE_BUILD)/final/$(DESIGN_TOP).def \
-                --after build/eco/final/$(DESIGN_TOP).def
+                --after $(BUILD)/final/$(DESIGN_TOP).def
 .PHONY: eco-layers eco-layers-selftest
 eco-layers:
-	$(LAYER_CHANGES) --held $(HELD_LAYERS) --report build/eco/reports/layer_changes.txt \
-	  --nets build/eco/reports/layer_changes_nets.txt
+	$(LAYER_CHANGES) --held $(HELD_LAYERS) --report $(BUILD)/reports/layer_changes.txt \
+	  --nets $(BUILD)/reports/layer_changes_nets.txt --changed-pins $(BUILD)/eco_nets.txt
 eco-layers-selftest:
-	@if $(LAYER_CHANGES) --held M3 --report build/eco/reports/layer_changes_held_m3.txt > /dev/null; then \
+	@if $(LAYER_CHANGES) --held M3 --report $(BUILD)/reports/layer_changes_held_m3.txt > /dev/null; then \
 	  echo "layer_changes passed a change on a held layer"; exit 1; fi
-	@grep -h "^M3 " build/eco/reports/layer_changes_held_m3.txt
+	@grep -h "^M3 " $(BUILD)/reports/layer_changes_held_m3.txt
 
 # SIGN-OFF RUN
 # From a clean checkout: the layout, then the sign-off command, then the project's own checks of what the command
 # does not measure. Every part runs, and the target fails if any part failed.
-# Both revisions, the 900 MHz grade and the two-lane derivative are built and judged, base first. The other levels'
+# Both revisions, the 900 MHz grade and both revisions of the two-lane derivative are built and judged, base first. The other levels'
 # checks run the same scripts on their own builds; the self-tests, which show that each check can fail, run once.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_order clock_report targets-selftest
@@ -477,5 +521,9 @@ signoff: all
 	signoff run signoff/pvf2lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k VARIANT=pvf2lane xprop-netlist XPROP_NETLIST=build/pvf2lane/views/$(DESIGN_TOP).v $(DERIVATIVE_OWN_CHECKS) || \
 	  status=1; \
+	$(MAKE) derivative-eco || status=1; \
+	signoff run signoff/pvf2lane_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k VARIANT=pvf2lane_eco xprop-netlist XPROP_NETLIST=build/pvf2lane_eco/views/$(DESIGN_TOP).v \
+	  $(ECO_OWN_CHECKS) || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status

@@ -29,6 +29,12 @@ figure = "eco_cells_removed"
 value = "cells_removed"
 max = 0
 
+# At most 10 ps of setup at SS given away against the base revision's sign-off (80.5 ps)
+[[goal]]
+figure = "eco_setup_slack_ns"
+value = "setup_slack_ns"
+min = 0.0705
+
 [[crossing]]
 scheme = "qualified"
 from = ["spare_apb_SDFHx1_0"]
