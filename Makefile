@@ -302,7 +302,7 @@ eco:
 ifneq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 $(HASHES)/route.sum: $(NETLIST) FORCE
 	$(call content_hash,$(ECO_INPUTS),"$(GRT_LAYERS)" "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" \
-	  "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ECO_CELLS_MAX)" "$(SPARE_GATES)" "$(ECO_TOP_LAYER)")
+	  "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ECO_CELLS_MAX)" "$(SPARE_GATES)" "$(ECO_TOP_LAYER)" "$(ECO_DRIVE_REACH)")
 $(BUILD)/fill.odb: $(HASHES)/route.sum
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	python3 scripts/eco_cones.py --base $(BASE_BUILD)/synth/$(DESIGN_TOP).v --eco $(NETLIST) \

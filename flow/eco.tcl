@@ -373,6 +373,41 @@ foreach endpoint $eco_endpoints {
         }
     }
 }
+# LONG NETS OF WEAK SPARES
+# An x1 spare that drives loads far apart can break the slew limit at SS (four inputs at 341 ps of 320 in run 19).
+# Its loads then hang on the nearest free spare buffer, where that stands well inside their reach.
+foreach spare [lsort [lmap spare $used { $spare getName }]] {
+    set spare [$block findInst $spare]
+    if {![string match *x1_ASAP7* [[$spare getMaster] getName]]} continue
+    set output [lindex [lmap iterm [$spare getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [location $spare] driver_x driver_y
+    set loads {}
+    set reach 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lappend loads $load
+        lassign [location [$load getInst]] load_x load_y
+        set reach [expr {max($reach, (abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0)}]
+    }
+    if {$reach <= $::env(ECO_DRIVE_REACH)} continue
+    set buffer [nearest_spare BUFx2_ASAP7_75t_R $driver_x $driver_y]
+    if {$buffer eq ""} continue
+    lassign [location $buffer] buffer_x buffer_y
+    set buffer_reach [expr {(abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)) / 1000.0}]
+    if {$buffer_reach >= $reach / 2} continue
+    set buffer [claim BUFx2_ASAP7_75t_R $buffer]
+    set branch [odb::dbNet_create $block "eco_net_drive_[$buffer getName]"]
+    connect [$buffer findITerm A] $net
+    connect [$buffer findITerm Y] $branch
+    foreach load $loads { connect $load $branch }
+    lappend used $buffer
+    lappend isolation_lines [format "driven %s by %s reach_um %.1f buffer %s at %.1f um" [plain [$net getName]] \
+                                 [$spare getName] $reach [$buffer getName] $buffer_reach]
+    puts "eco: [lindex $isolation_lines end]"
+}
+
 puts "eco: [llength $used] spare gates and [dict size $renamed] spare flops used, [llength $displaced] drivers left open"
 global_connect
 

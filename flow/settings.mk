@@ -118,6 +118,8 @@ SPARE_GATES ?= $(foreach type,AND2x2 OR2x2 NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 
 SPARE_SPREAD_MIN ?= 12
 # The change's wiring stays on M2 to this layer, so that the masks above it are shared with the base revision.
 ECO_TOP_LAYER ?= M5
+# A weak spare gate whose loads reach farther than this, in um, drives them through a spare buffer.
+ECO_DRIVE_REACH ?= 40
 SPARE_MAP_LIBS = $(filter %_RVT_SS_nldm_211120.lib.gz %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(SS_LIBS))
 
 # REPORTS
