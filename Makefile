@@ -404,8 +404,9 @@ bench-long: eco-src
 # CONTINUOUS INTEGRATION
 # Function and mutants first, then the flow through placement with its checks, equivalence of the placed netlist,
 # the reset check and the early pass of the sign-off command on the placed DEF, then the bench of both ECO
-# revisions on the patched sources. The two-lane derivative and the 900 MHz grade share no build folder with these,
-# so their benches, placements and early passes run beside them. Each branch runs its own steps one at a time.
+# revisions on the patched sources, and the 900 MHz grade, whose pins come from the block's floorplan, through
+# placement with the early pass on its placed DEF. The two-lane derivative shares no build folder with these, so its
+# bench, placement and early pass run beside them. Each branch runs its own steps one at a time.
 .PHONY: ci-block ci-derivative
 ci:
 	$(MAKE) -j 2 ci-block ci-derivative
@@ -417,13 +418,13 @@ ci-block:
 	signoff run signoff/pvf_eco.toml --only design,bench --out $(CI_OUT)/eco-function -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane_eco derivative-eco-design
 	signoff run signoff/pvf2lane_eco.toml --only design,bench --out $(CI_OUT)/derivative-eco-function -j $(THREADS)
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf900 grade-design place check_floorplan
+	signoff run signoff/pvf900.toml --early build/pvf900/place.def --out $(CI_OUT)/grade-early -j $(THREADS)
 ci-derivative:
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane derivative-design
 	signoff run signoff/pvf2lane.toml --only design,bench --out $(CI_OUT)/derivative-function -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane place check_floorplan
 	signoff run signoff/pvf2lane.toml --early build/pvf2lane/place.def --out $(CI_OUT)/derivative-early -j $(THREADS)
-	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf900 grade-design place check_floorplan
-	signoff run signoff/pvf900.toml --early build/pvf900/place.def --out $(CI_OUT)/grade-early -j $(THREADS)
 
 # A branch's sub-make takes its goals one at a time by .NOTPARALLEL and keeps to the jobserver. With -j 1 instead,
 # GNU make leaves the jobserver and warns from every sub-make.
