@@ -624,8 +624,8 @@ fix column says so.
    * - E13
      - serious
      - Found in run 19, not by the review. Drivers that agree on the cone script's random patterns need not be
-       equal. Taking the one of most slack picked an ``AO21`` on the derivative that differs from the first driver
-       in states that the patterns missed, and both equivalence checks failed at the four spare flops.
+       equal. Taking the one of most slack picked an ``AO21`` on the derivative that is another function than the
+       first listed driver.
      - The stage takes the first listed driver that stands in the layout, and slack is won by isolation alone.
      - equiv and rtl of the sign-off command on both products.
-     - Run 19.
+     - Run 19: the block's equiv passes. The derivative's fails with either driver, for a cause not yet found.

@@ -29,6 +29,22 @@ buildable from its commit.
      - release 1.2's three levels as they were; the two-lane derivative (``make derivative``)
      - SIGNOFF PASS pvf-base (29), pvf-eco (30), pvf900 (29) and pvf2lane (29)
 
+After release 1.3
+-----------------
+
+Release 1.4 is planned as the five levels with the derivative's ECO revision, both ECO revisions made by the
+improved stage. It is not named yet, because no clean five-level release run has been made and the derivative's
+ECO revision fails its two equivalence checks (``signoff/pending``, run 19).
+
+- Done since 1.3: the ECO stage's new tap rule, isolation and drive buffers and held route, with its plan and
+  review (specification, *Fewer masks and the derivative's change*; design review E1 to E13); the derivative's
+  ECO level ``pvf2lane-eco`` and its bench at two lanes; the derivative's six survivors run alone on the mutated
+  netlist and the track input's slack traced (run 20); the floorplan check reads the site width and wide-metal
+  spacing from the database; the take-back names each restored cell; CI's branches no longer warn.
+- Open: the derivative's ECO equivalence; masks above M5 are not shared, because the rerouted read-data nets use
+  M6 and M7; the hold rule; spare borrowing across groups is not bounded; nets that only lose pins are rerouted
+  instead of trimmed.
+
 Release 1.3
 -----------
 

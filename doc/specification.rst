@@ -1369,9 +1369,9 @@ became the block's worst path (+51.9 ps). The new rule is:
    then sees one input pin and a short wire.
 
 The plan first took, among the listed drivers, the one of most setup slack whose net stays on M5 or below. On the
-derivative that picked an ``AO21`` whose output equals its alternatives on every random pattern but not in every
-state, and both equivalence checks failed at the change's spare flops (run 19). Values that agree on patterns are
-not proved equal, so the stage keeps the cone script's order, and slack is won by the isolation rule alone.
+derivative that picked an ``AO21`` that agrees with the first listed driver on every random pattern but is another
+function. Values that agree on patterns are not proved equal, so the stage keeps the cone script's order, and slack
+is won by the isolation rule alone. The derivative's equivalence checks fail with either choice (run 19).
 
 Layers
 ^^^^^^

@@ -337,3 +337,37 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,181.7, 10,181.7, 10,316.8, 6,898.6
      - 65,525, 65,525, 66,936, 43,917
      - 17-derivative-signoff
+   * - ECO revisions by the 1.4 stage, attempts 1 and 2 (taps by slack, then in order; held route)
+     - 6612b2d
+     - sign-off: block fails electrical (slew 350 and 341 ps), derivative fails equiv and rtl
+     - +80.2 (derivative)
+     - 0
+     - +13.8 (derivative)
+     - 0
+     - 0
+     - 6,898.6 (derivative)
+     - 43,917 (derivative)
+     - 19-eco-held-route
+   * - ECO revisions by the 1.4 stage, attempt 3 (drive buffers), signoff run --record, own checks
+     - 0211cb0
+     - block PASS; derivative FAIL (gatesim, equiv, rtl, pending); own checks pass on both
+     - +80.5, +80.2
+     - 0
+     - +14.2, +13.8
+     - 0
+     - 0
+     - 10,181.7, 6,898.6
+     - 65,525, 43,917
+     - 19-eco-held-route
+   * - derivative, survivors run one by one; track input traced
+     - 33f2be5
+     - no survivor caught; cause of the slack difference found
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 20-derivative-survivors-and-track-input
+

@@ -23,16 +23,17 @@ pvf-eco,core_area_um2,29687.2
 pvf-eco,die_area_um2,32822.5
 pvf-eco,eco_cells_changed,0
 pvf-eco,eco_cells_removed,0
+pvf-eco,eco_setup_slack_ns,0.080503
 pvf-eco,excepted_endpoints,380
 pvf-eco,exceptions,14
-pvf-eco,hold_slack_ns,0.014208
+pvf-eco,hold_slack_ns,0.014207
 pvf-eco,max_delays_ns,1.25
 pvf-eco,period_ns,1.25
-pvf-eco,power_mw,63.1191
-pvf-eco,setup_slack_ns,0.051891
+pvf-eco,power_mw,63.1204
+pvf-eco,setup_slack_ns,0.080503
 pvf-eco,synth_cells,57250
 pvf-eco,timed_endpoints,53368
-pvf-eco,wire_length_um,402801
+pvf-eco,wire_length_um,402909
 pvf2lane,bench_event_interval_cycles,720
 pvf2lane,bench_latency_cycles,1536
 pvf2lane,bench_truncated_events,0
@@ -49,6 +50,25 @@ pvf2lane,setup_slack_ns,0.080221
 pvf2lane,synth_cells,38316
 pvf2lane,timed_endpoints,36354
 pvf2lane,wire_length_um,269721
+pvf2lane-eco,bench_event_interval_cycles,720
+pvf2lane-eco,bench_latency_cycles,1536
+pvf2lane-eco,bench_truncated_events,0
+pvf2lane-eco,cell_area_um2,6898.59
+pvf2lane-eco,core_area_um2,20136.7
+pvf2lane-eco,die_area_um2,22730.8
+pvf2lane-eco,eco_cells_changed,0
+pvf2lane-eco,eco_cells_removed,0
+pvf2lane-eco,eco_setup_slack_ns,0.080213
+pvf2lane-eco,excepted_endpoints,380
+pvf2lane-eco,exceptions,14
+pvf2lane-eco,hold_slack_ns,0.013798
+pvf2lane-eco,max_delays_ns,1.25
+pvf2lane-eco,period_ns,1.25
+pvf2lane-eco,power_mw,42.3794
+pvf2lane-eco,setup_slack_ns,0.080213
+pvf2lane-eco,synth_cells,38734
+pvf2lane-eco,timed_endpoints,36362
+pvf2lane-eco,wire_length_um,271165
 pvf900,bench_event_interval_cycles,480
 pvf900,bench_latency_cycles,1536
 pvf900,bench_truncated_events,0

@@ -12,59 +12,66 @@ macros in an outline of its own, for one event every 720 cycles.
 
 The routed base revision of run 11 (`make picture`): lane slices west to east, track stores on the north edge,
 parent arrays and accumulators on the south edge. The other levels are drawn in
-[pvf_eco_layout.png](doc/images/pvf_eco_layout.png), [pvf900_layout.png](doc/images/pvf900_layout.png) and
-[pvf2lane_layout.png](doc/images/pvf2lane_layout.png).
+[pvf_eco_layout.png](doc/images/pvf_eco_layout.png), [pvf900_layout.png](doc/images/pvf900_layout.png),
+[pvf2lane_layout.png](doc/images/pvf2lane_layout.png) and [pvf2lane_eco_layout.png](doc/images/pvf2lane_eco_layout.png)
+(the ECO pictures of run 19 mark the spares that the change took).
 
 ## Status
 
-Release 1.3 (commit f8c7d88) is signed off in all four levels. `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of f8c7d88 built and judged the base revision, the ECO revision, the 900 MHz grade and the two-lane
-derivative, with nothing open, and ended **SIGNOFF PASS** for `pvf-base` (29 checks), `pvf-eco` (30), `pvf900`
-(29) and `pvf2lane` (29), every recorded figure equal to `runs/signoff.csv` and every own check passing, exit 0,
-in 95.2 minutes on eight threads (run 17). The base, ECO and grade layouts are byte for byte release 1.2's.
-`.ci/run` passed on a fresh clone of f8c7d88 with an empty HOME in 20.9 minutes on four threads, beside that
-run. The same release run had passed on 2446353 before two commits tidied the scripts (run 17). Later commits
-change documents only.
+Release 1.3 (commit f8c7d88) is the latest release, signed off in all four levels. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of f8c7d88 ended **SIGNOFF PASS** for `pvf-base` (29 checks),
+`pvf-eco` (30), `pvf900` (29) and `pvf2lane` (29), every recorded figure equal and every own check passing, exit 0,
+in 95.2 minutes on eight threads (run 17).
+
+Work toward release 1.4 has changed the ECO stage and added the derivative's ECO revision (`make derivative-eco`,
+level `pvf2lane-eco`). Both ECO revisions were made again by the new stage from the unchanged base layouts (run 19):
+no net whose pins did not change is rerouted, and the block's flow setup at SS gives away 0.8 ps where release
+1.3's gave away 21 ps. The base, grade and derivative layouts are those of release 1.3. No five-level release run
+has been made, so release 1.4 is not named. The ECO columns below give run 19's record runs, and what is open is
+listed under the table.
 
 Each column gives the figures of the run and commit that it names. The release run repeated them.
 
-| Target (specification) | Limit | Base revision (run 11, 2bc5703) | ECO revision (run 12, 2bc5703) | 900 MHz grade (run 14, ecafe11) | Two-lane derivative (run 17, 2785179) |
-|---|---|---|---|---|---|
-| Clock | 800 MHz (1.25 ns); grade 900 MHz (1.111 ns) | 1.25 ns func, 10 ns shift | the same | 1.111 ns func, 10 ns shift | 1.25 ns func, 10 ns shift |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +80.5 ps func, +817.5 ps shift | +51.9 ps, +817.4 ps | +54.8 ps, +789.4 ps | +80.2 ps, +946.2 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +14.2 ps at FF | +14.2 ps | +12.9 ps | +13.8 ps |
-| Track input, `trk_ready` | 810 ps; grade 722 ps | met | met | met | met |
-| Vertex output | 560 ps; grade 500 ps | met | met | met | met |
-| APB | 4 ns in and out | met | met | met | met |
-| Throughput | one event every 480 cycles; derivative 720 | 480 | 480 | 480 | 720 |
-| Fixed latency | 1,536 cycles after the first track | 1,536 | 1,536 | 1,536 | 1,536 |
-| Truncated events in the workload | 0 | 0 | 0 | 0 | 0 |
-| Power on the workload | no limit | 63.1 mW | 63.1 mW | 70.8 mW | 42.4 mW |
-| Static IR drop, each rail | 2% | VDD 1.5956%, VSS 1.5953% | the same | 1.7899%, 1.7860% | 1.628%, 1.650% |
-| SLVT share | at most 28% of cells | 0% | 0% | 0% | 0% |
-| Outline (die area goal) | 32,400 to 33,200 um2; derivative 22,000 to 23,600 | 226.80 x 144.72 um, 32,822 um2 | the same, frozen | the same, pins copied | 187.92 x 120.96 um, 22,731 um2 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply to M9 | the same | the same | the same |
-| DRC and LVS | no class of error beyond a stock block's | clean | clean | clean | clean |
-| Clock skew, port skew | port registers within 5% of the period | 24.1 ps, 14.1 ps | 23.9 ps, 14.0 ps | 22.3 ps, 9.6 ps | 13.8 ps, 6.9 ps |
-| Cells | 100,000 at most; derivative 70,000 | 57,210 synthesized, 65,525 routed | 65,525 routed | 58,112, 66,936 | 38,316, 43,917 |
-| Spare cells | the specification's plan | 618 in 22 groups | 98 used, 447 left | 618 in 22 groups | 468 in 16 groups |
-| ECO | metal only, frozen items unchanged | | 0 cells added, moved, resized or removed; 205 nets rewired | | |
-| Bench, coverage, mutants | all runs, 90% lines and branches | 12 runs, 100%, 99.5%, 28/30 and 16/20 | the same | 12 runs at 1.111 ns, 28/30 and 15/20 (16/20 in run 18) | 12 runs at two lanes, 100%, 99.5%, 28/30 and 16/20 |
-| Equivalence | netlists equal to the RTL | pass | pass | pass (154 compare points of the rtl check rest on random cycles) | pass (105 points on random cycles) |
+| Target (specification) | Limit | Base revision (run 11, 2bc5703) | ECO revision (run 19, 0211cb0) | 900 MHz grade (run 14, ecafe11) | Two-lane derivative (run 17, 2785179) | Derivative ECO revision (run 19, 0211cb0) |
+|---|---|---|---|---|---|---|
+| Clock | 800 MHz (1.25 ns); grade 900 MHz (1.111 ns) | 1.25 ns func, 10 ns shift | the same | 1.111 ns func, 10 ns shift | 1.25 ns func, 10 ns shift | 1.25 ns func, 10 ns shift |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +80.5 ps func, +817.5 ps shift | +80.5 ps, +817.3 ps | +54.8 ps, +789.4 ps | +80.2 ps, +946.2 ps | +80.2 ps, +918.1 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +14.2 ps at FF | +14.2 ps | +12.9 ps | +13.8 ps | +13.8 ps |
+| Track input, `trk_ready` | 810 ps; grade 722 ps | met | met | met | met | met |
+| Vertex output | 560 ps; grade 500 ps | met | met | met | met | met |
+| APB | 4 ns in and out | met | met | met | met | met |
+| Throughput | one event every 480 cycles; derivative 720 | 480 | 480 | 480 | 720 | 720 |
+| Fixed latency | 1,536 cycles after the first track | 1,536 | 1,536 | 1,536 | 1,536 | 1,536 |
+| Truncated events in the workload | 0 | 0 | 0 | 0 | 0 | 0 |
+| Power on the workload | no limit | 63.1 mW | 63.1 mW | 70.8 mW | 42.4 mW | 42.4 mW |
+| Static IR drop, each rail | 2% | VDD 1.5956%, VSS 1.5953% | 1.596% (worst rail) | 1.7899%, 1.7860% | 1.628%, 1.650% | 1.650% (worst rail) |
+| SLVT share | at most 28% of cells | 0% | 0% | 0% | 0% | 0% |
+| Outline (die area goal) | 32,400 to 33,200 um2; derivative 22,000 to 23,600 | 226.80 x 144.72 um, 32,822 um2 | the same, frozen | the same, pins copied | 187.92 x 120.96 um, 22,731 um2 | the derivative's, frozen |
+| Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply to M9 | the same | the same | the same | the same |
+| DRC and LVS | no class of error beyond a stock block's | clean | clean | clean | clean | clean |
+| Clock skew, port skew | port registers within 5% of the period | 24.1 ps, 14.1 ps | 23.9 ps, 14.0 ps | 22.3 ps, 9.6 ps | 13.8 ps, 6.9 ps | 13.5 ps, 6.8 ps |
+| Cells | 100,000 at most; derivative 70,000 | 57,210 synthesized, 65,525 routed | 65,525 routed | 58,112, 66,936 | 38,316, 43,917 | 43,917 routed |
+| Spare cells | the specification's plan | 618 in 22 groups | 107 used (102 gates, 5 flops), 438 left | 618 in 22 groups | 468 in 16 groups | 69 used (65 gates, 4 flops), 344 left |
+| ECO | metal only, frozen items unchanged |  | 0 cells added, moved, resized or removed; 218 nets rewired, 0 others |  |  | 0 cells changed; 147 nets rewired, 0 others |
+| Bench, coverage, mutants | all runs, 90% lines and branches | 12 runs, 100%, 99.5%, 28/30 and 16/20 | the same | 12 runs at 1.111 ns, 28/30 and 15/20 (16/20 in run 18) | 12 runs at two lanes, 100%, 99.5%, 28/30 and 16/20 | 12 runs at two lanes; gate-level saturation run fails; 28/30 and 16/20 |
+| Equivalence | netlists equal to the RTL | pass | pass | pass (154 compare points of the rtl check rest on random cycles) | pass (105 points on random cycles) | fail (pending) |
 
 Power and drop rest on the macros' abstract, typical-only views, with the specification's 2.0 and 1.0 mW a macro
 added by the sign-off command to their Liberty power, and are estimates.
 
-Open, and listed in the specification's known gaps and the run records:
+Open, and listed in the specification's known gaps, the run records and `signoff/pending`:
 
-- Six mutants of each level's draw survive, each argued to change no port output (specification, known gaps).
+- The derivative's ECO revision is wrong in logic: its routed netlist fails the gate-level saturation run, and
+  both equivalence checks find its four spare flops without a partner. The cause is not found (run 19).
+- Both ECO revisions share only V7, M8, V8 and M9 with their base, because the nets that the change reroutes include
+  read-data nets of the sorted stores on M6 and M7, which the router rebuilds in whole (run 19).
+- The ECO stage has no hold rule of its own, does not bound spare borrowing across groups, and reroutes nets that
+  only lose pins instead of trimming them (specification, design review E8 and E10).
+- Six mutants of each level's draw survive, each argued to change no port output; the derivative's were also run
+  alone on the mutated netlist (run 20).
 - The bench's random runs play other events at each period (run 18).
-- The routed repair's take-back of an SLVT swap acted only on a copy at a raised hold margin, on which the stage
-  then failed as it should. A take-back followed by a pass has not been seen, and the stage does not name what it
-  takes back (run 15).
-- The ECO revision moves three nets whose pins did not change, shares only V7, M8, V8 and M9 with the base
-  revision's wiring, costs 28.6 ps of setup at its cut, and adds no spare hold buffer by itself (release 1.1).
-- The grade and the derivative have no ECO revision.
+- The routed repair's take-back has not been seen followed by a pass (run 15).
+- The grade has no ECO revision.
 
 The release history, with each release's closed and open points, is in [doc/releases.rst](doc/releases.rst).
 
@@ -72,19 +79,19 @@ The release history, with each release's closed and open points, is in [doc/rele
 
 | Command | What it does |
 |---|---|
-| `make`, `make eco`, `make grade`, `make derivative` | each level to GDS and its hand-off views under `build/LEVEL/views` |
+| `make`, `make eco`, `make grade`, `make derivative`, `make derivative-eco` | each level to GDS and its hand-off views under `build/LEVEL/views` |
 | `make ci` | the test command, which `.ci/run` calls after installing what it needs |
 | `make signoff` | every level from a clean checkout, the sign-off command on each, and the project's own checks |
 | `make bench`, `make bench-quick`, `make bench-long` | the testbench as the sign-off runs it, on the team's simulator, and the long status runs |
 | `make xprop`, `make scan-shift`, `make equiv` | the four-state reset check, the scan shift check, equivalence |
 | `make vt_share`, `make pin_order`, `make clock_report`, `make path_groups` | SLVT share, pin order file, clock tree, worst paths by group |
-| `make picture`, `make eco-picture`, `make grade-picture`, `make derivative-picture` | the layout pictures in `doc/images` |
+| `make picture`, `make eco-picture`, `make grade-picture`, `make derivative-picture`, `make derivative-eco-picture` | the layout pictures in `doc/images` |
 
-A level other than the base is chosen with `VARIANT=eco`, `pvf900` or `pvf2lane`. `build/` is best made a link to
+A level other than the base is chosen with `VARIANT=eco`, `pvf900`, `pvf2lane` or `pvf2lane_eco`. `build/` is best made a link to
 a cache folder, and every stage is redone when the content of its inputs changes.
 
 The project needs the sign-off command `signoff`, which judges each level from its configuration in `signoff/`
-(`pvf.toml`, `pvf_eco.toml`, `pvf900.toml`, `pvf2lane.toml`). The team's synthesis, layout, simulation and
+(`pvf.toml`, `pvf_eco.toml`, `pvf900.toml`, `pvf2lane.toml`, `pvf2lane_eco.toml`). The team's synthesis, layout, simulation and
 equivalence tools are named only in `tools/`, whose `README.rst` gives their versions and which tool runs each
 step. OpenROAD, Yosys, Verilator and KLayout do the rest.
 
