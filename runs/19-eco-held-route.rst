@@ -187,8 +187,17 @@ The derivative's ECO layout meets every physical bar: setup +80.2 ps at SS again
 +13.8 ps at FF, IR 1.650%, skew 13.5 ps and port skew 6.8 ps, no DRC or LVS error, frozen with V7, M8, V8 and M9
 held. Its logic is wrong. The routed netlist fails the saturation run, which the RTL passes, and both equivalence
 checks (and the team's own equivalence tool on the same netlist) find the four spare flops without a partner and
-the weights and ``apb_prdata[0]`` different. The same stage makes the block's change correctly. The cause was not
-found in this run: the taps in list order (attempt 2) did not mend it, so it is not the ``_43215_`` choice. The
+the weights and ``apb_prdata[0]`` different. The same stage makes the block's change correctly. The saturation run's first error points at
+the APB copy of the enable: after software clears ``CTRL`` bit 0, the read of ``CTRL`` still returns 1 and the
+following events are saturated, so the write decode into ``spare_apb_SDFHx1_0`` is wrong.
+
+.. code-block:: text
+
+   ERROR at 15894.183 ns, core edge 12715: APB read of 004 returned 00000001, expected 00000000
+   ERROR at 17825.625 ns, core edge 14261: event 0 started at edge 12717: rank 0: vertex z -178 t 393 sum_w 4201
+     count 22 reserved 0, expected vertex z -142 t 405 sum_w 8334 count 22 reserved 0
+
+The cause within that decode was not found in this run: the taps in list order (attempt 2) did not mend it, so it is not the ``_43215_`` choice. The
 three failures stand in ``signoff/pending``. The mutants (28 of 30, 16 of 20) and coverage (100%, 99.50%) of the
 derivative ECO's own draw passed. An earlier ``--only design,bench,coverage,mutants`` run of the level, on the same
 synthesized netlist, left six survivors, the derivative's known 10, 31, 93, 94, 96 and 102.
