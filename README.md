@@ -28,7 +28,8 @@ level `pvf2lane-eco`). Both ECO revisions were made again by the new stage from 
 no net whose pins did not change is rerouted, and the block's flow setup at SS gives away 0.8 ps where release
 1.3's gave away 21 ps. The base, grade and derivative layouts are those of release 1.3. No five-level release run
 has been made, so release 1.4 is not named. The ECO columns below give run 19's record runs, and what is open is
-listed under the table.
+listed under the table. `.ci/run` passed on a clean clone of 16175f5 with an empty HOME in 19.7 minutes on four
+threads, with the derivative ECO's bench in and other runs on the machine.
 
 Each column gives the figures of the run and commit that it names. The release run repeated them.
 
