@@ -200,7 +200,7 @@ doc/images/pvf_placed.png: $(BUILD)/place.def scripts/layout_picture.tcl scripts
 .PHONY: derivative-eco-picture
 eco-picture: doc/images/pvf_eco_layout.png
 derivative-eco-picture: doc/images/pvf2lane_eco_layout.png
-eco_spares = $(shell awk '/^(gate|register) /{print $$3} /^isolated /{print $$8}' $(1)/reports/eco_summary.txt)
+eco_spares = $(shell awk '/^(gate|register) /{print $$3} /^(isolated|driven) /{print $$8}' $(1)/reports/eco_summary.txt)
 unexport eco_spares
 doc/images/pvf_eco_layout.png: build/eco/final/$(DESIGN_TOP).def build/eco/reports/eco_summary.txt \
                                scripts/layout_picture.tcl scripts/picture_scale.py
@@ -482,7 +482,8 @@ pin-order-base-selftest: $(PIN_ORDER)
 
 # MASKS OF AN ECO REVISION
 # The wiring shapes that differ from the base revision, layer by layer. The held layers must not change, and no net
-# may be rewired but those whose pins the change altered. The self-test holds M3, which the change does use.
+# may be rewired but those whose pins the change altered. The self-test holds M3, which the change does use, and
+# leaves one changed net off the list of those whose pins changed.
 HELD_LAYERS ?= V7 M8 V8 M9
 LAYER_CHANGES = python3 scripts/layer_changes.py --tech-lef $(TECH_LEF) --before $(BASE_BUILD)/final/$(DESIGN_TOP).def \
                 --after $(BUILD)/final/$(DESIGN_TOP).def
@@ -494,12 +495,18 @@ eco-layers-selftest:
 	@if $(LAYER_CHANGES) --held M3 --report $(BUILD)/reports/layer_changes_held_m3.txt > /dev/null; then \
 	  echo "layer_changes passed a change on a held layer"; exit 1; fi
 	@grep -h "^M3 " $(BUILD)/reports/layer_changes_held_m3.txt
+	@tail -n +2 $(BUILD)/eco_nets.txt > $(BUILD)/reports/layer_changes_one_net_less.txt
+	@if $(LAYER_CHANGES) --report $(BUILD)/reports/layer_changes_untouched.txt \
+	  --changed-pins $(BUILD)/reports/layer_changes_one_net_less.txt > /dev/null; then \
+	  echo "layer_changes passed a rerouted net whose pins did not change"; exit 1; fi
+	@grep -h "^untouched_nets_rerouted 1 " $(BUILD)/reports/layer_changes_untouched.txt
 
 # SIGN-OFF RUN
 # From a clean checkout: the layout, then the sign-off command, then the project's own checks of what the command
 # does not measure. Every part runs, and the target fails if any part failed.
-# Both revisions, the 900 MHz grade and both revisions of the two-lane derivative are built and judged, base first. The other levels'
-# checks run the same scripts on their own builds; the self-tests, which show that each check can fail, run once.
+# Both revisions of the block, the 900 MHz grade and both revisions of the two-lane derivative are built and judged,
+# base first. The other levels' checks run the same scripts on their own builds; the self-tests, which show that
+# each check can fail, run once.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_order clock_report targets-selftest
 ECO_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report eco-layers eco-layers-selftest

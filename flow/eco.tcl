@@ -283,16 +283,39 @@ foreach gate $eco_gates {
     lassign $gate name master inputs outputs
     if {![dict exists $places $name]} { error "no place for $name" }
     set spare [take_spare $master {*}[dict get $places $name]]
-    foreach {pin reference} [concat $inputs $outputs] {
+    foreach {pin reference} $inputs {
         set net [resolve $block $reference]
-        if {[lindex $reference 0] ne "net" && $pin in [lmap {input_pin input_reference} $inputs { set input_pin }]} {
+        if {[lindex $reference 0] ne "net"} {
             if {![dict exists $tap_slack [$net getName]]} { dict set tap_slack [$net getName] [driver_slack $net] }
             dict lappend tap_loads [$net getName] [$spare findITerm $pin]
         }
         connect [$spare findITerm $pin] $net
     }
+    foreach {pin reference} $outputs {
+        connect [$spare findITerm $pin] [resolve $block $reference]
+    }
     lappend used $spare
     lappend gate_lines "gate $name [$spare getName]"
+}
+
+# Manhattan reach in um from an instance to the farthest of some pins
+proc reach {inst loads} {
+    lassign [location $inst] x y
+    set farthest 0
+    foreach load $loads {
+        lassign [location [$load getInst]] load_x load_y
+        set farthest [expr {max($farthest, (abs($load_x - $x) + abs($load_y - $y)) / 1000.0)}]
+    }
+    return $farthest
+}
+# Moves the loads of a net onto a claimed spare buffer, which the net then drives
+proc hang_on_buffer {block net loads buffer prefix} {
+    set buffer [claim [[$buffer getMaster] getName] $buffer]
+    set branch [odb::dbNet_create $block "${prefix}_[$buffer getName]"]
+    connect [$buffer findITerm A] $net
+    connect [$buffer findITerm Y] $branch
+    foreach load $loads { connect $load $branch }
+    lappend ::used $buffer
 }
 
 # ISOLATED TAPS
@@ -306,11 +329,7 @@ dict for {net_name loads} $tap_loads {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
     if {$driver eq ""} continue
     lassign [location $driver] driver_x driver_y
-    set reach 0
-    foreach load $loads {
-        lassign [location [$load getInst]] load_x load_y
-        set reach [expr {max($reach, (abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0)}]
-    }
+    set reach [reach $driver $loads]
     set slack [dict get $tap_slack $net_name]
     if {$slack - 2.0 * $reach >= $base_worst + 20.0} continue
 
@@ -321,19 +340,13 @@ dict for {net_name loads} $tap_loads {
         if {$candidate ne ""} { set buffer $candidate; break }
     }
     if {$buffer eq ""} { error "no free spare buffer to isolate the tap on $net_name" }
-    lassign [location $buffer] buffer_x buffer_y
-    set buffer_reach [expr {(abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)) / 1000.0}]
+    set buffer_reach [reach $driver [list [$buffer findITerm A]]]
     if {$buffer_reach >= $reach} {
         lappend isolation_lines [format "direct %s slack_ps %.1f reach_um %.1f nearest buffer at %.1f um" \
                                      [plain $net_name] $slack $reach $buffer_reach]
         continue
     }
-    set buffer [claim [[$buffer getMaster] getName] $buffer]
-    set branch [odb::dbNet_create $block "eco_net_tap_[$buffer getName]"]
-    connect [$buffer findITerm A] $net
-    connect [$buffer findITerm Y] $branch
-    foreach load $loads { connect $load $branch }
-    lappend used $buffer
+    hang_on_buffer $block $net $loads $buffer eco_net_tap
     lappend isolation_lines [format "isolated %s slack_ps %.1f reach_um %.1f buffer %s at %.1f um" [plain $net_name] \
                                  $slack $reach [$buffer getName] $buffer_reach]
     puts "eco: [lindex $isolation_lines end]"
@@ -379,30 +392,19 @@ foreach endpoint $eco_endpoints {
 foreach spare [lsort [lmap spare $used { $spare getName }]] {
     set spare [$block findInst $spare]
     if {![string match *x1_ASAP7* [[$spare getMaster] getName]]} continue
-    set output [lindex [lmap iterm [$spare getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    set net [$output getNet]
+    set net NULL
+    foreach iterm [$spare getITerms] { if {[$iterm isOutputSignal]} { set net [$iterm getNet] } }
     if {$net eq "NULL"} continue
-    lassign [location $spare] driver_x driver_y
     set loads {}
-    set reach 0
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        lappend loads $load
-        lassign [location [$load getInst]] load_x load_y
-        set reach [expr {max($reach, (abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 1000.0)}]
-    }
+    foreach load [$net getITerms] { if {[$load isInputSignal]} { lappend loads $load } }
+    set reach [reach $spare $loads]
     if {$reach <= $::env(ECO_DRIVE_REACH)} continue
+    lassign [location $spare] driver_x driver_y
     set buffer [nearest_spare BUFx2_ASAP7_75t_R $driver_x $driver_y]
     if {$buffer eq ""} continue
-    lassign [location $buffer] buffer_x buffer_y
-    set buffer_reach [expr {(abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)) / 1000.0}]
+    set buffer_reach [reach $spare [list [$buffer findITerm A]]]
     if {$buffer_reach >= $reach / 2} continue
-    set buffer [claim BUFx2_ASAP7_75t_R $buffer]
-    set branch [odb::dbNet_create $block "eco_net_drive_[$buffer getName]"]
-    connect [$buffer findITerm A] $net
-    connect [$buffer findITerm Y] $branch
-    foreach load $loads { connect $load $branch }
-    lappend used $buffer
+    hang_on_buffer $block $net $loads $buffer eco_net_drive
     lappend isolation_lines [format "driven %s by %s reach_um %.1f buffer %s at %.1f um" [plain [$net getName]] \
                                  [$spare getName] $reach [$buffer getName] $buffer_reach]
     puts "eco: [lindex $isolation_lines end]"

@@ -116,7 +116,8 @@ FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER
 SPARE_GATES ?= $(foreach type,AND2x2 OR2x2 NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 XOR2x1 XNOR2x1 BUFx2,$(type)_ASAP7_75t_R)
 # Spread points of single spare gates over the core, at least
 SPARE_SPREAD_MIN ?= 12
-# The change's wiring stays on M2 to this layer, so that the masks above it are shared with the base revision.
+# The change's wiring stays on M2 to this layer at least, and up to the highest layer that its rerouted nets already
+# use in the base revision, so that no further mask changes.
 ECO_TOP_LAYER ?= M5
 # A weak spare gate whose loads reach farther than this, in um, drives them through a spare buffer.
 ECO_DRIVE_REACH ?= 40

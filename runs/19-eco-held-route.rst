@@ -201,3 +201,11 @@ The cause within that decode was not found in this run: the taps in list order (
 three failures stand in ``signoff/pending``. The mutants (28 of 30, 16 of 20) and coverage (100%, 99.50%) of the
 derivative ECO's own draw passed. An earlier ``--only design,bench,coverage,mutants`` run of the level, on the same
 synthesized netlist, left six survivors, the derivative's known 10, 31, 93, 94, 96 and 102.
+
+After the records, the stage's two buffer rules were folded into shared procedures and its gate loop simplified.
+Both ECO layouts were rebuilt with that stage and their final DEFs are byte for byte those signed off above
+(``d9bb3b21`` block, ``d2b39b17`` derivative). The pictures now mark the drive buffers too (107 and 69 cells).
+The layer comparison's self-test now also leaves one changed net off the list of nets whose pins changed, and the
+comparison then fails on it (``untouched_nets_rerouted 1``) on both levels. The splice script's missing-net check
+was seen to fail once, in the first run of attempt 1, on a displaced driver's one-pin net, which led to its
+one-pin rule. The stage's 10 ps setup stop has not been seen to fail.

@@ -397,7 +397,7 @@ def main():
         if net.startswith("const_"):
             sys.exit(f"eco_cones: constant {net} at a cone's edge")
         if net in cut:
-            # Every base driver of the value is offered, and the stage takes one by slack and layers.
+            # Every placed base driver of the value is offered in this order, and the stage takes the first.
             choices = [f"{{port {tcl_word(pin)}}}" if instance is None else f"{{pin {tcl_word(instance)} {pin}}}"
                        for instance, pin in cut[net][:20]]
             return "any " + " ".join(choices)

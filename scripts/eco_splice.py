@@ -33,12 +33,12 @@ section = nets_section(edited)
 edited_blocks = blocks(section.group(1))
 routed_blocks = blocks(nets_section(routed).group(1))
 
-# The held route writes the changed nets as ordinary nets and every other net as special wiring.
 def pin_count(block):
     return len(re.findall(r"\( \S+ \S+ \)", block.split("+ USE")[0]))
 
 
-# A net left with one pin, such as a displaced driver's, has nothing to route.
+# The held route writes the changed nets as ordinary nets and every other net as special wiring. A net left with
+# one pin, such as a displaced driver's, has nothing to route.
 missing = [name for name in names if name not in routed_blocks or
            ("ROUTED" not in routed_blocks[name] and pin_count(routed_blocks[name]) > 1)]
 if missing:
