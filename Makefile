@@ -288,7 +288,7 @@ build/eco/design.json: $(ECO_PATCH) scripts/eco_design.py $(shell git ls-files $
 # so those targets are empty for it.
 ECO_EDITS = $(BUILD)/eco_edits.tcl
 ECO_CELLS_MAX ?= 400
-ECO_INPUTS = $(BASE_BUILD)/final/$(DESIGN_TOP).def $(BASE_BUILD)/fill.odb $(BASE_BUILD)/slow.spef $(BASE_BUILD)/fast.spef $(BASE_BUILD)/synth/$(DESIGN_TOP).v \
+ECO_INPUTS = $(BASE_BUILD)/final/$(DESIGN_TOP).def $(BASE_BUILD)/views/$(DESIGN_TOP).v $(BASE_BUILD)/fill.odb $(BASE_BUILD)/slow.spef $(BASE_BUILD)/fast.spef $(BASE_BUILD)/synth/$(DESIGN_TOP).v \
              $(NETLIST) $(FLOW_SDC) flow/setup.tcl flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/eco_db.tcl \
              flow/eco_finish.tcl scripts/eco_cones.py scripts/eco_splice.py tools/spare_map.tcl
 export ECO_EDITS ECO_CELLS_MAX
@@ -308,7 +308,7 @@ $(BUILD)/fill.odb: $(HASHES)/route.sum
 	python3 scripts/eco_cones.py --base $(BASE_BUILD)/synth/$(DESIGN_TOP).v --eco $(NETLIST) \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(filter %.gz,$(SS_LIBS)) --max-cells $(ECO_CELLS_MAX) \
 	  --tcl $(ECO_EDITS) --report $(BUILD)/reports/eco_endpoints.txt --cone $(BUILD)/cone --map-command "$(SPARE_MAP_CMD)" \
-	  --layout $(BASE_BUILD)/final/$(DESIGN_TOP).def
+	  --layout $(BASE_BUILD)/views/$(DESIGN_TOP).v
 	ECO_BASE_BUILD=$(BASE_BUILD) $(call pnr,flow/eco.tcl,$(LOGS)/5_eco.log) || { tail -20 $(LOGS)/5_eco.log; exit 1; }
 	$(call pnr,flow/eco_route.tcl,$(LOGS)/5_eco_route.log) || { tail -20 $(LOGS)/5_eco_route.log; exit 1; }
 	python3 scripts/eco_splice.py $(BUILD)/eco_edit.def $(BUILD)/eco_route.def $(BUILD)/eco_nets.txt $(BUILD)/eco_routed.def

@@ -136,9 +136,8 @@ proc port_net {block name} {
     return $net
 }
 # TAPS
-# A cut net may come from any base driver of its value, in the cone script's order. Drivers that repair removed are
-# skipped. The values agree only on the cone script's random patterns, so a later driver can differ in a state that
-# they miss: the first one standing is taken, and the equivalence checks prove the result.
+# A cut net may come from any driver of the base layout that the cone script proved equal to it, in that script's
+# order, and the first one standing is taken. Drivers missing from the database are skipped.
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set change_top [lsearch $layer_order $::env(ECO_TOP_LAYER)]
 proc top_layer {net} {

@@ -256,6 +256,24 @@ def tcl_word(text):
 # SPARE MAPPING
 # The cone between the cut and the endpoints is written as one module of assignments, mapped onto the spare
 # types by the mapping command, and read back as gates.
+def gate_assigns(netlist, gates, names):
+    """One Verilog assignment for each output of the gates, over the names given to their nets."""
+    lines = []
+    for gate in gates:
+        master = netlist.cells[gate]
+        pins = netlist.pins[gate]
+        for pin, net in pins.items():
+            if net is None or netlist.direction(gate, pin) != "output":
+                continue
+            text = FUNCTION_TEXT.get((master, pin))
+            if text is None:
+                sys.exit(f"eco_cones: no function for {master} {pin}")
+            expression = re.sub(r"\b([A-Za-z_]\w*)\b",
+                                lambda match: names[pins[match.group(1)]] if match.group(1) in pins else match.group(1), text)
+            lines.append(f"  assign {names[net]} = {expression.replace('ONES', '1' + chr(39) + 'b1')};")
+    return lines
+
+
 def write_cone(path, eco, gates, inputs, outputs):
     names = {net: f"in_{index}" for index, net in enumerate(inputs)}
     names.update({net: f"out_{index}" for index, net in enumerate(outputs)})
@@ -269,22 +287,97 @@ def write_cone(path, eco, gates, inputs, outputs):
     lines.append(",\n".join([f"  input {names[net]}" for net in inputs] + [f"  output {names[net]}" for net in outputs]))
     lines.append(");")
     lines.extend(f"  wire {wire};" for wire in wires)
-    for gate in gates:
-        master = eco.cells[gate]
-        pins = eco.pins[gate]
-        for pin, net in pins.items():
-            if net is None or eco.direction(gate, pin) != "output":
-                continue
-            text = FUNCTION_TEXT.get((master, pin))
-            if text is None:
-                sys.exit(f"eco_cones: no function for {master} {pin}")
-            expression = re.sub(r"\b([A-Za-z_]\w*)\b",
-                                lambda match: names[pins[match.group(1)]] if match.group(1) in pins else match.group(1), text)
-            lines.append(f"  assign {names[net]} = {expression.replace('ONES', '1' + chr(39) + 'b1')};")
+    lines.extend(gate_assigns(eco, gates, names))
     lines.append("endmodule")
     with open(path, "w") as cone:
         cone.write("\n".join(lines) + "\n")
     return names
+
+
+# CUT PROOF
+# A cut net is taken from the base layout because its value equalled a base net's on the random patterns. Each
+# such pair is proved equal by SAT over the leaves that both netlists share (register outputs, ports and macro
+# outputs, named alike in both), and a pair without a proof is dropped.
+def leaf_key(netlist, net):
+    if net.startswith("const_"):
+        return net
+    if net not in netlist.driver:
+        return "const_0"
+    instance, pin = netlist.driver[net]
+    return f"port:{pin}" if instance is None else f"pin:{instance}/{pin}"
+
+
+def prove_pairs(pairs, base, eco, folder, prover):
+    """The pairs (eco net, base net) of equal function, proved one module each by the prover's sat command."""
+    os.makedirs(folder, exist_ok=True)
+    modules = []
+    for index, (eco_net, base_net) in enumerate(pairs):
+        leaves = {"const_0": "1'b0", "const_1": "1'b1"}
+        lines = []
+        wires = []
+        outputs = {}
+        for prefix, netlist, net in (("e", eco, eco_net), ("b", base, base_net)):
+            gates = sorted(netlist.cone([net]))
+            names = {}
+            for gate in gates:
+                for pin, pin_net in netlist.pins[gate].items():
+                    if pin_net is None or pin_net in names:
+                        continue
+                    if netlist.is_leaf_net(pin_net):
+                        key = leaf_key(netlist, pin_net)
+                        leaves.setdefault(key, f"l_{len(leaves)}")
+                        names[pin_net] = leaves[key]
+                    else:
+                        names[pin_net] = f"{prefix}_{len(names)}"
+                        wires.append(names[pin_net])
+            if net not in names:
+                key = leaf_key(netlist, net)
+                leaves.setdefault(key, f"l_{len(leaves)}")
+                names[net] = leaves[key]
+            lines.extend(gate_assigns(netlist, gates, names))
+            outputs[prefix] = names[net]
+        inputs = [name for key, name in leaves.items() if not key.startswith("const_")]
+        module = [f"module cut_{index} (" + ", ".join([f"input {name}" for name in inputs] + ["output d"]) + ");"]
+        module.extend(f"  wire {wire};" for wire in wires)
+        module.extend(lines)
+        module.append(f"  assign d = {outputs['e']} ^ {outputs['b']};")
+        module.append("endmodule")
+        modules.append("\n".join(module))
+    source = os.path.join(folder, "cut_pairs.v")
+    with open(source, "w") as verilog:
+        verilog.write("\n\n".join(modules) + "\n")
+    script = [f"read_verilog {source}"]
+    for index in range(len(pairs)):
+        script.append(f"log CUT_PAIR {index}")
+        script.append(f"sat -timeout 120 -prove d 0 cut_{index}")
+    script_path = os.path.join(folder, "cut_pairs.ys")
+    with open(script_path, "w") as ys:
+        ys.write("\n".join(script) + "\n")
+    result = subprocess.run(prover.split() + ["-s", script_path], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                            text=True, env=dict(os.environ, TMPDIR="/tmp"))
+    with open(os.path.join(folder, "cut_pairs.log"), "w") as log:
+        log.write(result.stdout)
+    if result.returncode != 0:
+        sys.exit(f"eco_cones: the cut proof stopped, see {folder}/cut_pairs.log")
+    verdicts = {}
+    current = None
+    for line in result.stdout.splitlines():
+        match = re.match(r"^CUT_PAIR (\d+)$", line.strip())
+        if match:
+            current = int(match.group(1))
+        elif "SAT proof finished" in line and current is not None:
+            if current in verdicts:
+                sys.exit(f"eco_cones: two verdicts for cut pair {current}")
+            if "no model found: SUCCESS" in line:
+                verdicts[current] = True
+            elif "model found: FAIL" in line:
+                verdicts[current] = False
+            else:
+                sys.exit(f"eco_cones: cannot read the verdict '{line.strip()}'")
+    undecided = [index for index in range(len(pairs)) if index not in verdicts]
+    if undecided:
+        sys.exit(f"eco_cones: no verdict for cut pairs {undecided[:10]}, see {folder}/cut_pairs.log")
+    return {pairs[index] for index, proved in verdicts.items() if proved}
 
 
 def read_mapped(path):
@@ -322,7 +415,8 @@ def main():
     parser.add_argument("--max-cells", type=int, default=400)
     parser.add_argument("--cone", help="folder for the cone and its mapping onto the spare types")
     parser.add_argument("--map-command", help="maps CONE.v onto the spare types as MAPPED.v, given both paths")
-    parser.add_argument("--layout", help="the base revision's final DEF, whose instances alone can be tapped")
+    parser.add_argument("--layout", help="the base revision's final netlist, whose nets alone can be tapped")
+    parser.add_argument("--prover", default="yosys", help="command that runs a script of sat proofs, given -s SCRIPT")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
@@ -356,25 +450,22 @@ def main():
             sys.exit(f"eco_cones: new register {name} is clocked through {eco.driver.get(clock)}")
 
     # CUT
-    # With a cone folder, a net of the new netlist whose value equals a base net's on the same patterns is taken
-    # from the base layout, so the cone stops there. Registers, ports and macros are preferred as sources.
+    # With a cone folder, a net of the new netlist whose value equals a net of the base layout on the same
+    # patterns is taken from that layout, so the cone stops there. The layout's netlist is read, not the
+    # synthesized one, since placement and timing repair rename, remove and rewire gates. Registers, ports and
+    # macros are preferred as sources.
     mask = (1 << arguments.patterns) - 1
-    placed = None
-    if arguments.layout:
-        components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", open(arguments.layout).read(), re.S | re.M)
-        if not components:
-            sys.exit(f"eco_cones: no COMPONENTS in {arguments.layout}")
-        placed = {line.split()[1].replace("\\", "") for line in components.group(1).splitlines() if line.strip().startswith("- ")}
+    layout = None
     base_sources = {}
     if arguments.cone:
-        for net, value in sorted(base_values.items(), key=lambda item: (not base.is_leaf_net(item[0]), item[0])):
-            if value in (0, mask) or net.startswith("const_") or net not in base.driver:
+        if not arguments.layout:
+            sys.exit("eco_cones: a cone folder needs the base layout's netlist (--layout)")
+        layout = Netlist(arguments.layout, directions)
+        layout_values = layout.simulate(sorted(layout.driver), functions, arguments.patterns)
+        for net, value in sorted(layout_values.items(), key=lambda item: (not layout.is_leaf_net(item[0]), item[0])):
+            if value in (0, mask) or net.startswith("const_") or net not in layout.driver:
                 continue
-            # Placement repair removes and renames some gates of the synthesized netlist.
-            instance = base.driver[net][0]
-            if placed is not None and instance is not None and instance not in placed:
-                continue
-            base_sources.setdefault(value, []).append(base.driver[net])
+            base_sources.setdefault(value, []).append(net)
     cut = {}
     roots = [eco_endpoints[key] for key, _ in changed]
     if arguments.cone:
@@ -383,7 +474,28 @@ def main():
                 cut[net] = base_sources[value]
 
     # CONES
-    gates = sorted(eco.cone(roots, cut))
+    # Only the cut nets at the cones' edge are proved. A net that loses every base partner leaves the cut, and the
+    # cone grows through it to the next cut nets, which are proved in the next round.
+    proved = set()
+    refuted = []
+    rounds = 0
+    while True:
+        gates = sorted(eco.cone(roots, cut))
+        edge = sorted({net for gate in gates for pin, net in eco.pins[gate].items()
+                       if net in cut and eco.direction(gate, pin) != "output"} | {net for net in roots if net in cut})
+        pairs = [(net, base_net) for net in edge for base_net in cut[net][:20] if (net, base_net) not in proved]
+        if not pairs:
+            break
+        rounds += 1
+        equal = prove_pairs(pairs, layout, eco, os.path.join(arguments.cone, f"proof_{rounds}"), arguments.prover)
+        proved |= equal
+        for net in edge:
+            kept = [base_net for base_net in cut[net][:20] if (net, base_net) in proved]
+            refuted.extend((net, base_net) for base_net in cut[net][:20] if (net, base_net) not in proved)
+            if kept:
+                cut[net] = kept
+            else:
+                del cut[net]
     if any(SEQUENTIAL.match(eco.cells[gate]) or eco.is_macro(gate) for gate in gates):
         sys.exit("eco_cones: a cone holds a register or macro")
     if len(gates) + len(new_registers) > arguments.max_cells:
@@ -397,9 +509,9 @@ def main():
         if net.startswith("const_"):
             sys.exit(f"eco_cones: constant {net} at a cone's edge")
         if net in cut:
-            # Every placed base driver of the value is offered in this order, and the stage takes the first.
+            # Every proved driver of the base layout is offered in this order, and the stage takes the first.
             choices = [f"{{port {tcl_word(pin)}}}" if instance is None else f"{{pin {tcl_word(instance)} {pin}}}"
-                       for instance, pin in cut[net][:20]]
+                       for instance, pin in (layout.driver[base_net] for base_net in cut[net][:20])]
             return "any " + " ".join(choices)
         if (None, net) in changed_keys:
             return f"net {tcl_word('eco_net_' + re.sub(r'[^0-9A-Za-z]+', '_', net).strip('_'))}"
@@ -485,6 +597,10 @@ def main():
         report.write("cone masters " + " ".join(f"{master}:{count}" for master, count in sorted(masters.items())) + "\n")
         if arguments.cone:
             report.write(f"cut nets {sum(1 for net in set(inputs) | set(roots) if net in cut)}\n")
+            report.write(f"cut pairs proved {len(proved)}\n")
+            report.write(f"cut pairs refuted {len(refuted)}\n")
+            for net, base_net in refuted:
+                report.write(f"cut refuted {net} {base_net}\n")
             report.write(f"mapped gates {len(edits)}\n")
             masters = Counter(re.sub(r"_ASAP7.*$", "", master) for _, master, _, _ in edits)
             report.write("mapped masters " + " ".join(f"{master}:{count}" for master, count in sorted(masters.items())) + "\n")
