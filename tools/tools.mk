@@ -27,3 +27,8 @@ BENCH_VERILATE = poppy verilate
 # SPARE MAPPING
 # The ECO stage maps its cone onto the spare types with this command, given the cone and the mapped netlist.
 SPARE_MAP_CMD = $(SYNTH_TOOL) tools/spare_map.tcl
+
+# CUT PROOF
+# The ECO stage's cone script proves each net of the base layout that it taps equal to the cone input it stands in
+# for, with this command, given the two modules' paths.
+CUT_PROVE_CMD = sh tools/prove_equal.sh
