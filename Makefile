@@ -290,7 +290,7 @@ ECO_EDITS = $(BUILD)/eco_edits.tcl
 ECO_CELLS_MAX ?= 400
 ECO_INPUTS = $(BASE_BUILD)/final/$(DESIGN_TOP).def $(BASE_BUILD)/views/$(DESIGN_TOP).v $(BASE_BUILD)/fill.odb $(BASE_BUILD)/slow.spef $(BASE_BUILD)/fast.spef $(BASE_BUILD)/synth/$(DESIGN_TOP).v \
              $(NETLIST) $(FLOW_SDC) flow/setup.tcl flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/eco_db.tcl \
-             flow/eco_finish.tcl scripts/eco_cones.py scripts/eco_splice.py tools/spare_map.tcl
+             flow/eco_finish.tcl scripts/eco_cones.py scripts/eco_splice.py tools/spare_map.tcl tools/prove_equal.sh
 export ECO_EDITS ECO_CELLS_MAX
 
 .PHONY: eco
@@ -302,13 +302,14 @@ eco:
 ifneq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 $(HASHES)/route.sum: $(NETLIST) FORCE
 	$(call content_hash,$(ECO_INPUTS),"$(GRT_LAYERS)" "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" \
-	  "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ECO_CELLS_MAX)" "$(SPARE_GATES)" "$(ECO_TOP_LAYER)" "$(ECO_DRIVE_REACH)")
+	  "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ECO_CELLS_MAX)" "$(SPARE_GATES)" "$(ECO_TOP_LAYER)" "$(ECO_DRIVE_REACH)" \
+	  "$(ECO_HOLD_GUARD)")
 $(BUILD)/fill.odb: $(HASHES)/route.sum
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	python3 scripts/eco_cones.py --base $(BASE_BUILD)/synth/$(DESIGN_TOP).v --eco $(NETLIST) \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(filter %.gz,$(SS_LIBS)) --max-cells $(ECO_CELLS_MAX) \
 	  --tcl $(ECO_EDITS) --report $(BUILD)/reports/eco_endpoints.txt --cone $(BUILD)/cone --map-command "$(SPARE_MAP_CMD)" \
-	  --layout $(BASE_BUILD)/views/$(DESIGN_TOP).v
+	  --layout $(BASE_BUILD)/views/$(DESIGN_TOP).v --prover "$(CUT_PROVE_CMD)"
 	ECO_BASE_BUILD=$(BASE_BUILD) $(call pnr,flow/eco.tcl,$(LOGS)/5_eco.log) || { tail -20 $(LOGS)/5_eco.log; exit 1; }
 	$(call pnr,flow/eco_route.tcl,$(LOGS)/5_eco_route.log) || { tail -20 $(LOGS)/5_eco_route.log; exit 1; }
 	python3 scripts/eco_splice.py $(BUILD)/eco_edit.def $(BUILD)/eco_route.def $(BUILD)/eco_nets.txt $(BUILD)/eco_routed.def
@@ -500,6 +501,21 @@ eco-layers-selftest:
 	  --changed-pins $(BUILD)/reports/layer_changes_one_net_less.txt > /dev/null; then \
 	  echo "layer_changes passed a rerouted net whose pins did not change"; exit 1; fi
 	@grep -h "^untouched_nets_rerouted 1 " $(BUILD)/reports/layer_changes_untouched.txt
+
+# HOLD RULE OF THE ECO STAGE
+# The ECO stage again, on a copy of the level's synthesized netlist in a folder of its own, with HOLD_MARGIN raised to
+# ECO_HOLD_TRIAL_MARGIN: the stage must put in at least one spare hold buffer and pass its routed hold check.
+HOLD_TRIAL = $(BUILD)_hold_trial
+.PHONY: eco-hold-trial
+eco-hold-trial:
+	rm -rf $(HOLD_TRIAL)
+	mkdir -p $(HOLD_TRIAL)
+	cp -a $(BUILD)/synth $(BUILD)/design.json $(BUILD)/hash $(HOLD_TRIAL)/
+	rm -f $(HOLD_TRIAL)/hash/route.sum
+	$(MAKE) BUILD=$(HOLD_TRIAL) HOLD_MARGIN=$(ECO_HOLD_TRIAL_MARGIN) $(HOLD_TRIAL)/fill.odb
+	@grep -h "^hold " $(HOLD_TRIAL)/reports/eco_summary.txt || \
+	  { echo "eco-hold-trial: FAIL, no spare hold buffer at a margin of $(ECO_HOLD_TRIAL_MARGIN) ps"; exit 1; }
+	@echo "eco-hold-trial: PASS, the stage buffered hold at a margin of $(ECO_HOLD_TRIAL_MARGIN) ps"
 
 # SIGN-OFF RUN
 # From a clean checkout: the layout, then the sign-off command, then the project's own checks of what the command

@@ -409,6 +409,46 @@ foreach spare [lsort [lmap spare $used { $spare getName }]] {
     puts "eco: [lindex $isolation_lines end]"
 }
 
+# HOLD AT THE CHANGE'S ENDPOINTS
+# Each register input of the change is timed at FF with every net estimated from placement. One under HOLD_MARGIN
+# and a guard of ECO_HOLD_GUARD takes the nearest free spare hold buffer (HB1xp67, else BUFx2) ahead of it and is
+# timed again, up to four buffers; still short after that, the stage stops. flow/eco_finish.tcl checks HOLD_MARGIN
+# again on the routed result. The guard covers the estimate's error: the block's worst input was estimated at
+# 40.9 ps and routed at 37.4 (run 21).
+set hold_lines {}
+estimate_parasitics -placement
+proc endpoint_hold {pin_name} {
+    set paths [find_timing_paths -scenes fast -path_delay min -to [get_pins $pin_name]]
+    if {![llength $paths]} { return 1e9 }
+    return [get_property [lindex $paths 0] slack]
+}
+set hold_estimate 1e9
+foreach endpoint $eco_endpoints {
+    if {[lindex $endpoint 0] ne "pin"} continue
+    lassign $endpoint kind inst_name pin
+    set inst [find_instance $block $inst_name]
+    set pin_name "[plain [$inst getName]]/$pin"
+    for {set count 0} {1} {incr count} {
+        set slack [endpoint_hold $pin_name]
+        if {$count == 0} { set hold_estimate [expr {min($hold_estimate, $slack)}] }
+        if {$slack >= $::env(HOLD_MARGIN) + $::env(ECO_HOLD_GUARD)} break
+        if {$count == 4} { error "$pin_name keeps $slack ps of hold at FF behind four spare buffers" }
+        lassign [location $inst] x y
+        set buffer ""
+        foreach master {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+            set buffer [nearest_spare $master $x $y]
+            if {$buffer ne ""} break
+        }
+        if {$buffer eq ""} { error "no free spare buffer for the hold of $pin_name ($slack ps)" }
+        hang_on_buffer $block [[$inst findITerm $pin] getNet] [list [$inst findITerm $pin]] $buffer eco_net_hold
+        lappend hold_lines [format "hold %s slack_ps %.1f buffer %s at %.1f um" $pin_name $slack [$buffer getName] \
+                                [reach $inst [list [$buffer findITerm A]]]]
+        puts "eco: [lindex $hold_lines end]"
+        estimate_parasitics -placement
+    }
+}
+
+puts [format "eco: worst hold of the change's register inputs at FF before hold buffers, estimated: %.1f ps" $hold_estimate]
 puts "eco: [llength $used] spare gates and [dict size $renamed] spare flops used, [llength $displaced] drivers left open"
 global_connect
 
@@ -429,7 +469,8 @@ foreach name [lsort [dict keys $touched_nets]] { if {[$block findNet $name] ne "
 close $stream
 
 set stream [open $::env(BUILD)/eco_state.tcl w]
-foreach name {timing_before cells_before free_before renamed register_lines gate_lines tap_lines isolation_lines displaced touched_nets} {
+foreach name {timing_before cells_before free_before renamed register_lines gate_lines tap_lines isolation_lines hold_lines displaced
+              touched_nets} {
     puts $stream [list set $name [set $name]]
 }
 puts $stream [list set spares_used [llength $used]]

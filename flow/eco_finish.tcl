@@ -82,7 +82,7 @@ dict for {group count} $free_before {
     set left [expr {[dict exists $free_after $group] ? [dict get $free_after $group] : 0}]
     puts $summary "spares $group used [expr {$count - $left}] left $left"
 }
-foreach line [concat $register_lines $gate_lines $tap_lines $isolation_lines] { puts $summary $line }
+foreach line [concat $register_lines $gate_lines $tap_lines $isolation_lines $hold_lines] { puts $summary $line }
 foreach line $tap_lines {
     set pin [get_pins -quiet "[plain [lindex $line 2]]/[lindex $line 3]"]
     if {[llength $pin]} { puts $summary [format "tap_after %s/%s slack_ps %.1f" [plain [lindex $line 2]] [lindex $line 3] [get_property $pin slack_max]] }

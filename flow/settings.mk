@@ -121,6 +121,11 @@ SPARE_SPREAD_MIN ?= 12
 ECO_TOP_LAYER ?= M5
 # A weak spare gate whose loads reach farther than this, in um, drives them through a spare buffer.
 ECO_DRIVE_REACH ?= 40
+# The change's register inputs take spare hold buffers while their placement estimate of hold at FF lies under
+# HOLD_MARGIN plus this guard, in ps. make eco-hold-trial shows the rule act on a copy at a margin of
+# ECO_HOLD_TRIAL_MARGIN, above every endpoint's hold.
+ECO_HOLD_GUARD ?= 5
+ECO_HOLD_TRIAL_MARGIN ?= 60
 SPARE_MAP_LIBS = $(filter %_RVT_SS_nldm_211120.lib.gz %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(SS_LIBS))
 
 # REPORTS

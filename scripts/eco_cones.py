@@ -5,6 +5,7 @@ import gzip
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 from collections import Counter, defaultdict
@@ -295,9 +296,9 @@ def write_cone(path, eco, gates, inputs, outputs):
 
 
 # CUT PROOF
-# A cut net is taken from the base layout because its value equalled a base net's on the random patterns. Each
-# such pair is proved equal by SAT over the leaves that both netlists share (register outputs, ports and macro
-# outputs, named alike in both), and a pair without a proof is dropped.
+# A cut net is taken from the base layout because its value equalled a layout net's on the random patterns. Each
+# such pair is proved equal over the leaves that both netlists share (register outputs, ports and macro outputs,
+# named alike in both), and a pair without a proof is dropped.
 def leaf_key(netlist, net):
     if net.startswith("const_"):
         return net
@@ -308,17 +309,17 @@ def leaf_key(netlist, net):
 
 
 def prove_pairs(pairs, base, eco, folder, prover):
-    """The pairs (eco net, base net) of equal function, proved one module each by the prover's sat command."""
-    os.makedirs(folder, exist_ok=True)
-    modules = []
+    """The pairs (eco net, base net) that the prover shows equal. Each pair is a folder with the new netlist's cone
+    (golden.v) and the base layout's (candidate.v), both as a module cut over the same leaves. The prover command
+    takes the two paths and exits 0 for equal and 1 for different; anything else stops the script."""
+    proved = set()
     for index, (eco_net, base_net) in enumerate(pairs):
         leaves = {"const_0": "1'b0", "const_1": "1'b1"}
-        lines = []
-        wires = []
-        outputs = {}
-        for prefix, netlist, net in (("e", eco, eco_net), ("b", base, base_net)):
+        bodies = {}
+        for side, netlist, net in (("golden", eco, eco_net), ("candidate", base, base_net)):
             gates = sorted(netlist.cone([net]))
             names = {}
+            wires = []
             for gate in gates:
                 for pin, pin_net in netlist.pins[gate].items():
                     if pin_net is None or pin_net in names:
@@ -328,56 +329,35 @@ def prove_pairs(pairs, base, eco, folder, prover):
                         leaves.setdefault(key, f"l_{len(leaves)}")
                         names[pin_net] = leaves[key]
                     else:
-                        names[pin_net] = f"{prefix}_{len(names)}"
+                        names[pin_net] = f"w_{len(names)}"
                         wires.append(names[pin_net])
             if net not in names:
                 key = leaf_key(netlist, net)
                 leaves.setdefault(key, f"l_{len(leaves)}")
                 names[net] = leaves[key]
-            lines.extend(gate_assigns(netlist, gates, names))
-            outputs[prefix] = names[net]
+            bodies[side] = [f"  wire {wire};" for wire in wires] + gate_assigns(netlist, gates, names) + \
+                           [f"  assign y = {names[net]};"]
         inputs = [name for key, name in leaves.items() if not key.startswith("const_")]
-        module = [f"module cut_{index} (" + ", ".join([f"input {name}" for name in inputs] + ["output d"]) + ");"]
-        module.extend(f"  wire {wire};" for wire in wires)
-        module.extend(lines)
-        module.append(f"  assign d = {outputs['e']} ^ {outputs['b']};")
-        module.append("endmodule")
-        modules.append("\n".join(module))
-    source = os.path.join(folder, "cut_pairs.v")
-    with open(source, "w") as verilog:
-        verilog.write("\n\n".join(modules) + "\n")
-    script = [f"read_verilog {source}"]
-    for index in range(len(pairs)):
-        script.append(f"log CUT_PAIR {index}")
-        script.append(f"sat -timeout 120 -prove d 0 cut_{index}")
-    script_path = os.path.join(folder, "cut_pairs.ys")
-    with open(script_path, "w") as ys:
-        ys.write("\n".join(script) + "\n")
-    result = subprocess.run(prover.split() + ["-s", script_path], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                            text=True, env=dict(os.environ, TMPDIR="/tmp"))
-    with open(os.path.join(folder, "cut_pairs.log"), "w") as log:
-        log.write(result.stdout)
-    if result.returncode != 0:
-        sys.exit(f"eco_cones: the cut proof stopped, see {folder}/cut_pairs.log")
-    verdicts = {}
-    current = None
-    for line in result.stdout.splitlines():
-        match = re.match(r"^CUT_PAIR (\d+)$", line.strip())
-        if match:
-            current = int(match.group(1))
-        elif "SAT proof finished" in line and current is not None:
-            if current in verdicts:
-                sys.exit(f"eco_cones: two verdicts for cut pair {current}")
-            if "no model found: SUCCESS" in line:
-                verdicts[current] = True
-            elif "model found: FAIL" in line:
-                verdicts[current] = False
-            else:
-                sys.exit(f"eco_cones: cannot read the verdict '{line.strip()}'")
-    undecided = [index for index in range(len(pairs)) if index not in verdicts]
-    if undecided:
-        sys.exit(f"eco_cones: no verdict for cut pairs {undecided[:10]}, see {folder}/cut_pairs.log")
-    return {pairs[index] for index, proved in verdicts.items() if proved}
+        pair_folder = os.path.join(folder, f"pair_{index}")
+        os.makedirs(pair_folder, exist_ok=True)
+        with open(os.path.join(pair_folder, "nets.txt"), "w") as nets:
+            nets.write(f"golden {eco_net}\ncandidate {base_net}\n")
+            nets.writelines(f"{name} {key}\n" for key, name in leaves.items() if not key.startswith("const_"))
+        for side, body in bodies.items():
+            with open(os.path.join(pair_folder, f"{side}.v"), "w") as verilog:
+                verilog.write("module cut (" + ", ".join([f"input {name}" for name in inputs] + ["output y"]) + ");\n")
+                verilog.write("\n".join(body) + "\nendmodule\n")
+        result = subprocess.run(prover.split() + [os.path.join(pair_folder, "golden.v"),
+                                                  os.path.join(pair_folder, "candidate.v")],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        with open(os.path.join(pair_folder, "prover.log"), "w") as log:
+            log.write(result.stdout)
+        if result.returncode == 0:
+            proved.add((eco_net, base_net))
+        elif result.returncode != 1:
+            sys.exit(f"eco_cones: no answer for cut pair {eco_net} = {base_net} (exit {result.returncode}), "
+                     f"see {pair_folder}/prover.log")
+    return proved
 
 
 def read_mapped(path):
@@ -416,7 +396,7 @@ def main():
     parser.add_argument("--cone", help="folder for the cone and its mapping onto the spare types")
     parser.add_argument("--map-command", help="maps CONE.v onto the spare types as MAPPED.v, given both paths")
     parser.add_argument("--layout", help="the base revision's final netlist, whose nets alone can be tapped")
-    parser.add_argument("--prover", default="yosys", help="command that runs a script of sat proofs, given -s SCRIPT")
+    parser.add_argument("--prover", help="command that proves two cut modules equal, given their paths")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
@@ -458,8 +438,8 @@ def main():
     layout = None
     base_sources = {}
     if arguments.cone:
-        if not arguments.layout:
-            sys.exit("eco_cones: a cone folder needs the base layout's netlist (--layout)")
+        if not arguments.layout or not arguments.prover:
+            sys.exit("eco_cones: a cone folder needs the base layout's netlist (--layout) and a prover (--prover)")
         layout = Netlist(arguments.layout, directions)
         layout_values = layout.simulate(sorted(layout.driver), functions, arguments.patterns)
         for net, value in sorted(layout_values.items(), key=lambda item: (not layout.is_leaf_net(item[0]), item[0])):
@@ -479,6 +459,10 @@ def main():
     proved = set()
     refuted = []
     rounds = 0
+    if arguments.cone:
+        for name in os.listdir(arguments.cone) if os.path.isdir(arguments.cone) else []:
+            if name.startswith("proof_"):
+                shutil.rmtree(os.path.join(arguments.cone, name))
     while True:
         gates = sorted(eco.cone(roots, cut))
         edge = sorted({net for gate in gates for pin, net in eco.pins[gate].items()
