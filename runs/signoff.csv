@@ -58,17 +58,17 @@ pvf2lane-eco,core_area_um2,20136.7
 pvf2lane-eco,die_area_um2,22730.8
 pvf2lane-eco,eco_cells_changed,0
 pvf2lane-eco,eco_cells_removed,0
-pvf2lane-eco,eco_setup_slack_ns,0.080213
+pvf2lane-eco,eco_setup_slack_ns,0.080185
 pvf2lane-eco,excepted_endpoints,380
 pvf2lane-eco,exceptions,14
 pvf2lane-eco,hold_slack_ns,0.013798
 pvf2lane-eco,max_delays_ns,1.25
 pvf2lane-eco,period_ns,1.25
-pvf2lane-eco,power_mw,42.3794
-pvf2lane-eco,setup_slack_ns,0.080213
+pvf2lane-eco,power_mw,42.3791
+pvf2lane-eco,setup_slack_ns,0.080185
 pvf2lane-eco,synth_cells,38734
 pvf2lane-eco,timed_endpoints,36362
-pvf2lane-eco,wire_length_um,271165
+pvf2lane-eco,wire_length_um,271201
 pvf900,bench_event_interval_cycles,480
 pvf900,bench_latency_cycles,1536
 pvf900,bench_truncated_events,0
