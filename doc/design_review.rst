@@ -605,9 +605,13 @@ fix column says so.
      - moderate
      - The hold rule takes a far ``HB1xp67`` before a near ``BUFx2``, checks only the change's endpoints, and its
        40 ps failing case never reaches the stop.
-     - Not mended: the hold rule was not written in this release.
-     - None.
-     - Open.
+     - The rule is written (run 21). It still takes the nearest ``HB1xp67`` before a nearer ``BUFx2``: the longer
+       wire adds hold, and the change's endpoints keep over 500 ps of setup. Only the change's register inputs are
+       checked, since a tap or isolation buffer only slows the other paths that it joins. The failing case is
+       raised to 60 ps, above every change endpoint, and a case at 300 ps reaches the stop.
+     - ``make eco-hold-trial`` on both products; the same at 300 ps.
+     - Run 21: 5 buffers on the derivative, hold at its change endpoints from 47.7 to 71.3 ps, sign-off pass of
+       the trial's stage; the 300 ps case stops.
    * - E11
      - minor
      - The crossing entry names ``_0`` flops, which holds only if the stage takes the lowest free flop.
@@ -629,3 +633,22 @@ fix column says so.
      - The stage takes the first listed driver that stands in the layout, and slack is won by isolation alone.
      - equiv and rtl of the sign-off command on both products.
      - Run 19: the block's equiv passes. The derivative's fails with either driver, for a cause not yet found.
+       Run 21 found it (E14).
+   * - E14
+     - serious
+     - Found in run 21. The cut named gates of the base's synthesized netlist, but repair had rewired the layout:
+       ``_39496_`` drives the complement there of what it drives in the synthesized netlist, so the derivative's
+       APB enable copy took an inverted reset term, and no random pattern could tell.
+     - The cut reads the base layout's netlist, and the equivalence tool proves each pair that it uses equal over
+       the shared leaves; an unproved pair is dropped and the cone grows through it.
+     - The cone script's proof report (pairs proved and refuted), equiv, rtl and gatesim of the sign-off command.
+     - Run 21: 18 pairs proved and 2 refuted on the derivative, 20 and 3 on the block; the derivative's sign-off
+       passes; the block's DEF is unchanged.
+   * - E15
+     - minor
+     - Found in run 21. The plan put hold buffers in after the route, which needs a second held route, and the
+       placement estimate of hold is off by up to 3.5 ps (block: 40.9 estimated, 37.4 routed).
+     - The rule acts before the route on the placement estimate, with a guard of 5 ps, and the routed check
+       after extraction still stops the stage under ``HOLD_MARGIN``.
+     - ``make eco-hold-trial``; without the guard, the 60 ps trial stopped at 59.7 ps after routing.
+     - Run 21.

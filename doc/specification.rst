@@ -550,18 +550,19 @@ are 618 cells of 54.9 um2, 0.54% of the routed cell area and 0.2 points of utili
 measured figures. The placement check holds the count of each type in each group, the distance of every spare from
 the macros and of each lane group from its fit unit and sorted store, and the spread over the grid.
 
-A change made from spares. The changed cones are cut at every base net that already computes one of their terms:
-a net of the new synthesis whose value equals a base net's on the same random patterns at the registers, ports
-and macros takes that net, and the equivalence checks then prove the whole. What remains is synthesized onto the
-spare types alone (the team's synthesis with every other cell marked don't-use, for area). Each gate then takes the
-nearest free spare of its type, in rounds from the cone's fixed pins inwards, and each new flop a spare flop of its
-clock in its unit's group. A spare's tied inputs leave their tie net and join the cone's nets, and the endpoint
-pins leave their old drivers, which stay in place with open outputs. Only the changed nets are routed, and the
-supply mesh on M8 and M9, the vias between them and V7 below them may not change. The stage writes which spare
-became which new register, for the sign-off configuration's crossing entries. Every changed endpoint must keep
-the flow's 12 ps of hold, and the block its setup and electrical limits. The stage fails where one does not. A
-spare hold buffer or buffer of the group would then go into that net, which the stage does not yet do by itself.
-The late change needed none (run 12).
+A change made from spares. The changed cones are cut at every base net that already computes one of their terms: a
+net of the new synthesis whose value equals a net of the base layout's netlist on the same random patterns at the
+registers, ports and macros, and which the equivalence tool then proves equal over those leaves, takes that net.
+The equivalence checks then prove the whole. What remains is synthesized onto the spare types alone (the team's
+synthesis with every other cell marked don't-use, for area). Each gate then takes the nearest free spare of its
+type, in rounds from the cone's fixed pins inwards, and each new flop a spare flop of its clock in its unit's
+group. A spare's tied inputs leave their tie net and join the cone's nets, and the endpoint pins leave their old
+drivers, which stay in place with open outputs. Only the changed nets are routed, and the supply mesh on M8 and M9,
+the vias between them and V7 below them may not change. The stage writes which spare became which new register, for
+the sign-off configuration's crossing entries. Every changed endpoint must keep the flow's 12 ps of hold, and the
+block its setup and electrical limits. The stage fails where one does not. Since release 1.4 a register input of
+the change that comes near the hold margin takes a spare hold buffer by itself ("Fewer masks and the derivative's
+change", Hold). The late change needed none (runs 12 and 21).
 
 Power grid
 ~~~~~~~~~~
@@ -1360,8 +1361,10 @@ Every cone input is a tap on a base net, which gains a load. In run 12 two taps 
 46 ps for 32 um and 140 ps for 70 um of new wire on an x1 inverter, about 1.5 to 2 ps a micron, and the second
 became the block's worst path (+51.9 ps). The new rule is:
 
-1. The cone script lists, for each cone input, every base driver of the same value on the patterns that stands in
-   the base revision's final DEF, registers, ports and macros first.
+1. The cone script lists, for each cone input, every driver in the base revision's final netlist (the layout's,
+   after repair) of the same value on the patterns, registers, ports and macros first, and keeps those that the
+   equivalence tool proves equal to the input over the shared leaves. An input left with no proved driver leaves
+   the cut, and its cone grows to the next cut nets, which are proved in turn.
 2. The stage takes the first driver of that list that it finds in the layout.
 3. If the chosen driver's slack, less 2 ps for every micron from the driver to its farthest new load, would fall
    below the base layout's worst slack plus 20 ps, the new loads hang on a free spare buffer (``BUFx2``, else
@@ -1371,7 +1374,13 @@ became the block's worst path (+51.9 ps). The new rule is:
 The plan first took, among the listed drivers, the one of most setup slack whose net stays on M5 or below. On the
 derivative that picked an ``AO21`` that agrees with the first listed driver on every random pattern but is another
 function. Values that agree on patterns are not proved equal, so the stage keeps the cone script's order, and slack
-is won by the isolation rule alone. The derivative's equivalence checks fail with either choice (run 19).
+is won by the isolation rule alone. The derivative's equivalence checks failed with either choice (run 19).
+
+The cause was the netlist that the cut read (run 21). The cone script compared the new synthesis with the base's
+synthesized netlist and took gate names from it, but timing repair had rewired the layout: in the derivative's
+layout, ``_39496_`` drives the complement of what it drives in the synthesized netlist, so the APB copy of the
+enable took an inverted reset term. The cut now reads the base layout's own netlist (``views/pvf_top.v`` of the
+base build) and proves every pair it uses, so a name that repair changed can no longer pass on patterns alone.
 
 Layers
 ^^^^^^
@@ -1401,12 +1410,20 @@ stay on M5 or below.
 Hold
 ^^^^
 
-After the route and extraction, every endpoint of the change whose hold slack at FF is under ``HOLD_MARGIN``
-(12 ps) gets a free spare ``HB1xp67`` (else ``BUFx2``) of any group, the nearest to the endpoint, put in front of
-its data pin. Its two nets are routed by the same held route, and the stage stops if hold is still under the
-margin. The block's change endpoints had 32.6 ps of hold at FF in run 12, so the rule is expected not to act. Its
-failing case is a copy of the stage with ``HOLD_MARGIN`` raised to 40 ps, which must insert buffers and then pass. This rule is not written in release 1.4. The stage still stops when an endpoint of the change has less hold than
-``HOLD_MARGIN``, which neither product reached (run 19).
+Before the route, every register input of the change is timed at FF with all nets estimated from placement. One
+whose hold slack is under ``HOLD_MARGIN`` (12 ps) plus a guard of ``ECO_HOLD_GUARD`` (5 ps) gets a free spare
+``HB1xp67`` (else ``BUFx2``) of any group, the nearest to the register, put in front of its data pin, and is timed
+again, up to four buffers. The buffer's nets are routed with the rest of the change by the held route, and after
+extraction the stage stops if any endpoint of the change still has less hold than ``HOLD_MARGIN``. The plan first
+put the buffers in after the route, which would cost a second route; the estimate and its guard replace that. The
+guard covers the estimate's error: the block's worst input was estimated at 40.9 ps and routed at 37.4 ps, and in
+the failing case without a guard an input estimated at 60 ps or more routed at 59.7 ps.
+
+Neither product comes near the margin (estimated 40.9 ps on the block and 47.6 ps on the derivative, routed
+37.4 and 47.7 ps, run 21), so the rule does not act on the released layouts. Its failing case is
+``make eco-hold-trial``: the stage again, in a folder of its own, with ``HOLD_MARGIN`` raised to 60 ps (above every
+change endpoint; the 40 ps of the plan is below the derivative's). There it must insert buffers and pass its routed
+hold check. Run 21 records it on both products.
 
 Checks of both ECO revisions
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
