@@ -610,8 +610,8 @@ fix column says so.
        checked, since a tap or isolation buffer only slows the other paths that it joins. The failing case is
        raised to 60 ps, above every change endpoint, and a case at 300 ps reaches the stop.
      - ``make eco-hold-trial`` on both products; the same at 300 ps.
-     - Run 21: 5 buffers on the derivative, hold at its change endpoints from 47.7 to 71.3 ps, sign-off pass of
-       the trial's stage; the 300 ps case stops.
+     - Run 21: 5 buffers on the derivative (change endpoints' hold at FF from 47.7 to 71.3 ps) and 7 on the block
+       (37.4 to 63.6 ps), each trial passing its routed hold check; the 300 ps case stops.
    * - E11
      - minor
      - The crossing entry names ``_0`` flops, which holds only if the stage takes the lowest free flop.

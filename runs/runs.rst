@@ -371,3 +371,15 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      -
      - 20-derivative-survivors-and-track-input
 
+   * - ECO cut from the layout's netlist with a proof of each tap; derivative ECO revision, signoff run --record,
+       own checks; hold rule and its trials
+     - 2d20226 (record rows 268fdc5)
+     - derivative ECO PASS (29 checks); block ECO DEF unchanged; own checks pass; hold trial acts on both products
+     - +80.2
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 6,898.6
+     - 43,917
+     - 21-eco-cut-proof-and-hold-rule
