@@ -713,6 +713,9 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
   (run 18). The fixed case at the end of ``test=isolated`` now catches it at either period.
 - The block's Liberty views are written by the layout tool's timing-model writer, which leaves out exceptions
   that end with ``-to``, so those views may be tighter than the block.
+- The ECO stage's cone script finds the changed endpoints by random patterns only. Its cut is proved pair by pair
+  since run 21, but an endpoint whose function changed only in states that the patterns miss would be left out of
+  the change, and only the sign-off's equivalence checks of the ECO netlist would show it.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
