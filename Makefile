@@ -403,16 +403,16 @@ bench-long: eco-src
 	cd $(ECO_SRC) && BENCH_VERILATE="$(BENCH_VERILATE)" tb/run.sh $(CURDIR)/build/bench-long-eco "" tb/long_runs.txt
 
 # CONTINUOUS INTEGRATION
-# Function and mutants first, then the flow through placement with its checks, equivalence of the placed netlist,
-# the reset check and the early pass of the sign-off command on the placed DEF, then the bench of both ECO
-# revisions on the patched sources, and the 900 MHz grade, whose pins come from the block's floorplan, through
-# placement with the early pass on its placed DEF. The two-lane derivative shares no build folder with these, so its
-# bench, placement and early pass run beside them. Each branch runs its own steps one at a time.
+# Two branches of about equal length. The block's: the flow through placement with its checks, equivalence of the
+# placed netlist, the reset check and the early pass of the sign-off command on the placed DEF, then the bench of
+# both ECO revisions on the patched sources, and the 900 MHz grade, whose pins come from the block's floorplan,
+# through placement with the early pass on its placed DEF. The derivative's, which shares no build folder with it:
+# the two-lane derivative's bench, placement and early pass, then the block's function, coverage and mutants, which
+# read only the sources. Each branch runs its own steps one at a time.
 .PHONY: ci-block ci-derivative
 ci:
 	$(MAKE) -j 2 ci-block ci-derivative
 ci-block:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 place check test_checks equiv equiv-selftest xprop xprop-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 eco-src
@@ -426,6 +426,7 @@ ci-derivative:
 	signoff run signoff/pvf2lane.toml --only design,bench --out $(CI_OUT)/derivative-function -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane place check_floorplan
 	signoff run signoff/pvf2lane.toml --early build/pvf2lane/place.def --out $(CI_OUT)/derivative-early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 
 # A branch's sub-make takes its goals one at a time by .NOTPARALLEL and keeps to the jobserver. With -j 1 instead,
 # GNU make leaves the jobserver and warns from every sub-make.
