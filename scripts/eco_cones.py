@@ -254,9 +254,7 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-# SPARE MAPPING
-# The cone between the cut and the endpoints is written as one module of assignments, mapped onto the spare
-# types by the mapping command, and read back as gates.
+# GATES AS VERILOG
 def gate_assigns(netlist, gates, names):
     """One Verilog assignment for each output of the gates, over the names given to their nets."""
     lines = []
@@ -275,6 +273,9 @@ def gate_assigns(netlist, gates, names):
     return lines
 
 
+# SPARE MAPPING
+# The cone between the cut and the endpoints is written as one module of assignments, mapped onto the spare
+# types by the mapping command, and read back as gates.
 def write_cone(path, eco, gates, inputs, outputs):
     names = {net: f"in_{index}" for index, net in enumerate(inputs)}
     names.update({net: f"out_{index}" for index, net in enumerate(outputs)})
