@@ -176,7 +176,9 @@ its edits file is the same as the committed script's. The derivative's trial was
 summary. A first derivative trial without the guard stopped after the route, ``an endpoint of the change has 59.72
 ps of hold, under 60``, which set the guard. At 300 ps the stage stops, as it must: ``spare_lane0_SDFHx1_0/D keeps
 133.2 ps of hold at FF behind four spare buffers``. A first trial at 45 ps put no buffer in, since every estimate
-was above it, so the trial margin was raised to 60 ps.
+was above it, so the trial margin was raised to 60 ps. The target's own test fails when the stage puts no buffer
+in: at the flow's 12 ps (``make VARIANT=pvf2lane_eco eco-hold-trial ECO_HOLD_TRIAL_MARGIN=12``) it ended
+``eco-hold-trial: FAIL, no spare hold buffer at a margin of 12 ps``, exit 2.
 
 Not done here
 -------------
