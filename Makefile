@@ -237,8 +237,18 @@ check_flow: $(BUILD)/place.odb
 	CHECK_SDC=$(SHIFT_SDC) $(call pnr,flow/checks.tcl,$(LOGS)/4_checks_shift.log) || \
 	  { grep -h "FAIL\|Error" $(LOGS)/4_checks_shift.log; exit 1; }
 	@grep -h "^check" $(LOGS)/4_checks_shift.log
-check_floorplan: $(BUILD)/place.odb
-	CHECK_DB=$(BUILD)/place.odb $(call pnr,scripts/check_floorplan.tcl,$(LOGS)/4_check_floorplan.log) || \
+# An ECO revision has no placement of its own: its routed database is checked, with the spares that the change took
+# exempt from the tie rule (the stage's state file names them) and fill left out of the utilization.
+ifeq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
+FLOORPLAN_CHECK_DB = $(BUILD)/place.odb
+FLOORPLAN_ECO_STATE =
+else
+FLOORPLAN_CHECK_DB = $(BUILD)/fill.odb
+FLOORPLAN_ECO_STATE = $(BUILD)/eco_state.tcl
+endif
+check_floorplan: $(FLOORPLAN_CHECK_DB)
+	CHECK_DB=$(FLOORPLAN_CHECK_DB) CHECK_ECO_STATE=$(FLOORPLAN_ECO_STATE) \
+	  $(call pnr,scripts/check_floorplan.tcl,$(LOGS)/4_check_floorplan.log) || \
 	  { grep -h "FAIL\|Error" $(LOGS)/4_check_floorplan.log; exit 1; }
 	@grep -h "^floorplan" $(LOGS)/4_check_floorplan.log
 
@@ -255,6 +265,18 @@ test_checks: $(BUILD)/place.odb
 	  $(call pnr,scripts/check_floorplan.tcl,$(LOGS)/5_case_spare_near_macro.log); then \
 	  echo "check_floorplan passed a spare beside a macro"; exit 1; fi
 	@grep -h "spare_cells .*FAIL.*from a macro" $(LOGS)/5_case_spare_near_macro.log
+
+# An ECO revision's floorplan check must fail when the state file leaves out one spare that the change took
+.PHONY: eco-floorplan-selftest
+eco-floorplan-selftest: $(FLOORPLAN_CHECK_DB)
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  out = re.sub(r'(set gate_lines \{)\{gate [^}]*\} ?', r'\1', text, count=1); \
+	  sys.exit('no gate line to drop') if out == text else open(sys.argv[2], 'w').write(out)" \
+	  $(FLOORPLAN_ECO_STATE) $(BUILD)/reports/eco_state_one_spare_less.tcl
+	@if CHECK_DB=$(FLOORPLAN_CHECK_DB) CHECK_ECO_STATE=$(BUILD)/reports/eco_state_one_spare_less.tcl \
+	  $(call pnr,scripts/check_floorplan.tcl,$(LOGS)/5_case_eco_spare_unlisted.log); then \
+	  echo "check_floorplan passed a spare that the change took but the state file leaves out"; exit 1; fi
+	@grep -h "spare_cells .*FAIL.*not tied low" $(LOGS)/5_case_eco_spare_unlisted.log
 
 # The sign-off command's early pass on the placed DEF
 early: $(BUILD)/place.odb
@@ -526,7 +548,8 @@ eco-hold-trial:
 # each check can fail, run once.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_order clock_report targets-selftest
-ECO_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report eco-layers eco-layers-selftest
+ECO_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report eco-layers eco-layers-selftest check_floorplan \
+                 eco-floorplan-selftest
 GRADE_OWN_CHECKS = xprop scan-shift vt_share pin_order pin-order-base pin-order-base-selftest clock_report \
                    check_floorplan
 DERIVATIVE_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report check_floorplan

@@ -8,6 +8,23 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 set block [ord::get_db_block]
 set failures 0
 
+# An ECO revision's routed database (CHECK_ECO_STATE names the ECO stage's state file): the spares that the change
+# took are exempt from the tie rule, and fill cells do not count toward the placed utilization.
+set eco_used {}
+set eco_check [expr {[info exists ::env(CHECK_ECO_STATE)] && $::env(CHECK_ECO_STATE) ne ""}]
+if {$eco_check} {
+    namespace eval eco_state { source $::env(CHECK_ECO_STATE) }
+    foreach line [concat $eco_state::register_lines $eco_state::gate_lines] { dict set eco_used [lindex $line 2] 1 }
+    foreach line [concat $eco_state::isolation_lines $eco_state::hold_lines] {
+        if {[lindex $line 0] eq "direct"} continue
+        if {![regexp {^(isolated|driven|hold) .* buffer (\S+) at } $line -> kind name]} {
+            error "cannot read the ECO state line '$line'"
+        }
+        dict set eco_used $name 1
+    }
+    puts "floorplan ECO revision: [dict size $eco_used] spares taken by the change"
+}
+
 proc verdict {name faults detail} {
     global failures
     if {[llength $faults]} {
@@ -33,6 +50,7 @@ set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {$eco_check && [$master getType] eq "CORE_SPACER"} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
@@ -283,7 +301,8 @@ if {$loose} { lappend faults "$loose scan flops on no chain" }
 verdict scan_chains $faults "$chain_count chains of [join $lengths {, }] flops, domains apart"
 
 # SPARE CELLS
-# Each group holds the plan's count of each type, every input tied low by a tie cell and no output loaded. Spare
+# Each group holds the plan's count of each type, every input tied low by a tie cell and no output loaded (but
+# for the spares that an ECO revision's change took). Spare
 # flops sit on the root net of their clock, behind no clock gate, and close no chain. Group cells keep the plan's
 # room from the macros, less 2 um that legalization may take, and each lane group lies near its sorted store's
 # read-data pins.
@@ -309,7 +328,7 @@ foreach inst [$block getInsts] {
     if {$master ne "$type$spare_flavour"} { lappend faults "$name is a $master" }
     lassign [$inst getLocation] x y
     dict lappend groups $group [list $type [microns $x] [microns $y]]
-    if {$type eq $spare_tie} continue
+    if {$type eq $spare_tie || [dict exists $eco_used $name]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
