@@ -146,6 +146,29 @@ run. Its own checks passed on this layout: reset check on the patched RTL and th
 every chain, SLVT 0%, pin order (236 pins on their edges), clock report, and the layer comparison with its
 self-test (``untouched_nets_rerouted 1`` on the net left off).
 
+Floorplan and spare check of the ECO revisions
+----------------------------------------------
+
+Run 19 left this check out, since the ECO builds have no placement database. Run on their routed databases as
+written, it failed two items by construction: fill cells counted toward the placed utilization (95.6% and 95.7%),
+and the spares that the change took are no longer tied (341 and 229 faults). After 26ac966 the check reads the ECO
+stage's state file, exempts the spares named there from the tie rule and leaves fill out of the utilization. On
+the same layouts:
+
+.. code-block:: text
+
+   make VARIANT=eco check_floorplan                  make VARIANT=pvf2lane_eco check_floorplan
+   floorplan ECO revision: 107 spares taken          floorplan ECO revision: 71 spares taken
+   utilization PASS placed 58.3%                     utilization PASS placed 57.9%
+   macros, keepouts, pins, scan_chains PASS          macros, keepouts, pins, scan_chains PASS
+   spare_cells PASS 22 groups, 15 spread points      spare_cells PASS 16 groups, 10 spread points
+   routing_layers PASS                               routing_layers PASS
+
+Its self-test (``make eco-floorplan-selftest``) drops the first gate line from a copy of the state file, and the
+check then fails on that spare on both levels (``spare_apb_OR2x2_5/A is not tied low`` on the derivative,
+``spare_apb_OR2x2_2/A`` on the block). Both are own checks of the ECO levels from 26ac966 on, which is after the
+release run's commit.
+
 Hold rule
 ---------
 

@@ -14,29 +14,27 @@ The routed base revision of run 11 (`make picture`): lane slices west to east, t
 parent arrays and accumulators on the south edge. The other levels are drawn in
 [pvf_eco_layout.png](doc/images/pvf_eco_layout.png), [pvf900_layout.png](doc/images/pvf900_layout.png),
 [pvf2lane_layout.png](doc/images/pvf2lane_layout.png) and [pvf2lane_eco_layout.png](doc/images/pvf2lane_eco_layout.png)
-(the ECO pictures of run 19 mark the spares that the change took).
+(the ECO pictures mark the spares that the change took: the block's from run 19, the derivative's from run 21).
 
 ## Status
 
-Release 1.3 (commit f8c7d88) is the latest release, signed off in all four levels. `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of f8c7d88 ended **SIGNOFF PASS** for `pvf-base` (29 checks),
-`pvf-eco` (30), `pvf900` (29) and `pvf2lane` (29), every recorded figure equal and every own check passing, exit 0,
-in 95.2 minutes on eight threads (run 17).
+RELEASE_STATUS
 
-Work toward release 1.4 has changed the ECO stage and added the derivative's ECO revision (`make derivative-eco`,
-level `pvf2lane-eco`). Both ECO revisions were made again by the new stage from the unchanged base layouts (run 19):
-no net whose pins did not change is rerouted, and the block's flow setup at SS gives away 0.8 ps where release
-1.3's gave away 21 ps. The base, grade and derivative layouts are those of release 1.3. No five-level release run
-has been made, so release 1.4 is not named. The ECO columns below give run 19's record runs, and what is open is
-listed under the table. `.ci/run` passed on a clean clone of 16175f5 with an empty HOME in 19.7 minutes on four
-threads, with the derivative ECO's bench in and other runs on the machine.
+The derivative's ECO revision (`make derivative-eco`, level `pvf2lane-eco`) is signed off in metal from its spares
+(run 21): the cone script now cuts at nets of the base layout's own netlist and proves each tap with the
+equivalence tool, after run 19's revision had taken a tap that timing repair had inverted. Both ECO revisions give
+away no setup at SS against their base, and reroute no net whose pins did not change. The stage puts spare hold
+buffers in by itself where a change input comes near the hold margin; neither product needs one, and `make
+eco-hold-trial` shows it act at a 60 ps margin. The base, grade and derivative layouts are those of release 1.3,
+and the block's ECO layout is run 19's, byte for byte. `.ci/run` passed on a clean clone of b9b8db5 with an empty
+HOME in 13.6 minutes on four threads, beside the release run.
 
 Each column gives the figures of the run and commit that it names. The release run repeated them.
 
-| Target (specification) | Limit | Base revision (run 11, 2bc5703) | ECO revision (run 19, 0211cb0) | 900 MHz grade (run 14, ecafe11) | Two-lane derivative (run 17, 2785179) | Derivative ECO revision (run 19, 0211cb0) |
+| Target (specification) | Limit | Base revision (run 11, 2bc5703) | ECO revision (run 19, 0211cb0) | 900 MHz grade (run 14, ecafe11) | Two-lane derivative (run 17, 2785179) | Derivative ECO revision (run 21, 2d20226) |
 |---|---|---|---|---|---|---|
 | Clock | 800 MHz (1.25 ns); grade 900 MHz (1.111 ns) | 1.25 ns func, 10 ns shift | the same | 1.111 ns func, 10 ns shift | 1.25 ns func, 10 ns shift | 1.25 ns func, 10 ns shift |
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +80.5 ps func, +817.5 ps shift | +80.5 ps, +817.3 ps | +54.8 ps, +789.4 ps | +80.2 ps, +946.2 ps | +80.2 ps, +918.1 ps |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +80.5 ps func, +817.5 ps shift | +80.5 ps, +817.3 ps | +54.8 ps, +789.4 ps | +80.2 ps, +946.2 ps | +80.2 ps, +926.6 ps |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +14.2 ps at FF | +14.2 ps | +12.9 ps | +13.8 ps | +13.8 ps |
 | Track input, `trk_ready` | 810 ps; grade 722 ps | met | met | met | met | met |
 | Vertex output | 560 ps; grade 500 ps | met | met | met | met | met |
@@ -50,24 +48,23 @@ Each column gives the figures of the run and commit that it names. The release r
 | Outline (die area goal) | 32,400 to 33,200 um2; derivative 22,000 to 23,600 | 226.80 x 144.72 um, 32,822 um2 | the same, frozen | the same, pins copied | 187.92 x 120.96 um, 22,731 um2 | the derivative's, frozen |
 | Layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7, supply to M9 | the same | the same | the same | the same |
 | DRC and LVS | no class of error beyond a stock block's | clean | clean | clean | clean | clean |
-| Clock skew, port skew | port registers within 5% of the period | 24.1 ps, 14.1 ps | 23.9 ps, 14.0 ps | 22.3 ps, 9.6 ps | 13.8 ps, 6.9 ps | 13.5 ps, 6.8 ps |
+| Clock skew, port skew | port registers within 5% of the period | 24.1 ps, 14.1 ps | 23.9 ps, 14.0 ps | 22.3 ps, 9.6 ps | 13.8 ps, 6.9 ps | 13.7 ps, 6.8 ps |
 | Cells | 100,000 at most; derivative 70,000 | 57,210 synthesized, 65,525 routed | 65,525 routed | 58,112, 66,936 | 38,316, 43,917 | 43,917 routed |
-| Spare cells | the specification's plan | 618 in 22 groups | 107 used (102 gates, 5 flops), 438 left | 618 in 22 groups | 468 in 16 groups | 69 used (65 gates, 4 flops), 344 left |
-| ECO | metal only, frozen items unchanged |  | 0 cells added, moved, resized or removed; 218 nets rewired, 0 others |  |  | 0 cells changed; 147 nets rewired, 0 others |
-| Bench, coverage, mutants | all runs, 90% lines and branches | 12 runs, 100%, 99.5%, 28/30 and 16/20 | the same | 12 runs at 1.111 ns, 28/30 and 15/20 (16/20 in run 18) | 12 runs at two lanes, 100%, 99.5%, 28/30 and 16/20 | 12 runs at two lanes; gate-level saturation run fails; 28/30 and 16/20 |
-| Equivalence | netlists equal to the RTL | pass | pass | pass (154 compare points of the rtl check rest on random cycles) | pass (105 points on random cycles) | fail (pending) |
+| Spare cells | the specification's plan | 618 in 22 groups | 107 used (102 gates, 5 flops), 438 left | 618 in 22 groups | 468 in 16 groups | 71 used (67 gates, 4 flops), 342 left |
+| ECO | metal only, frozen items unchanged |  | 0 cells added, moved, resized or removed; 218 nets rewired, 0 others |  |  | 0 cells changed; 151 nets rewired, 0 others |
+| Bench, coverage, mutants | all runs, 90% lines and branches | 12 runs, 100%, 99.5%, 28/30 and 16/20 | the same | 12 runs at 1.111 ns, 28/30 and 15/20 (16/20 in run 18) | 12 runs at two lanes, 100%, 99.5%, 28/30 and 16/20 | 12 runs at two lanes, gate level too, 100%, 99.5%, 28/30 and 16/20 |
+| Equivalence | netlists equal to the RTL | pass | pass | pass (154 compare points of the rtl check rest on random cycles) | pass (105 points on random cycles) | pass (105 points on random cycles) |
 
 Power and drop rest on the macros' abstract, typical-only views, with the specification's 2.0 and 1.0 mW a macro
 added by the sign-off command to their Liberty power, and are estimates.
 
 Open, and listed in the specification's known gaps, the run records and `signoff/pending`:
 
-- The derivative's ECO revision is wrong in logic: its routed netlist fails the gate-level saturation run, and
-  both equivalence checks find its four spare flops without a partner. The cause is not found (run 19).
-- Both ECO revisions share only V7, M8, V8 and M9 with their base, because the nets that the change reroutes include
-  read-data nets of the sorted stores on M6 and M7, which the router rebuilds in whole (run 19).
-- The ECO stage has no hold rule of its own, does not bound spare borrowing across groups, and reroutes nets that
-  only lose pins instead of trimming them (specification, design review E8 and E10).
+- Both ECO revisions share only V7, M8, V8 and M9 with their base (aim: V5 and above), because the nets that the
+  change reroutes include read-data nets of the sorted stores on M6 and M7, which the router rebuilds in whole
+  (runs 19 and 21; three attempts listed in run 21).
+- The ECO stage does not bound spare borrowing across groups, reroutes nets that only lose pins instead of trimming
+  them (design review E8), and finds changed endpoints by random patterns alone.
 - Six mutants of each level's draw survive, each argued to change no port output; the derivative's were also run
   alone on the mutated netlist (run 20).
 - The bench's random runs play other events at each period (run 18).
