@@ -28,22 +28,42 @@ buildable from its commit.
      - f8c7d88
      - release 1.2's three levels as they were; the two-lane derivative (``make derivative``)
      - SIGNOFF PASS pvf-base (29), pvf-eco (30), pvf900 (29) and pvf2lane (29)
+   * - 1.4
+     - 001bb8d
+     - release 1.3's base, grade and derivative as they were; the block's ECO revision made again by the new stage
+       (metal only, no setup given away); the derivative's ECO revision (``make derivative-eco``)
+     - SIGNOFF PASS pvf-base (29), pvf-eco (30), pvf900 (29), pvf2lane (29) and pvf2lane-eco (30)
 
-After release 1.3
+After release 1.4
 -----------------
 
-Release 1.4 is planned as the five levels with the derivative's ECO revision, both ECO revisions made by the
-improved stage. It is not named yet, because no clean five-level release run has been made and the derivative's
-ECO revision fails its two equivalence checks (``signoff/pending``, run 19).
+Commits after 001bb8d change CI's branches (b9b8db5: the block's function and mutant run moves to the derivative's
+branch; ``.ci/run`` on a clean clone of b9b8db5 took 13.6 minutes on four threads), the order of two comments in
+the cone script (86cf023; both ECO DEFs rebuilt equal), the floorplan and spare check, which now also runs on the
+ECO revisions' routed databases with a self-test (26ac966, run 21), and records and documents.
 
-- Done since 1.3: the ECO stage's new tap rule, isolation and drive buffers and held route, with its plan and
-  review (specification, *Fewer masks and the derivative's change*; design review E1 to E13); the derivative's
-  ECO level ``pvf2lane-eco`` and its bench at two lanes; the derivative's six survivors run alone on the mutated
-  netlist and the track input's slack traced (run 20); the floorplan check reads the site width and wide-metal
-  spacing from the database; the take-back names each restored cell; CI's branches no longer warn.
-- Open: the derivative's ECO equivalence; masks above M5 are not shared, because the rerouted read-data nets use
-  M6 and M7; the hold rule; spare borrowing across groups is not bounded; nets that only lose pins are rerouted
-  instead of trimmed.
+Release 1.4
+-----------
+
+The clean run of 001bb8d built the five levels in 116.5 minutes on eight threads, and every recorded figure came out
+equal to ``runs/signoff.csv`` (run 22). The base, grade and derivative final DEFs are byte for byte release 1.3's,
+the block's ECO revision is the one of run 19 (``d9bb3b21``) and the derivative's the one of run 21 (``60dcb9aa``).
+``.ci/run`` passed on a fresh clone of 001bb8d with an empty HOME in 20.2 minutes on four threads, beside the
+release run; after b9b8db5 balanced its two branches, 13.6 minutes.
+
+- Closed: the derivative's ECO revision ``pvf2lane-eco`` (``make derivative-eco``), signed off in metal from its
+  spares with the block's patch at two lanes (run 21); the ECO stage's tap rule, isolation and drive buffers and
+  held route, with their plan and review (specification, *Fewer masks and the derivative's change*; design review
+  E1 to E15); the cut from the base layout's own netlist with each tap proved by the equivalence tool, which found
+  and mended run 19's inverted tap; the hold rule with its trial (``make eco-hold-trial``); both ECO revisions
+  give away no setup at SS against their base and reroute no net whose pins did not change; the derivative's six
+  survivors run alone on the mutated netlist and the track input's slack traced (run 20); the floorplan check
+  reads the site width and wide-metal spacing from the database; the take-back names each restored cell; CI's
+  branches no longer warn.
+- Open: masks above M5 are not shared on either ECO revision (V7, M8, V8 and M9 only), because the rerouted
+  read-data nets use M6 and M7 and the router rebuilds a net that gains a pin in whole (three attempts, run 21);
+  spare borrowing across groups is not bounded; nets that only lose pins are rerouted instead of trimmed; the
+  cone script finds changed endpoints by random patterns alone; the grade has no ECO revision.
 
 Release 1.3
 -----------

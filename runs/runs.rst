@@ -383,3 +383,15 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 6,898.6
      - 43,917
      - 21-eco-cut-proof-and-hold-rule
+   * - release run 1.4, five levels, clean clone, 8 threads, 116.5 min; CI on clean clones
+     - 001bb8d
+     - SIGNOFF PASS on all five levels, record equal, every own check passing, exit 0; CI passed (13.6 min at
+       b9b8db5)
+     - +80.5 (base)
+     - 0
+     - +14.2 (base)
+     - 0
+     - 0
+     - 10,181.7 (base)
+     - 65,525 (base)
+     - 22-release-1.4

@@ -18,7 +18,11 @@ parent arrays and accumulators on the south edge. The other levels are drawn in
 
 ## Status
 
-RELEASE_STATUS
+Release 1.4 (commit 001bb8d) is the latest release, signed off in all five levels. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of 001bb8d ended **SIGNOFF PASS** for `pvf-base` (29 checks),
+`pvf-eco` (30), `pvf900` (29), `pvf2lane` (29) and `pvf2lane-eco` (30), every recorded figure equal and every own
+check passing, exit 0, in 116.5 minutes on eight threads (run 22). Later commits balance CI's branches, add the
+floorplan and spare check of the ECO revisions (run 21) and change records and documents.
 
 The derivative's ECO revision (`make derivative-eco`, level `pvf2lane-eco`) is signed off in metal from its spares
 (run 21): the cone script now cuts at nets of the base layout's own netlist and proves each tap with the
@@ -83,6 +87,7 @@ The release history, with each release's closed and open points, is in [doc/rele
 | `make bench`, `make bench-quick`, `make bench-long` | the testbench as the sign-off runs it, on the team's simulator, and the long status runs |
 | `make xprop`, `make scan-shift`, `make equiv` | the four-state reset check, the scan shift check, equivalence |
 | `make vt_share`, `make pin_order`, `make clock_report`, `make path_groups` | SLVT share, pin order file, clock tree, worst paths by group |
+| `make VARIANT=eco eco-layers`, `make VARIANT=eco eco-hold-trial` | an ECO revision's wiring against its base, layer by layer, and the ECO stage's hold rule at a raised margin |
 | `make picture`, `make eco-picture`, `make grade-picture`, `make derivative-picture`, `make derivative-eco-picture` | the layout pictures in `doc/images` |
 
 A level other than the base is chosen with `VARIANT=eco`, `pvf900`, `pvf2lane` or `pvf2lane_eco`. `build/` is best made a link to
