@@ -56,7 +56,9 @@ with the command pointed at a missing file, it ended ``no answer for cut pair _0
 Layouts
 -------
 
-``make eco`` and ``make derivative-eco`` at 2d20226 (THREADS=4). The block's final DEF is byte for byte the signed-off
+``make eco`` and ``make derivative-eco`` at 1488c48 (cut from the layout's netlist, proved by Yosys's ``sat``), again
+at 2d20226 (proved by the equivalence tool, hold rule in) and at 86cf023, each with THREADS=4, gave the same DEFs;
+the sign-off below read the first build. The block's final DEF is byte for byte the signed-off
 one of run 19 (``d9bb3b21``): its first proved tap of each input is the one that it took before. The derivative's is
 new (``60dcb9aa``). The base layouts are unchanged: ``ae0e909a`` and ``b2982f70`` by sum after these builds.
 
