@@ -200,7 +200,7 @@ doc/images/pvf_placed.png: $(BUILD)/place.def scripts/layout_picture.tcl scripts
 .PHONY: derivative-eco-picture
 eco-picture: doc/images/pvf_eco_layout.png
 derivative-eco-picture: doc/images/pvf2lane_eco_layout.png
-eco_spares = $(shell awk '/^(gate|register) /{print $$3} /^(isolated|driven) /{print $$8}' $(1)/reports/eco_summary.txt)
+eco_spares = $(shell awk '/^taken /{print $$2}' $(1)/reports/eco_summary.txt)
 unexport eco_spares
 doc/images/pvf_eco_layout.png: build/eco/final/$(DESIGN_TOP).def build/eco/reports/eco_summary.txt \
                                scripts/layout_picture.tcl scripts/picture_scale.py
@@ -270,8 +270,8 @@ test_checks: $(BUILD)/place.odb
 .PHONY: eco-floorplan-selftest
 eco-floorplan-selftest: $(FLOORPLAN_CHECK_DB)
 	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
-	  out = re.sub(r'(set gate_lines \{)\{gate [^}]*\} ?', r'\1', text, count=1); \
-	  sys.exit('no gate line to drop') if out == text else open(sys.argv[2], 'w').write(out)" \
+	  out = re.sub(r'^(set taken \{)\S+ ?', r'\1', text, count=1, flags=re.M); \
+	  sys.exit('no taken spare to drop') if out == text else open(sys.argv[2], 'w').write(out)" \
 	  $(FLOORPLAN_ECO_STATE) $(BUILD)/reports/eco_state_one_spare_less.tcl
 	@if CHECK_DB=$(FLOORPLAN_CHECK_DB) CHECK_ECO_STATE=$(BUILD)/reports/eco_state_one_spare_less.tcl \
 	  $(call pnr,scripts/check_floorplan.tcl,$(LOGS)/5_case_eco_spare_unlisted.log); then \

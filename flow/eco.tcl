@@ -474,6 +474,8 @@ foreach name {timing_before cells_before free_before renamed register_lines gate
     puts $stream [list set $name [set $name]]
 }
 puts $stream [list set spares_used [llength $used]]
+# Every spare that the change took (gates, buffers and flops), for the summary, the picture and the floorplan check
+puts $stream [list set taken [lsort [concat [lmap spare $used { $spare getName }] [dict values $renamed]]]]
 puts $stream [list set rerouted_top_layer [lindex $layer_order $rerouted_top]]
 puts $stream [list set free_after [free_by_group $free]]
 close $stream

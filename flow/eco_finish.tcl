@@ -88,6 +88,7 @@ foreach line $tap_lines {
     if {[llength $pin]} { puts $summary [format "tap_after %s/%s slack_ps %.1f" [plain [lindex $line 2]] [lindex $line 3] [get_property $pin slack_max]] }
 }
 foreach name $displaced { puts $summary "open [plain $name]" }
+foreach name $taken { puts $summary "taken $name" }
 foreach name [concat $added $moved $resized] { puts $summary "changed [plain $name]" }
 foreach line $removed { puts $summary "removed $line" }
 close $summary

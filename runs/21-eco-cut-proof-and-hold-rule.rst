@@ -171,6 +171,13 @@ check then fails on that spare on both levels (``spare_apb_OR2x2_5/A is not tied
 ``spare_apb_OR2x2_2/A`` on the block). Both are own checks of the ECO levels from 26ac966 on, which is after the
 release run's commit.
 
+In review, the list of spares that the change took was found derived three times from the stage's text lines: by
+the picture rule (which left out hold buffers), by this check, and in the summary. Since the mend after ae42570
+the stage writes the list once (``taken`` in its state file and ``taken`` lines in its summary), and the picture
+and the check read it. Both ECO DEFs rebuilt equal (``d9bb3b21``, ``60dcb9aa``), the pictures came out byte for
+byte the same (107 and 71 cells marked), the check passes on both levels, and its self-test, which now drops the
+first name of that list, fails on ``spare_apb_AND2x2_5`` on both.
+
 Hold rule
 ---------
 

@@ -14,14 +14,8 @@ set eco_used {}
 set eco_check [expr {[info exists ::env(CHECK_ECO_STATE)] && $::env(CHECK_ECO_STATE) ne ""}]
 if {$eco_check} {
     namespace eval eco_state { source $::env(CHECK_ECO_STATE) }
-    foreach line [concat $eco_state::register_lines $eco_state::gate_lines] { dict set eco_used [lindex $line 2] 1 }
-    foreach line [concat $eco_state::isolation_lines $eco_state::hold_lines] {
-        if {[lindex $line 0] eq "direct"} continue
-        if {![regexp {^(isolated|driven|hold) .* buffer (\S+) at } $line -> kind name]} {
-            error "cannot read the ECO state line '$line'"
-        }
-        dict set eco_used $name 1
-    }
+    if {![info exists eco_state::taken] || ![llength $eco_state::taken]} { error "no spares taken in $::env(CHECK_ECO_STATE)" }
+    foreach name $eco_state::taken { dict set eco_used $name 1 }
     puts "floorplan ECO revision: [dict size $eco_used] spares taken by the change"
 }
 
