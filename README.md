@@ -30,8 +30,8 @@ equivalence tool, after run 19's revision had taken a tap that timing repair had
 away no setup at SS against their base, and reroute no net whose pins did not change. The stage puts spare hold
 buffers in by itself where a change input comes near the hold margin; neither product needs one, and `make
 eco-hold-trial` shows it act at a 60 ps margin. The base, grade and derivative layouts are those of release 1.3,
-and the block's ECO layout is run 19's, byte for byte. `.ci/run` passed on a clean clone of cc019f4 with an empty
-HOME in 12.4 minutes on four threads.
+and the block's ECO layout is run 19's, byte for byte. `.ci/run` passed on a clean clone of be3b754 with an empty
+HOME in 12.6 minutes on four threads.
 
 Each column gives the figures of the run and commit that it names. The release run repeated them.
 
