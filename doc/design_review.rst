@@ -531,7 +531,7 @@ ECO revisions on fewer masks
 The plan for release 1.4 (specification, "Fewer masks and the derivative's change") was read by one reviewer with
 only the requirements, the derivative's locked limits, the plan and the run records it cites. The reviewer worked
 the cases below. The stage's held route was drafted while this review ran, and was changed after it where the
-fix column says so.
+fix column says so. Its rows are numbered M1 to M15, apart from the late change's E1 to E7.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +543,7 @@ fix column says so.
      - Fix
      - Test or run
      - Result
-   * - E1
+   * - M1
      - serious
      - A net that gains a pin is rerouted whole on M2 to M5, which can slow its old sinks, and on the block
        ``fit_start`` and three read-data nets lose their M6 and M7 wiring, so no mask is won back.
@@ -551,57 +551,57 @@ fix column says so.
        long nets keep low resistance at no further mask. The old sinks' delay is measured, not estimated.
      - The flow's slack at SS before and after the change, and sign-off setup.
      - Run 19: the block loses 0.6 ps and the derivative 0.0 ps at SS in the flow.
-   * - E2
+   * - M2
      - serious
      - The isolation buffer's own wire is not counted, so a buffer 25 um away can cost more than the direct tap.
      - The stage takes the buffer only when it stands nearer the driver than the farthest new load.
      - The stage's ``isolated`` and ``direct`` lines.
      - Run 19: four block taps isolated, buffers 14 to 30 um from their drivers against loads 27 to 70 um away.
-   * - E3
+   * - M3
      - moderate
      - The 2 ps a micron rests on two taps of one inverter.
      - The summary gives each tap's slack after the change beside its slack before.
      - ``tap`` and ``tap_after`` lines of the stage summary.
      - Run 19.
-   * - E4
+   * - M4
      - moderate
      - The 10 ps budget is not checked anywhere, and the flow's worst slack is 12 to 18 ps below sign-off's.
      - A goal ``eco_setup_slack_ns`` in each ECO configuration (0.0705 and 0.0702 ns), and the stage stops when
        SS setup falls more than 10 ps below the base on the same extraction.
      - goals of the sign-off command.
      - Run 19.
-   * - E5
+   * - M5
      - moderate
      - The held layers follow the result, and the count leaves out nets that only lose pins.
      - The stage reports the highest base layer of every net it reroutes, gained or lost, and the layer comparison
        fails on any net rewired whose pins did not change.
      - ``rerouted_base_top_layer`` in the summary, ``untouched_nets_rerouted`` of ``make eco-layers``.
      - Run 19: M7 on both products, untouched nets 0.
-   * - E6
+   * - M6
      - moderate
      - A port's own net could be tapped, which changes the port's load.
      - None needed. The stage resolves a port to the net behind its input buffer for every choice.
      - The summary's ``tap`` lines.
      - Run 19: every port tap lands behind its input buffer.
-   * - E7
+   * - M7
      - moderate
      - The cut is made on the synthesized netlist, whose gates repair may have removed.
      - The cone script reads the base final DEF and offers only drivers that stand in it.
      - A derivative stage run, whose first attempt stopped on ``_43167_``.
      - Run 19: 56 cone gates and 12 cut nets at two lanes, against 54 and 14 in the plan's trial.
-   * - E8
+   * - M8
      - moderate
      - Nothing checks spare use by group or bounds how far a gate borrows from another group.
      - Not mended. The run record gives the use by group.
      - Run record.
      - Open.
-   * - E9
+   * - M9
      - minor
      - Figures disagree (93 to 65 mapped gates is 28 fewer, run 12's lanes took 15, 25 and 23 gates).
      - Corrected in the plan.
      - None.
      - Corrected.
-   * - E10
+   * - M10
      - moderate
      - The hold rule takes a far ``HB1xp67`` before a near ``BUFx2``, checks only the change's endpoints, and its
        40 ps failing case never reaches the stop.
@@ -612,20 +612,20 @@ fix column says so.
      - ``make eco-hold-trial`` on both products; the same at 300 ps.
      - Run 21: 5 buffers on the derivative (change endpoints' hold at FF from 47.7 to 71.3 ps) and 7 on the block
        (37.4 to 63.6 ps), each trial passing its routed hold check; the 300 ps case stops.
-   * - E11
+   * - M11
      - minor
      - The crossing entry names ``_0`` flops, which holds only if the stage takes the lowest free flop.
      - None needed. The stage takes the group's free flop of the lowest name.
      - crossings of the sign-off command.
      - Run 19.
-   * - E12
+   * - M12
      - moderate
      - A copy of the block's ECO configuration would judge the derivative on the block's die and lane count.
      - ``signoff/pvf2lane_eco.toml`` includes the derivative's limits, starts at its final DEF and reads a design
        file at two lanes.
      - ``signoff validate`` and the sign-off run.
      - Run 19.
-   * - E13
+   * - M13
      - serious
      - Found in run 19, not by the review. Drivers that agree on the cone script's random patterns need not be
        equal. Taking the one of most slack picked an ``AO21`` on the derivative that is another function than the
@@ -633,8 +633,8 @@ fix column says so.
      - The stage takes the first listed driver that stands in the layout, and slack is won by isolation alone.
      - equiv and rtl of the sign-off command on both products.
      - Run 19: the block's equiv passes. The derivative's fails with either driver, for a cause not yet found.
-       Run 21 found it (E14).
-   * - E14
+       Run 21 found it (M14).
+   * - M14
      - serious
      - Found in run 21. The cut named gates of the base's synthesized netlist, but repair had rewired the layout:
        ``_39496_`` drives the complement there of what it drives in the synthesized netlist, so the derivative's
@@ -644,7 +644,7 @@ fix column says so.
      - The cone script's proof report (pairs proved and refuted), equiv, rtl and gatesim of the sign-off command.
      - Run 21: 18 pairs proved and 2 refuted on the derivative, 20 and 3 on the block; the derivative's sign-off
        passes; the block's DEF is unchanged.
-   * - E15
+   * - M15
      - minor
      - Found in run 21. The plan put hold buffers in after the route, which needs a second held route, and the
        placement estimate of hold is off by up to 3.5 ps (block: 40.9 estimated, 37.4 routed).

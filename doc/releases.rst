@@ -54,7 +54,7 @@ release run; after b9b8db5 balanced its two branches, 13.6 minutes.
 - Closed: the derivative's ECO revision ``pvf2lane-eco`` (``make derivative-eco``), signed off in metal from its
   spares with the block's patch at two lanes (run 21); the ECO stage's tap rule, isolation and drive buffers and
   held route, with their plan and review (specification, *Fewer masks and the derivative's change*; design review
-  E1 to E15); the cut from the base layout's own netlist with each tap proved by the equivalence tool, which found
+  M1 to M15); the cut from the base layout's own netlist with each tap proved by the equivalence tool, which found
   and mended run 19's inverted tap; the hold rule with its trial (``make eco-hold-trial``); both ECO revisions
   give away no setup at SS against their base and reroute no net whose pins did not change; the derivative's six
   survivors run alone on the mutated netlist and the track input's slack traced (run 20); the floorplan check

@@ -221,6 +221,6 @@ Not done here
   highest rerouted layer (runs 19 and 21). A stage that keeps a tapped net's wiring and routes only the new branch,
   to a pin shape laid on that wiring, was not tried.
 - The nets that only lose pins are still rerouted instead of trimmed, and spare borrowing across groups is not
-  bounded (design review E8).
+  bounded (design review M8).
 - The stage's 10 ps setup stop has still not been seen to fail.
 - Only the spares that the change took are marked in the pictures; its nets are not.

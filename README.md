@@ -68,7 +68,7 @@ Open, and listed in the specification's known gaps, the run records and `signoff
   change reroutes include read-data nets of the sorted stores on M6 and M7, which the router rebuilds in whole
   (runs 19 and 21; three attempts listed in run 21).
 - The ECO stage does not bound spare borrowing across groups, reroutes nets that only lose pins instead of trimming
-  them (design review E8), and finds changed endpoints by random patterns alone.
+  them (design review M8), and finds changed endpoints by random patterns alone.
 - Six mutants of each level's draw survive, each argued to change no port output; the derivative's were also run
   alone on the mutated netlist (run 20).
 - The bench's random runs play other events at each period (run 18).
