@@ -13,6 +13,19 @@ endif
 include flow/settings.mk
 include tools/tools.mk
 
+# The cell kit's folder comes from FLOW_HOME in the environment (README, "What the build needs"). Without it make
+# stops here, before any stage reads a file under a path that starts at the root. Goals that only run the bench or
+# copy sources need no kit.
+KIT_FREE_GOALS = bench bench-quick bench-long eco-src versions clean
+ifneq ($(filter-out $(KIT_FREE_GOALS),$(or $(MAKECMDGOALS),all)),)
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: set it to the flow folder whose platforms/asap7 holds the ASAP7 cells' Liberty, LEF and GDS)
+endif
+ifeq ($(wildcard $(PLATFORM_DIR)/lef/*.lef),)
+$(error no ASAP7 LEF files under $(PLATFORM_DIR): FLOW_HOME ($(FLOW_HOME)) must name the flow folder that holds platforms/asap7)
+endif
+endif
+
 BUILD = build/$(VARIANT)
 BASE_BUILD = $(if $(filter pvf2lane_eco,$(VARIANT)),build/pvf2lane,build/base)
 

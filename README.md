@@ -93,6 +93,15 @@ The release history, with each release's closed and open points, is in [doc/rele
 A level other than the base is chosen with `VARIANT=eco`, `pvf900`, `pvf2lane` or `pvf2lane_eco`. `build/` is best made a link to
 a cache folder, and every stage is redone when the content of its inputs changes.
 
+### What the build needs
+
+- `FLOW_HOME` in the environment: the flow folder whose `platforms/asap7` holds the ASAP7 cells' Liberty, LEF, GDS,
+  KLayout technology and Verilog models. `flow/settings.mk` takes the kit from `$FLOW_HOME/platforms/asap7`
+  (`PLATFORM_DIR`), and make stops with a plain message when `FLOW_HOME` is unset or names no such folder; only the
+  bench and source goals (`bench`, `bench-quick`, `bench-long`, `eco-src`, `versions`, `clean`) run without it.
+- `THREADS` (default 8): the thread count of every layout stage and sign-off run, pinned so that runs repeat.
+- The tools below on `PATH`.
+
 The project needs the sign-off command `signoff`, which judges each level from its configuration in `signoff/`
 (`pvf.toml`, `pvf_eco.toml`, `pvf900.toml`, `pvf2lane.toml`, `pvf2lane_eco.toml`). The team's synthesis, layout, simulation and
 equivalence tools are named only in `tools/`, whose `README.rst` gives their versions and which tool runs each
