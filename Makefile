@@ -279,7 +279,8 @@ test_checks: $(BUILD)/place.odb
 	  echo "check_floorplan passed a spare beside a macro"; exit 1; fi
 	@grep -h "spare_cells .*FAIL.*from a macro" $(LOGS)/5_case_spare_near_macro.log
 
-# An ECO revision's floorplan check must fail when the state file leaves out one spare that the change took
+# An ECO revision's floorplan check must fail when the state file leaves out one spare that the change took, and
+# when a spare that it took lies beyond the spare plan's group spacing from the pins it connects
 .PHONY: eco-floorplan-selftest
 eco-floorplan-selftest: $(FLOORPLAN_CHECK_DB)
 	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
@@ -290,6 +291,10 @@ eco-floorplan-selftest: $(FLOORPLAN_CHECK_DB)
 	  $(call pnr,scripts/check_floorplan.tcl,$(LOGS)/5_case_eco_spare_unlisted.log); then \
 	  echo "check_floorplan passed a spare that the change took but the state file leaves out"; exit 1; fi
 	@grep -h "spare_cells .*FAIL.*not tied low" $(LOGS)/5_case_eco_spare_unlisted.log
+	@if CHECK_DB=$(FLOORPLAN_CHECK_DB) CHECK_ECO_STATE=$(FLOORPLAN_ECO_STATE) CHECK_CASE=tests/cases/floorplan_eco_spare_far.tcl \
+	  $(call pnr,scripts/check_floorplan.tcl,$(LOGS)/5_case_eco_spare_far.log); then \
+	  echo "check_floorplan passed a spare that the change took from beyond the group spacing"; exit 1; fi
+	@grep -h "spare_reach .*FAIL.*beyond the group spacing" $(LOGS)/5_case_eco_spare_far.log
 
 # The sign-off command's early pass on the placed DEF
 early: $(BUILD)/place.odb

@@ -1,4 +1,4 @@
-set load_db $::env(ECO_BASE_BUILD)/fill.odb
+set load_db $::env(ECO_BASE_DB)
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
@@ -72,9 +72,19 @@ proc nearest_spare {master x y} {
     }
     return $best
 }
+# A change gate takes the nearest free spare of its type to its place, within the plan's group spacing.
+set spare_reach [spare_group_spacing $block]
+set farthest_spare 0.0
 proc take_spare {master x y} {
     set best [nearest_spare $master $x $y]
     if {$best eq ""} { error "no free spare $master left" }
+    lassign [location $best] spare_x spare_y
+    set distance [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / 1000.0}]
+    if {$distance > $::spare_reach} {
+        error [format "the nearest free %s lies %.1f um from its gate's place, beyond the spare plan's group spacing of %.1f um" \
+                   $master $distance $::spare_reach]
+    }
+    set ::farthest_spare [expr {max($::farthest_spare, $distance)}]
     return [claim $master $best]
 }
 proc claim {master inst} {
@@ -138,21 +148,7 @@ proc port_net {block name} {
 # TAPS
 # A cut net may come from any driver of the base layout that the cone script proved equal to it, in that script's
 # order, and the first one standing is taken. Drivers missing from the database are skipped.
-set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set change_top [lsearch $layer_order $::env(ECO_TOP_LAYER)]
-proc top_layer {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return -1 }
-    set top -1
-    set shape [odb::dbShape]
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} continue
-        set top [expr {max($top, [lsearch $::layer_order [[$shape getTechLayer] getName]])}]
-    }
-    return $top
-}
 proc driver_pin {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [get_pins "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] }
@@ -411,8 +407,9 @@ foreach spare [lsort [lmap spare $used { $spare getName }]] {
 
 # HOLD AT THE CHANGE'S ENDPOINTS
 # Each register input of the change is timed at FF with every net estimated from placement. One under HOLD_MARGIN
-# and a guard of ECO_HOLD_GUARD takes the nearest free spare hold buffer (HB1xp67, else BUFx2) ahead of it and is
-# timed again, up to four buffers; still short after that, the stage stops. flow/eco_finish.tcl checks HOLD_MARGIN
+# and a guard of ECO_HOLD_GUARD takes the nearest free spare hold buffer (HB1xp67, else BUFx2, within the spare
+# plan's group spacing) ahead of it and is timed again, up to four buffers; still short after that, or with no
+# buffer within that spacing, the stage stops. flow/eco_finish.tcl checks HOLD_MARGIN
 # again on the routed result. The guard covers the estimate's error: the block's worst input was estimated at
 # 40.9 ps and routed at 37.4 (run 21).
 set hold_lines {}
@@ -437,9 +434,13 @@ foreach endpoint $eco_endpoints {
         set buffer ""
         foreach master {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
             set buffer [nearest_spare $master $x $y]
-            if {$buffer ne ""} break
+            if {$buffer ne "" && [reach $inst [list [$buffer findITerm A]]] <= $spare_reach} break
+            set buffer ""
         }
-        if {$buffer eq ""} { error "no free spare buffer for the hold of $pin_name ($slack ps)" }
+        if {$buffer eq ""} {
+            error [format "no free spare buffer within the group spacing of %.1f um for the hold of %s (%s ps)" \
+                       $spare_reach $pin_name $slack]
+        }
         hang_on_buffer $block [[$inst findITerm $pin] getNet] [list [$inst findITerm $pin]] $buffer eco_net_hold
         lappend hold_lines [format "hold %s slack_ps %.1f buffer %s at %.1f um" $pin_name $slack [$buffer getName] \
                                 [reach $inst [list [$buffer findITerm A]]]]
@@ -474,6 +475,7 @@ foreach name {timing_before cells_before free_before renamed register_lines gate
     puts $stream [list set $name [set $name]]
 }
 puts $stream [list set spares_used [llength $used]]
+puts $stream [list set spare_reach_line [format "spare_reach group_spacing_um %.1f farthest_gate_um %.1f" $spare_reach $farthest_spare]]
 # Every spare that the change took (gates, buffers and flops), for the summary, the picture and the floorplan check
 puts $stream [list set taken [lsort [concat [lmap spare $used { $spare getName }] [dict values $renamed]]]]
 puts $stream [list set rerouted_top_layer [lindex $layer_order $rerouted_top]]

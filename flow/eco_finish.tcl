@@ -78,6 +78,7 @@ foreach line [concat $timing_before $timing_after] { puts $summary $line }
 puts $summary [format "change_endpoints %d setup_wns_ps %.1f hold_wns_ps %.1f" [dict size $endpoint_slack] $worst_setup $worst_hold]
 puts $summary "antenna_violations $antennas"
 puts $summary "rerouted_base_top_layer $rerouted_top_layer"
+puts $summary $spare_reach_line
 dict for {group count} $free_before {
     set left [expr {[dict exists $free_after $group] ? [dict get $free_after $group] : 0}]
     puts $summary "spares $group used [expr {$count - $left}] left $left"

@@ -414,6 +414,47 @@ foreach lane [lsort -integer [dict keys $lanes]] {
 }
 verdict spare_cells $faults [format "%d groups, %d spread points, nearest to a macro %.1f um" [dict size $groups] $spread $closest]
 
+# SPARE REACH OF AN ECO REVISION
+# Each spare that the change took lies within the spare plan's group spacing (flow/eco_procs.tcl) of the mean place
+# of the cells whose pins it shares a net with, tie cells and the clock and scan pins left out. A spare borrowed
+# from farther away than the next group fails.
+if {$eco_check} {
+    source flow/eco_procs.tcl
+    set faults {}
+    set spacing [spare_group_spacing $block]
+    set per_micron [$block getDbUnitsPerMicron]
+    proc centre {inst per_micron} {
+        set box [$inst getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $per_micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $per_micron}]]
+    }
+    set farthest 0.0
+    foreach name [dict keys $eco_used] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { lappend faults "no spare $name in the layout"; continue }
+        lassign [centre $inst $per_micron] x y
+        set points {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] in {SI SE CLK}} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst || [string match spare_*_tie_* [$other_inst getName]]} continue
+                lappend points [centre $other_inst $per_micron]
+            }
+        }
+        if {![llength $points]} { lappend faults "$name connects no other cell"; continue }
+        set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $spacing} {
+            lappend faults [format "%s %.1f um from the pins it connects, beyond the group spacing of %.1f um" $name $distance $spacing]
+        }
+    }
+    verdict spare_reach $faults [format "%d spares taken, farthest %.1f um from the pins it connects, group spacing %.1f um" \
+                                     [dict size $eco_used] $farthest $spacing]
+}
+
 # ROUTING LAYERS
 # Signals on M1 to M7; M8 and M9 carry supply only.
 set tech [ord::get_db_tech]
