@@ -2,13 +2,17 @@ VARIANT ?= base
 # A speed grade's or a derivative's own settings stand over the 800 MHz block's.
 GRADES = pvf900
 DERIVATIVES = pvf2lane
-# The derivative's ECO revision (pvf2lane_eco) takes the derivative's settings.
-ECO_VARIANTS = eco pvf2lane_eco
+# The derivative's ECO revision (pvf2lane_eco) takes the derivative's settings, and the grade's (pvf900_eco) the
+# grade's.
+ECO_VARIANTS = eco pvf2lane_eco pvf900_eco
 ifneq ($(filter $(VARIANT),$(GRADES) $(DERIVATIVES)),)
 include flow/$(VARIANT).mk
 endif
 ifeq ($(VARIANT),pvf2lane_eco)
 include flow/pvf2lane.mk
+endif
+ifeq ($(VARIANT),pvf900_eco)
+include flow/pvf900.mk
 endif
 include flow/settings.mk
 include tools/tools.mk
@@ -27,7 +31,7 @@ endif
 endif
 
 BUILD = build/$(VARIANT)
-BASE_BUILD = $(if $(filter pvf2lane_eco,$(VARIANT)),build/pvf2lane,build/base)
+BASE_BUILD = $(or $(if $(filter pvf2lane_eco,$(VARIANT)),build/pvf2lane),$(if $(filter pvf900_eco,$(VARIANT)),build/pvf900),build/base)
 
 # The ECO revision is synthesized from a patched copy of the sources, which eco-src writes.
 ECO_SRC = build/eco/src
@@ -221,6 +225,9 @@ doc/images/pvf_eco_layout.png: build/eco/final/$(DESIGN_TOP).def build/eco/repor
 doc/images/pvf2lane_eco_layout.png: build/pvf2lane_eco/final/$(DESIGN_TOP).def build/pvf2lane_eco/reports/eco_summary.txt \
                                     scripts/layout_picture.tcl scripts/picture_scale.py
 	$(call draw_picture,$<,build/pvf2lane_eco,$(call eco_spares,build/pvf2lane_eco))
+doc/images/pvf900_eco_layout.png: build/pvf900_eco/final/$(DESIGN_TOP).def build/pvf900_eco/reports/eco_summary.txt \
+                                  scripts/layout_picture.tcl scripts/picture_scale.py
+	$(call draw_picture,$<,build/pvf900_eco,$(call eco_spares,build/pvf900_eco))
 
 # POWER SOURCES: feed points of the bumps on the M9 straps, for the sign-off drop analysis
 power_sources: $(FINAL)/$(DESIGN_TOP).def
@@ -328,7 +335,9 @@ build/eco/design.json: $(ECO_PATCH) scripts/eco_design.py $(shell git ls-files $
 # so those targets are empty for it.
 ECO_EDITS = $(BUILD)/eco_edits.tcl
 ECO_CELLS_MAX ?= 400
-ECO_INPUTS = $(BASE_BUILD)/final/$(DESIGN_TOP).def $(BASE_BUILD)/views/$(DESIGN_TOP).v $(BASE_BUILD)/fill.odb $(BASE_BUILD)/slow.spef $(BASE_BUILD)/fast.spef $(BASE_BUILD)/synth/$(DESIGN_TOP).v \
+# The base revision's final layout: the grade's is its routed repair stage's, the others' their routed fill.
+ECO_BASE_DB = $(BASE_BUILD)/$(if $(filter pvf900_eco,$(VARIANT)),repair,fill).odb
+ECO_INPUTS = $(BASE_BUILD)/final/$(DESIGN_TOP).def $(BASE_BUILD)/views/$(DESIGN_TOP).v $(ECO_BASE_DB) $(BASE_BUILD)/slow.spef $(BASE_BUILD)/fast.spef $(BASE_BUILD)/synth/$(DESIGN_TOP).v \
              $(NETLIST) $(FLOW_SDC) flow/setup.tcl flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/eco_db.tcl \
              flow/eco_finish.tcl scripts/eco_cones.py scripts/eco_splice.py tools/spare_map.tcl tools/prove_equal.sh
 export ECO_EDITS ECO_CELLS_MAX
@@ -339,6 +348,30 @@ eco:
 	$(MAKE) eco-src
 	$(MAKE) VARIANT=eco final
 
+# The cone script: $(call eco_cones,EDITS FILE,ENDPOINT REPORT,CONE FOLDER)
+define eco_cones
+python3 scripts/eco_cones.py --base $(BASE_BUILD)/synth/$(DESIGN_TOP).v --eco $(NETLIST) \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(filter %.gz,$(SS_LIBS)) --max-cells $(ECO_CELLS_MAX) \
+	  --tcl $(1) --report $(2) --cone $(3) --map-command "$(SPARE_MAP_CMD)" \
+	  --layout $(BASE_BUILD)/views/$(DESIGN_TOP).v --prover "$(CUT_PROVE_CMD)"
+endef
+unexport eco_cones
+
+# THE PLAN OF AN ECO REVISION
+# The cone script alone, into a folder of its own, and the base layout's timing at the taps and endpoints that its
+# edits would touch: the figures of a change's plan, made before the stage runs.
+ECO_PLAN = $(BUILD)_plan
+.PHONY: eco-plan
+eco-plan: $(NETLIST)
+	rm -rf $(ECO_PLAN)
+	mkdir -p $(ECO_PLAN)
+	$(call eco_cones,$(ECO_PLAN)/eco_edits.tcl,$(ECO_PLAN)/eco_endpoints.txt,$(ECO_PLAN)/cone) > $(ECO_PLAN)/eco_cones.log
+	ECO_BASE_BUILD=$(BASE_BUILD) ECO_BASE_DB=$(ECO_BASE_DB) PLAN_EDITS=$(ECO_PLAN)/eco_edits.tcl \
+	  PLAN_REPORT=$(ECO_PLAN)/plan_timing.txt $(call pnr,scripts/eco_plan_timing.tcl,$(ECO_PLAN)/plan_timing.log) || \
+	  { tail -20 $(ECO_PLAN)/plan_timing.log; exit 1; }
+	@grep -v "^endpoint " $(ECO_PLAN)/eco_endpoints.txt
+	@grep "^tap_top_layer\|^summary" $(ECO_PLAN)/plan_timing.txt
+
 ifneq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 $(HASHES)/route.sum: $(NETLIST) FORCE
 	$(call content_hash,$(ECO_INPUTS),"$(GRT_LAYERS)" "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" \
@@ -346,11 +379,8 @@ $(HASHES)/route.sum: $(NETLIST) FORCE
 	  "$(ECO_HOLD_GUARD)")
 $(BUILD)/fill.odb: $(HASHES)/route.sum
 	@mkdir -p $(LOGS) $(BUILD)/reports
-	python3 scripts/eco_cones.py --base $(BASE_BUILD)/synth/$(DESIGN_TOP).v --eco $(NETLIST) \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(filter %.gz,$(SS_LIBS)) --max-cells $(ECO_CELLS_MAX) \
-	  --tcl $(ECO_EDITS) --report $(BUILD)/reports/eco_endpoints.txt --cone $(BUILD)/cone --map-command "$(SPARE_MAP_CMD)" \
-	  --layout $(BASE_BUILD)/views/$(DESIGN_TOP).v --prover "$(CUT_PROVE_CMD)"
-	ECO_BASE_BUILD=$(BASE_BUILD) $(call pnr,flow/eco.tcl,$(LOGS)/5_eco.log) || { tail -20 $(LOGS)/5_eco.log; exit 1; }
+	$(call eco_cones,$(ECO_EDITS),$(BUILD)/reports/eco_endpoints.txt,$(BUILD)/cone)
+	ECO_BASE_BUILD=$(BASE_BUILD) ECO_BASE_DB=$(ECO_BASE_DB) $(call pnr,flow/eco.tcl,$(LOGS)/5_eco.log) || { tail -20 $(LOGS)/5_eco.log; exit 1; }
 	$(call pnr,flow/eco_route.tcl,$(LOGS)/5_eco_route.log) || { tail -20 $(LOGS)/5_eco_route.log; exit 1; }
 	python3 scripts/eco_splice.py $(BUILD)/eco_edit.def $(BUILD)/eco_route.def $(BUILD)/eco_nets.txt $(BUILD)/eco_routed.def
 	$(call pnr,flow/eco_db.tcl,$(LOGS)/5_eco_db.log) || { tail -20 $(LOGS)/5_eco_db.log; exit 1; }
@@ -403,6 +433,25 @@ $(DESIGN_JSON): build/eco/design.json flow/pvf2lane.mk scripts/level_design.py
 	@mkdir -p $(@D)
 	python3 scripts/level_design.py build/eco/design.json $@ --config flow/pvf2lane.mk --lanes $(LANES) \
 	  --interval $(EVENT_INTERVAL) --data $(ECO_BENCH_DATA)
+$(HASHES)/synth.sum: $(DESIGN_JSON)
+endif
+
+# make grade-eco makes the late change on the 900 MHz grade's routed layout, as make eco does on the block's. Its
+# design file is the patched copy's at the grade's period.
+.PHONY: grade-eco grade-eco-picture
+grade-eco:
+	$(MAKE) grade
+	$(MAKE) eco-src
+	$(MAKE) VARIANT=pvf900_eco grade-eco-design
+	$(MAKE) VARIANT=pvf900_eco final
+grade-eco-picture:
+	$(MAKE) doc/images/pvf900_eco_layout.png
+ifeq ($(VARIANT),pvf900_eco)
+.PHONY: grade-eco-design
+grade-eco-design: $(DESIGN_JSON)
+$(DESIGN_JSON): build/eco/design.json flow/pvf900.mk scripts/level_design.py
+	@mkdir -p $(@D)
+	python3 scripts/level_design.py build/eco/design.json $@ --config flow/pvf900.mk --period-ps $(CORE_PERIOD_PS)
 $(HASHES)/synth.sum: $(DESIGN_JSON)
 endif
 

@@ -1,0 +1,39 @@
+include = ["signoff/pvf900.limits.toml", "signoff/power_sources.toml", "signoff/pvf_common.toml",
+           "signoff/pvf900_modes.toml"]
+name = "pvf900-eco"
+design = "build/pvf900_eco/design.json"
+patience = 3
+
+[files]
+synth = "build/pvf900_eco/synth/pvf_top.v"
+def = "build/pvf900_eco/final/pvf_top.def"
+gds = "build/pvf900_eco/final/pvf_top.gds"
+
+# ECO
+[frozen]
+start = "build/pvf900/final/pvf_top.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the change is made in metal from the 900 MHz grade's spares: the same cells in the same places with fill, the same clock tree and pins, and the supply mesh on M8 and M9 with the vias to it unchanged"
+
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved + cells_resized"
+max = 0
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+max = 0
+
+# At most 10 ps of setup at SS given away against the grade's sign-off (54.8 ps)
+[[goal]]
+figure = "eco_setup_slack_ns"
+value = "setup_slack_ns"
+min = 0.0448
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_apb_SDFHx1_0"]
+to = ["spare_sync_SDFHx1_0"]
+reason = "the enable of the late change, held in the APB group's spare flop, travels in the configuration snapshot to the synchronizer group's spare flop, which loads it with the windows when the core acknowledges the toggle"
