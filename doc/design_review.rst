@@ -652,3 +652,94 @@ fix column says so. Its rows are numbered M1 to M15, apart from the late change'
        after extraction still stops the stage under ``HOLD_MARGIN``.
      - ``make eco-hold-trial``; without the guard, the 60 ps trial stopped at 59.7 ps after routing.
      - Run 21.
+
+The grade's change
+------------------
+
+The plan for release 1.5 (specification, late change section, "The grade's change") was read by one reviewer who
+had no part in it, with only the requirements, the grade's limits and ECO configuration, that section and the
+run records it cites (runs 14, 19, 21 and 23 with the plan's outputs). The reviewer worked the cases below from
+those files and ran no tool. The rows went in before the stage ran on the grade. Rows are numbered GE1 to GE9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 20 12
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - GE1
+     - moderate
+     - The stage's stop at 10 ps below the base is taken in the flow's timing, whose gap to sign-off differs from
+       path to path (18.4 ps on the block's worst path, 10.8 ps on run 12's tap path, 11.9 ps on the grade's), so
+       a tap path left at flow +33 ps passes the stop and can miss the sign-off goal of +44.8 ps.
+     - The plan no longer counts on the stop for the goal. The sign-off goal ``eco_setup_slack_ns`` judges the
+       result; the stop stays a guard against a gross loss.
+     - goals and slack of the sign-off command; the worst tap paths in the flow and in sign-off.
+     - Run 24.
+   * - GE2
+     - moderate
+     - The isolation rule's reach differs per tap (22.5 to 82.8 um), the 2 ps a micron was measured only at 32
+       and 70 um, the rule does nothing when no buffer stands nearer than the loads, it ignores the tapped net's
+       whole reroute, and the plan did not name the endpoints behind the tap slacks.
+     - The plan gives each tap's reach and the measured range of the figure. ``eco-plan`` names the endpoint of
+       each tap's worst path. The rule is not changed; the tap's slack after the route is the judge.
+     - ``tap`` and ``tap_after`` lines of the stage summary; ``plan_timing.txt``; sign-off slack.
+     - Run 24.
+   * - GE3
+     - moderate
+     - The borrowing bound is one figure for the layout (68.4 um), so it allows more than one step for every
+       group but lane 2's and for the spread points, and the plan's "the next group but no farther" was wrong.
+     - The plan's reason is corrected. A bound for each group is not written. Long nets of a far spare are the
+       drive rule's (a spare x1 reaching beyond 40 um drives through a spare buffer).
+     - The stage's ``spare_reach`` line and the floorplan check's ``spare_reach`` item with its self-test.
+     - Partly mended. Run 24 gives the grade's figures.
+   * - GE4
+     - minor
+     - The grade's group spacing was stated, not measured, and run 23's self-test reports 66.6 and 62.1 um
+       against 68.4 and 63.2 um.
+     - The stage prints the spacing of each layout. Run 23 says why the failing case's spacing is lower: the
+       traded cells move their groups' centres.
+     - ``spare_reach`` in the grade's stage summary and floorplan check.
+     - Run 24.
+   * - GE5
+     - minor
+     - The +772.6 ps quoted for the enable's crossing belongs to the ``zwin[0]`` path; the enable's own path has
+       no figure before the change.
+     - The plan says so, and takes the enable's figure from the stage's change endpoints and from sign-off.
+     - ``change_endpoints`` of the stage summary; crossings and slack of the sign-off command.
+     - Run 24.
+   * - GE6
+     - minor
+     - Hold was carried over from the block and the derivative. The grade's cone is its own, the APB port group
+       keeps only +20.6 ps of hold at FF, and no hold trial had run on the grade.
+     - The plan gives the block's figures as a guide only and lists the hold trial among the grade's checks.
+     - The stage's hold estimate and routed check; ``make VARIANT=pvf900_eco eco-hold-trial``.
+     - Run 24.
+   * - GE7
+     - minor
+     - The edits file's header names the synthesized netlist only, so it does not show that the cut read the
+       layout's netlist, as run 21's mend requires.
+     - The header names the layout netlist that the cut read.
+     - Header of ``eco_edits.tcl``.
+     - Mended.
+   * - GE8
+     - minor
+     - Run 23's excerpt leaves out the M3 and M2 lines of the tap layers (6 of 55 nets).
+     - Added.
+     - Run 23.
+     - Mended.
+   * - GE9
+     - minor
+     - The Layers section says that a net that only loses pins keeps its wiring less the dead branches, while
+       runs 19 and 21 reroute such nets in whole.
+     - Corrected: such nets are rerouted in whole, and trimming is not written.
+     - ``untouched_nets_rerouted`` of ``make eco-layers``.
+     - Mended in the text; trimming stays open.
+
+The reviewer found no fault in the counts and arithmetic, in the spares of each lane (the fullest lane group keeps
+73% free), in the grade's worst sign-off path (not tapped), in the change endpoints' setup, or in the masks
+prediction.

@@ -556,7 +556,8 @@ registers, ports and macros, and which the equivalence tool then proves equal ov
 The equivalence checks then prove the whole. What remains is synthesized onto the spare types alone (the team's
 synthesis with every other cell marked don't-use, for area). Each gate then takes the nearest free spare of its
 type, in rounds from the cone's fixed pins inwards, and each new flop a spare flop of its clock in its unit's
-group. A spare's tied inputs leave their tie net and join the cone's nets, and the endpoint pins leave their old
+group. Since release 1.5 no gate takes a spare farther from its place than the spare plan's group spacing ("The
+grade's change", Spares). A spare's tied inputs leave their tie net and join the cone's nets, and the endpoint pins leave their old
 drivers, which stay in place with open outputs. Only the changed nets are routed, and the supply mesh on M8 and M9,
 the vias between them and V7 below them may not change. The stage writes which spare became which new register, for
 the sign-off configuration's crossing entries. Every changed endpoint must keep the flow's 12 ps of hold, and the
@@ -955,9 +956,8 @@ Each gap is closed without a change to the RTL, in this order, and each step is 
    cause) the miss stays listed with its best figure and cause, the release goes on from the best routed
    database without an RTL change, and the README says that the grade is not signed off.
 
-The grade has no ECO revision. Its spares are there so that a later change can be made in metal as in the
-block, but such a change would need its own timing on the grade's layout, where the accumulate loop keeps about
-50 ps at 1.111 ns against 189 ps at 1.25 ns.
+Release 1.5 gives the grade an ECO revision, made in metal from these spares with the block's patch
+(late change section, "The grade's change").
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1350,7 +1350,7 @@ gives the figures below. With one lane less the change takes 28 spare gates and 
 Each lane's group of the derivative holds 100 gates (94 logic gates and 6 buffers), so a lane's share of about
 20 gates leaves about four fifths of the group. The APB group and the synchronizer group take about the same 18
 and 4 cells (each with its flop) as on the block. A gate whose group has no free spare of its type takes the
-nearest free one of another group, which no rule bounds. The lane flops are ``spare_lane0_SDFHx1_0`` and
+nearest free one of another group, which release 1.4 did not bound (release 1.5 bounds it by the group spacing). The lane flops are ``spare_lane0_SDFHx1_0`` and
 ``spare_lane1_SDFHx1_0``, and the enable's two copies are ``spare_apb_SDFHx1_0`` and ``spare_sync_SDFHx1_0``, so
 the enable's crossing entry and the reset behaviour are those of the block. The run record gives the use by group.
 
@@ -1394,8 +1394,8 @@ into special wiring, routes the changed nets, and writes them back into the edit
 to the highest layer that the rerouted nets' base wiring already alters, at least M5. A higher layer changes no
 further mask, and a first route on M2 to M5 left four spare inputs of one long cone net over the 320 ps slew limit
 (run 19). A net that only
-loses pins (a spare's tie net, or the net of a displaced driver) keeps its wiring, less the branches that led only
-to the removed pins.
+loses pins (a spare's tie net, or the net of a displaced driver) is rerouted in whole as well, since trimming its
+wiring to the remaining pins is not written (runs 19 and 21).
 
 A net that gains a pin is routed again in whole. A trial on the block's base DEF showed why. A read-data net of a
 sorted store (``_013106_``, M2 to M7), given one new load and left with its wiring, was rerouted by the router on
@@ -1435,3 +1435,116 @@ Both revisions pass every own check of their level (reset check on the patched R
 shift through every chain, SLVT share, pin order, clock report, floorplan and spare check) and the sign-off command
 with its ``[frozen]`` table. That table holds base layers, clock tree, pins, pin order and outline, and the layers
 above the highest changed one. The layer comparison reports zero nets rerouted whose pins did not change.
+
+The grade's change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 makes the change on the 900 MHz grade as well (``pvf900-eco``, ``make grade-eco`` into
+``build/pvf900_eco``), from the grade's released layout (final DEF ``0a9fc2fa``, its repair stage's database
+and SPEF) with the same patch and the same stage as the block and the derivative. The patched RTL is synthesized
+with the grade's settings (1.111 ns, RVT and LVT), and the bench runs at 1.111 ns with the saturation runs. The
+grade has the least setup margin of the products (+54.8 ps at SS in sign-off, run 14), so this is where the
+change's taps come nearest the period. The figures below come from ``make VARIANT=pvf900_eco eco-plan``: the cone
+script alone, into ``build/pvf900_eco_plan``, and the grade's layout timed with the flow's constraints where the
+edits would touch it (``scripts/eco_plan_timing.tcl``), before the stage has run (run 23).
+
+Spares
+^^^^^^
+
+The grade has the block's plan (spare cells section): three lane groups of 102 spares (100 gates and two flops),
+the APB group of 54, the synchronizer group of 27, two vertex output groups of 34 and 15 spread points of six gates,
+545 spares and 73 tie cells, 618 cells in all. The trial maps the cones onto 92 spare gates (AND2 34, OR2 20,
+OAI21 10, INV 9, AOI21 7, NAND2 7, NOR2 5), one fewer than the block's 93 of run 12, and the five registers onto
+the flops ``spare_lane0_SDFHx1_0`` to ``spare_lane2_SDFHx1_0``, ``spare_apb_SDFHx1_0`` and
+``spare_sync_SDFHx1_0``, the lowest free name of each group, as on the block. On the block the change took 16,
+27 and 24 spares from the lane groups, 20 from the APB group, 4 from the synchronizer's, 3 from the vertex groups
+and 13 from spread points, 107 with buffers and flops (run 19). The grade should take about as many from the same
+groups, which leaves every lane group over two thirds free.
+
+A gate whose group has no free spare of its type takes the nearest free one of another group. Release 1.5 bounds
+that borrowing by the spare plan's group spacing: the Manhattan distance from each group's centre to the nearest
+other group's centre, the widest of these over the layout's groups. On the block that is 68.4 um (lane 2's group
+to the east vertex group), on the derivative 63.2 um, and the stage prints the grade's. So no gate takes a spare
+farther away than the most isolated group lies from its nearest neighbour. For the other groups, and for the
+spread points 36 by 34 um apart, this allows more than one step, and a gate's place can lie between groups. The
+bound is one figure for the whole layout, not a reach for each group. The long nets that such a spare may drive
+are the drive rule's (an x1 spare whose loads reach beyond 40 um drives them through a spare buffer, run 19). The stage stops when the nearest free spare of
+a gate's type lies farther than the spacing from the gate's place, or when no spare hold buffer lies within it of
+the register, and the ECO levels' floorplan check fails on a taken spare that lies farther than the spacing from
+the mean place of the cells whose pins it shares a net with. On the released ECO revisions the stage's farthest
+gate lies 45.7 um from its place on the block and 37.7 um on the derivative, and the check's farthest spare 42.4
+and 40.1 um from its pins, so neither revision changes (both DEFs rebuilt byte for byte, run 23).
+
+Cone, cut and taps
+^^^^^^^^^^^^^^^^^^
+
+The trial compares 14,051 endpoints and finds 37 changed (the 36 weight inputs and ``apb_prdata[0]``) and 5 new
+(the registers), the block's count. After the cut the cone keeps 76 gates over 12 cut nets; the equivalence tool
+proved 20 tap pairs and refuted 4, all four of one cone input (``_034984_``), which therefore grows to the next
+cut. The cone has 55 taps on base nets besides ports and new registers. Their drivers' setup slack at SS, in the
+flow's timing of the grade (whose worst endpoint there is +42.9 ps), is +107.9 ps at the least (lane 0's
+``fit_start`` flop), then +128.3 ps (lane 1's ``fit_start``), +138.0 and +173.8 ps (two repair buffers on lane
+paths) and +143.5 ps (lane 2's ``fit_start``); every other tap keeps over +228 ps, 36 of them the sorted stores'
+read data at +765 ps or more. The isolation rule (taps section) hangs a tap's new loads on a spare buffer when the
+driver's slack less 2 ps a micron of new wire would fall below the base's worst slack plus 20 ps, here
++62.9 ps. A tap is therefore isolated when its farthest new load lies more than 22.5 um away (lane 0's
+``fit_start``), 32.7 um (lane 1's), 37.5 and 55.5 um (the two repair buffers), 40.3 um (lane 2's) or 82.8 um
+(``_062038_``). The 2 ps a micron was measured at 32 and 70 um (1.4 and 2.0 ps a micron, run 12), so it may
+read low on longer new wire. The rule does nothing when no spare buffer stands nearer the driver than the loads,
+and it does not count the whole tapped net being rerouted. Both are judged by the tap's slack after the route,
+which the stage reports beside the slack before (``tap_after``), and by sign-off. ``eco-plan`` names the endpoint
+of each tap's worst path, so the loops that a tap lies on can be read there (run 24).
+
+Timing at 1.111 ns
+^^^^^^^^^^^^^^^^^^
+
+The change endpoints keep +765.1 ps of setup at SS and +175.5 ps of hold at FF before the change (the old weight
+path from the sorted store). The new cone in front of them is the block's, whose change endpoints keep over 500 ps
+of setup at 1.25 ns (run 19), so at 1.111 ns about 139 ps less, still over 360 ps. The accumulate loop
+(+211.8 ps at SS, +18.7 ps of hold at FF), the find loop (+154.8 ps) and the weight-to-product path (+60.0 ps),
+read from the grade's layout by ``make VARIANT=pvf900 path_groups``, are not tapped: the change replaces only the
+weight registers' inputs, their outputs keep their loads, and no tap's worst path ends in those groups. The six
+tightest taps' worst paths all end at the union-find's root flags (``second_is_root``, ``start_is_root``) of their
+lanes, beside the grade's worst sign-off paths, which run from the parent arrays' read data into the union-find
+registers (``second_valid``, ``start_valid``). Those taps are the ones that the isolation rule must guard. We expect
+setup at SS in sign-off within a few ps of the grade's +54.8 ps, well inside the goal of +44.8 ps (10 ps). The
+stage's own stop at 10 ps below the base is taken in the flow's timing, whose gap to sign-off differs from path to
+path (11.9 ps on the grade's worst path, 10.8 ps on run 12's tap path), so it is a guard against a gross loss and
+does not stand in for the goal. The sign-off goal judges the result, and run 24 gives the worst tap paths in the
+flow and in sign-off.
+
+Hold at FF: the change endpoints' hold after the change is that of the new cone, 37.4 ps on the block and 47.7 ps
+on the derivative after routing (run 21). The grade's cone is mapped and placed in its own groups on its own clock
+tree, so these are a guide, not a figure for the grade. The tightest input on the block was the APB copy of the
+enable (40.9 ps estimated), whose data comes from ``apb_pwdata[0]``. The grade's APB port group keeps +20.6 ps of
+hold at FF on its existing paths. The hold rule acts below 17 ps (``HOLD_MARGIN`` of 12 ps and the 5 ps guard) on
+the stage's placement estimate of each input, and the routed check stops the stage under 12 ps. No hold buffer is
+expected. ``make VARIANT=pvf900_eco eco-hold-trial`` must show the rule acting at 60 ps on the grade (run 24).
+
+The enable's crossing keeps its scheme: the APB group's spare flop holds the enable, and the synchronizer group's
+spare flop loads it with the windows when the core acknowledges the toggle. The snapshot is qualified by the
+handshake, not by the period, and its bound is the grade's 1.111 ns. The existing window bits of the same snapshot
+keep +772.6 ps of setup at SS against that bound in the grade's flow timing (``zwin[0]``). The enable's own path
+does not exist before the change, so its figure comes from the stage's change endpoints and from sign-off (run
+24). The configuration's ``[[crossing]]`` entry names the same two flops as the block's.
+
+Masks
+^^^^^
+
+The tapped nets' base wiring reaches M6 on three nets (lane 0's ``fit_start``, one repair buffer's net and one
+APB decode net), M5 on 17 and M4 or lower on the rest. A net that gains a pin is rerouted whole, so M6 and V5
+change at least; the nets behind the ``apb_paddr`` input buffers and the nets that only lose pins are measured
+by the stage (``rerouted_base_top_layer``), and on the block they reached M7. So the aim of V5 and above held is
+expected to be missed for the cause of runs 19 and 21, with V7, M8, V8 and M9 (and V6 and M7 if no rerouted net
+reaches M7) shared with the grade. ``make VARIANT=pvf900_eco eco-layers`` measures it, and a miss stands in
+``signoff/pending`` as ``masks:pvf900-eco`` with its figures.
+
+Checks of the grade's revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grade's ECO revision passes the sign-off command on ``signoff/pvf900_eco.toml`` (the grade's limits, power
+sources and modes, ``[frozen]`` from the grade's final DEF, the goals of the other ECO levels with setup at SS of
+at least +44.8 ps, and the enable's crossing) and the own checks of the other ECO levels: the reset check on the
+routed netlist, scan shift through every chain, SLVT share, pin order and the comparison with the grade's pin
+order file, the clock report, the floorplan and spare check with its self-tests, the layer comparison with its
+self-test, and the hold trial. The released layouts of the other levels stay byte for byte.

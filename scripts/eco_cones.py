@@ -554,7 +554,7 @@ def main():
         root_reference = {net: reference(net) for net in roots}
 
     with open(arguments.tcl, "w") as tcl:
-        tcl.write(f"# Written by scripts/eco_cones.py from {arguments.base} and {arguments.eco}\n")
+        tcl.write(f"# Written by scripts/eco_cones.py from {arguments.base} and {arguments.eco}, cut on {arguments.layout}\n")
         tcl.write("set eco_registers {\n")
         for name in new_registers:
             tcl.write(f"    {{{tcl_word(name)} {eco.cells[name]} {eco.pins[name]['CLK']}}}\n")

@@ -13,10 +13,15 @@ set block [ord::get_db_block]
 source $::env(PLAN_EDITS)
 set report [open $::env(PLAN_REPORT) w]
 
-proc pin_slack {pin_name side corner} {
+proc pin_path {pin_name side corner} {
     set paths [find_timing_paths -scenes $corner -path_delay $side -through [get_pins $pin_name]]
     if {![llength $paths]} { return "" }
-    return [get_property [lindex $paths 0] slack]
+    return [lindex $paths 0]
+}
+proc pin_slack {pin_name side corner} {
+    set path [pin_path $pin_name $side $corner]
+    if {$path eq ""} { return "" }
+    return [get_property $path slack]
 }
 # The first listed driver of each tap, as the stage takes it
 set taps {}
@@ -35,13 +40,15 @@ foreach gate $eco_gates {
 set worst_tap 1e9
 set tap_tops {}
 foreach tap [lsort [dict keys $taps]] {
-    set slack [pin_slack $tap max slow]
-    if {$slack eq ""} { puts $report "tap $tap untimed"; continue }
+    set path [pin_path $tap max slow]
+    if {$path eq ""} { puts $report "tap $tap untimed"; continue }
+    set slack [get_property $path slack]
     set worst_tap [expr {min($worst_tap, $slack)}]
     set net [[[$block findInst [lindex [split $tap /] 0]] findITerm [lindex [split $tap /] end]] getNet]
     set top [lindex $layer_order [top_layer $net]]
     dict incr tap_tops $top
-    puts $report [format "tap %s setup_ps %.1f top %s" $tap $slack $top]
+    puts $report [format "tap %s setup_ps %.1f top %s endpoint %s" $tap $slack $top \
+                      [get_full_name [get_property $path endpoint]]]
 }
 set worst_setup 1e9
 set worst_hold 1e9
