@@ -494,7 +494,7 @@ bench-long: eco-src
 # CONTINUOUS INTEGRATION
 # Two branches of about equal length. The block's: the flow through placement with its checks, equivalence of the
 # placed netlist, the reset check and the early pass of the sign-off command on the placed DEF, then the bench of
-# both ECO revisions on the patched sources, and the 900 MHz grade, whose pins come from the block's floorplan,
+# the three ECO revisions on the patched sources, and the 900 MHz grade, whose pins come from the block's floorplan,
 # through placement with the early pass on its placed DEF. The derivative's, which shares no build folder with it:
 # the two-lane derivative's bench, placement and early pass, then the block's function, coverage and mutants, which
 # read only the sources. Each branch runs its own steps one at a time.
@@ -508,6 +508,8 @@ ci-block:
 	signoff run signoff/pvf_eco.toml --only design,bench --out $(CI_OUT)/eco-function -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane_eco derivative-eco-design
 	signoff run signoff/pvf2lane_eco.toml --only design,bench --out $(CI_OUT)/derivative-eco-function -j $(THREADS)
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf900_eco grade-eco-design
+	signoff run signoff/pvf900_eco.toml --only design,bench --out $(CI_OUT)/grade-eco-function -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf900 grade-design place check_floorplan
 	signoff run signoff/pvf900.toml --early build/pvf900/place.def --out $(CI_OUT)/grade-early -j $(THREADS)
 ci-derivative:
@@ -610,8 +612,8 @@ eco-hold-trial:
 # SIGN-OFF RUN
 # From a clean checkout: the layout, then the sign-off command, then the project's own checks of what the command
 # does not measure. Every part runs, and the target fails if any part failed.
-# Both revisions of the block, the 900 MHz grade and both revisions of the two-lane derivative are built and judged,
-# base first. The other levels' checks run the same scripts on their own builds; the self-tests, which show that
+# Both revisions of the block, both revisions of the 900 MHz grade and both revisions of the two-lane derivative are
+# built and judged, base first. The other levels' checks run the same scripts on their own builds; the self-tests, which show that
 # each check can fail, run once.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_order clock_report targets-selftest
@@ -620,6 +622,7 @@ ECO_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report eco-layers eco
 GRADE_OWN_CHECKS = xprop scan-shift vt_share pin_order pin-order-base pin-order-base-selftest clock_report \
                    check_floorplan
 DERIVATIVE_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report check_floorplan
+GRADE_ECO_OWN_CHECKS = $(ECO_OWN_CHECKS) pin-order-base
 
 .PHONY: signoff
 signoff: all
@@ -632,6 +635,10 @@ signoff: all
 	$(MAKE) grade || status=1; \
 	signoff run signoff/pvf900.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k VARIANT=pvf900 xprop-netlist XPROP_NETLIST=build/pvf900/views/$(DESIGN_TOP).v $(GRADE_OWN_CHECKS) || status=1; \
+	$(MAKE) grade-eco || status=1; \
+	signoff run signoff/pvf900_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k VARIANT=pvf900_eco xprop-netlist XPROP_NETLIST=build/pvf900_eco/views/$(DESIGN_TOP).v \
+	  $(GRADE_ECO_OWN_CHECKS) || status=1; \
 	$(MAKE) derivative || status=1; \
 	signoff run signoff/pvf2lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k VARIANT=pvf2lane xprop-netlist XPROP_NETLIST=build/pvf2lane/views/$(DESIGN_TOP).v $(DERIVATIVE_OWN_CHECKS) || \

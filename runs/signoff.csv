@@ -85,3 +85,22 @@ pvf900,setup_slack_ns,0.054816
 pvf900,synth_cells,58112
 pvf900,timed_endpoints,53358
 pvf900,wire_length_um,402549
+pvf900-eco,bench_event_interval_cycles,480
+pvf900-eco,bench_latency_cycles,1536
+pvf900-eco,bench_truncated_events,0
+pvf900-eco,cell_area_um2,10316.8
+pvf900-eco,core_area_um2,29687.2
+pvf900-eco,die_area_um2,32822.5
+pvf900-eco,eco_cells_changed,0
+pvf900-eco,eco_cells_removed,0
+pvf900-eco,eco_setup_slack_ns,0.051437
+pvf900-eco,excepted_endpoints,380
+pvf900-eco,exceptions,14
+pvf900-eco,hold_slack_ns,0.01286
+pvf900-eco,max_delays_ns,1.111
+pvf900-eco,period_ns,1.111
+pvf900-eco,power_mw,70.7691
+pvf900-eco,setup_slack_ns,0.051437
+pvf900-eco,synth_cells,58146
+pvf900-eco,timed_endpoints,53368
+pvf900-eco,wire_length_um,405441
