@@ -592,9 +592,11 @@ fix column says so. Its rows are numbered M1 to M15, apart from the late change'
    * - M8
      - moderate
      - Nothing checks spare use by group or bounds how far a gate borrows from another group.
-     - Not mended. The run record gives the use by group.
-     - Run record.
-     - Open.
+     - Release 1.5: the stage stops when a gate's nearest free spare, or a register's nearest hold buffer, lies
+       beyond the spare plan's group spacing, and the ECO levels' floorplan check fails on a taken spare farther
+       than that from the pins it connects. The run record gives the use by group.
+     - ``spare_reach`` of the stage summary and of the floorplan check, with its self-test.
+     - Run 23: neither ECO revision changes; run 24 on the grade.
    * - M9
      - minor
      - Figures disagree (93 to 65 mapped gates is 28 fewer, run 12's lanes took 15, 25 and 23 gates).

@@ -61,7 +61,7 @@ base revision.
 The 900 MHz grade is a third delivery of the base revision's function at a ``core_clk`` of 1.111 ns. It has the
 base revision's outline, pins and pin order, macros in the same places, the same power grid and the same 618
 spares, so it takes the base revision's place on the chip. Its cells and wiring are its own, and it is built by
-``make grade`` into ``build/pvf900``. It has no ECO revision. What differs at the block's edge:
+``make grade`` into ``build/pvf900``. What differs at the block's edge:
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +88,15 @@ spares, so it takes the base revision's place on the chip. Its cells and wiring 
 The outside logic keeps its own delay at 900 MHz, so the link receiver must deliver the track bus and take
 ``trk_ready`` 88 ps sooner, and the global trigger must take the vertex output 60 ps sooner, than at 800 MHz. APB,
 scan and the reset rules are unchanged.
+
+The grade has an ECO revision as the block has (``make grade-eco`` into ``build/pvf900_eco``, level
+``pvf900-eco``): the same weight-saturation change and ``CTRL`` bit 0, made in metal from the grade's spares. It
+keeps the grade's cells, places, clock tree, pins and pin order, and changes wiring on M1 to M7 and V1 to V6 of
+215 nets, with V7, M8, V8 and M9 shared with the grade (run 24). Its setup at SS is +51.4 ps against the grade's
++54.8 ps, and every port budget of the table above is met. The grade ships in its base revision, as the block
+does: the ECO revision's masks replace the grade's M1 to M7 and V1 to V6 only if the cap is approved, and
+``CTRL`` read after an APB reset tells the two apart (0 and 1). It leaves 74 spares at the spread points and 22
+to 82 in each group, with one spare flop in each lane, APB and synchronizer group.
 
 Two-lane derivative
 -------------------
@@ -128,7 +137,8 @@ Views
 -----
 
 ``make`` builds the hand-off views of the base revision under ``build/base/views``, ``make eco`` those of the ECO
-revision under ``build/eco/views``, ``make grade`` those of the 900 MHz grade under ``build/pvf900/views`` and
+revision under ``build/eco/views``, ``make grade`` those of the 900 MHz grade under ``build/pvf900/views``,
+``make grade-eco`` those of the grade's ECO revision under ``build/pvf900_eco/views`` and
 ``make derivative`` those of the two-lane derivative under ``build/pvf2lane/views``: GDS,
 abstract LEF, Liberty at the slow and fast corners, the routed netlist, SPEF at each corner, the SDC of each mode
 (``pvf_top_func.sdc``, ``pvf_top_shift.sdc``) and the pin order file. The macros' Liberty is typical only and

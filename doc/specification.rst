@@ -1169,8 +1169,8 @@ command's equivalence and RTL checks.
 
 ``make derivative`` writes the hand-off views under ``build/pvf2lane/views`` as for the block: GDS, abstract LEF,
 Liberty at the slow and fast corners (each written in a session of its own), the routed netlist, SPEF at each
-corner, the SDC of each mode and the pin order file. The derivative has no ECO revision. Its spares are there so
-that a later change can be made in metal, with its own timing on the derivative's layout.
+corner, the SDC of each mode and the pin order file. Release 1.4 gives the derivative an ECO revision, made in metal
+from its spares (late change section).
 
 On the trial the floorplan check (all seven items, at placement) and the pin order check passed. The other own
 checks and the bench goals are in the derivative's sign-off record (run 17). The sign-off command ran its logic, timing, layout, deck and

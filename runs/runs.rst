@@ -395,3 +395,26 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,181.7 (base)
      - 65,525 (base)
      - 22-release-1.4
+   * - grade ECO plan: cone script alone and the grade's timing at the taps; spare reach bound on both ECO
+       revisions
+     - 97a0cd9
+     - plan (no layout change); both ECO DEFs rebuilt unchanged
+     - +42.9 (grade, flow)
+     - 0
+     -
+     -
+     -
+     -
+     - 58,158 (patched RTL, trial)
+     - 23-grade-eco-plan-and-spare-reach
+   * - grade ECO revision, ECO stage and sign-off (``--record``)
+     - 97a0cd9
+     - SIGNOFF PASS (29 checks); own checks and hold trial pass; masks miss listed
+     - +51.4
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 10,316.8
+     - 66,936
+     - 24-grade-eco-signoff
