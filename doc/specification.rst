@@ -708,6 +708,9 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
   since a valid entry takes its count from an offer or from a valid neighbour. Each of the six was run alone on
   the sign-off's mutated netlist in every bench run and in the first millisecond of both status runs, and no run
   caught it (run 20).
+- The grade's ECO revision's draw (run 24) leaves the block's six survivors, 11, 31, 93, 96, 100 and 109, with
+  the block's reasons. Each was run alone on the sign-off's mutated netlist in every bench run at 1.111 ns and the
+  first millisecond of both status runs, and no run caught it.
 - The bench's random runs draw from a generator that also advances on idle core edges, and power-up ends on
   ``apb_clk`` edges, so each period plays other random events. The 900 MHz grade's runs therefore judge events
   that the block's do not, and the reverse, which is how draw 101 escaped the grade's bench in release 1.2

@@ -159,3 +159,23 @@ Sign-off
 22.7 minutes on eight threads. The bench ran its twelve runs and the saturation runs at 1.111 ns, and gate level
 on the synthesized and the routed netlist (24 items). Coverage 100% of lines and 99.5% of branches; mutants 28 of
 30 and 16 of 20, with six survivors, draws 11, 31, 93, 96, 100 and 109, the block's six.
+
+Mutant survivors
+----------------
+
+The six survivors were run one by one as run 20 ran the derivative's. The bench was built once with the team's
+simulator on the sign-off's mutated netlist, with the command's own source list and options, and each draw was
+selected by ``+signoff_mutant=N`` (150 selects none) in the twelve runs of the level's design file at 1.111 ns and
+the first millisecond of ``status_truncated`` and ``status_dropped``, all with ``+verilator+rand+reset+1``. Every
+log with a survivor selected equals the log with none, line for line, apart from the simulator's own lines. The
+twelve logs with none equal the command's own repeat logs. Draws 2 and 95, which the command caught, fail here too
+(2 in ``test=saturation``, 95 in ``test=cuts`` and five more runs), so the selection works.
+
+All six are the block's survivors of the known-gaps table, with the same kinds. The patch changes only the weight
+that enters the fit, the APB and synchronizer registers of the enable and the wiring between them, so the code
+behind each reason is unchanged. For draw 31 the mutated netlist shows lane 1's sorted store read only at bits 63
+to 20, so bit 6 has no load. The reason for draw 11 (a core reset shorter than two periods) was not proved; the
+bench's shortest core reset is 40 ns.
+
+Not run: the status runs in full, ``status_truncated`` in full with draws 96, 100 and 109, gate-level runs of the
+survivors and any formal proof of the six.

@@ -70,8 +70,8 @@ Open, and listed in the specification's known gaps, the run records and `signoff
 - The ECO stage reroutes nets that only lose pins instead of trimming them, and finds changed endpoints by random
   patterns alone. Its bound on spare borrowing is one spacing for the whole layout, not one for each group
   (design review GE3).
-- Six mutants of each level's draw survive, each argued to change no port output; the derivative's were also run
-  alone on the mutated netlist (run 20).
+- Six mutants of each level's draw survive, each argued to change no port output; the derivative's and the grade
+  ECO revision's were also run alone on the mutated netlist (runs 20 and 24).
 - The bench's random runs play other events at each period (run 18).
 - The routed repair's take-back has not been seen followed by a pass (run 15).
 
