@@ -4,17 +4,18 @@ Cordierite-PVF is the primary-vertex finder of a Level-1 track-trigger correlato
 tracks, one event of up to 256 tracks at a time, groups tracks that lie close in z and time into vertices, and
 sends the eight vertices with the highest summed weight to the global trigger in a fixed slot 1,536 cycles after
 each event's first track. It is one flat block in ASAP7 at 800 MHz, with three lanes of four SRAM macros each and
-about 65,500 standard cells after layout. Four levels are built from the same RTL: the base revision, its ECO
-revision made in metal from spare cells, a 900 MHz grade in the same outline, and a two-lane derivative with eight
-macros in an outline of its own, for one event every 720 cycles.
+about 65,500 standard cells after layout. Six levels are built from the same RTL: the base revision, a 900 MHz
+grade in the same outline and a two-lane derivative with eight macros in an outline of its own, for one event every
+720 cycles, and an ECO revision of each, made in metal from its spare cells.
 
 <img src="doc/images/pvf_layout.png" width="360" alt="Routed layout of the base revision">
 
 The routed base revision of run 11 (`make picture`): lane slices west to east, track stores on the north edge,
 parent arrays and accumulators on the south edge. The other levels are drawn in
 [pvf_eco_layout.png](doc/images/pvf_eco_layout.png), [pvf900_layout.png](doc/images/pvf900_layout.png),
-[pvf2lane_layout.png](doc/images/pvf2lane_layout.png) and [pvf2lane_eco_layout.png](doc/images/pvf2lane_eco_layout.png)
-(the ECO pictures mark the spares that the change took: the block's from run 19, the derivative's from run 21).
+[pvf900_eco_layout.png](doc/images/pvf900_eco_layout.png), [pvf2lane_layout.png](doc/images/pvf2lane_layout.png) and
+[pvf2lane_eco_layout.png](doc/images/pvf2lane_eco_layout.png) (the ECO pictures mark the spares that the change took:
+the block's from run 19, the grade's from run 24, the derivative's from run 21).
 
 ## Status
 
