@@ -376,7 +376,7 @@ ifneq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 $(HASHES)/route.sum: $(NETLIST) FORCE
 	$(call content_hash,$(ECO_INPUTS),"$(GRT_LAYERS)" "$(DROUTE_END_ITER)" "$(FILL_CELLS)" "$(SETUP_MARGIN)" \
 	  "$(HOLD_MARGIN)" "$(MACRO_HOLD_UNCERTAINTY)" "$(ECO_CELLS_MAX)" "$(SPARE_GATES)" "$(ECO_TOP_LAYER)" "$(ECO_DRIVE_REACH)" \
-	  "$(ECO_HOLD_GUARD)")
+	  "$(ECO_HOLD_GUARD)" "$(ECO_SETUP_GIVE)")
 $(BUILD)/fill.odb: $(HASHES)/route.sum
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	$(call eco_cones,$(ECO_EDITS),$(BUILD)/reports/eco_endpoints.txt,$(BUILD)/cone)
@@ -608,6 +608,24 @@ eco-hold-trial:
 	@grep -h "^hold " $(HOLD_TRIAL)/reports/eco_summary.txt || \
 	  { echo "eco-hold-trial: FAIL, no spare hold buffer at a margin of $(ECO_HOLD_TRIAL_MARGIN) ps"; exit 1; }
 	@echo "eco-hold-trial: PASS, the stage buffered hold at a margin of $(ECO_HOLD_TRIAL_MARGIN) ps"
+
+# SETUP STOP OF THE ECO STAGE
+# The ECO stage again on a copy, with the setup it may give away set to ECO_SETUP_TRIAL_GIVE ps: on a level whose
+# change costs some setup in the flow's timing (the grade's, VARIANT=pvf900_eco), the stage must stop and say so.
+SETUP_TRIAL = $(BUILD)_setup_trial
+.PHONY: eco-setup-trial
+eco-setup-trial:
+	rm -rf $(SETUP_TRIAL)
+	mkdir -p $(SETUP_TRIAL)
+	cp -a $(BUILD)/synth $(BUILD)/design.json $(BUILD)/hash $(SETUP_TRIAL)/
+	rm -f $(SETUP_TRIAL)/hash/route.sum
+	@if $(MAKE) BUILD=$(SETUP_TRIAL) ECO_SETUP_GIVE=$(ECO_SETUP_TRIAL_GIVE) $(SETUP_TRIAL)/fill.odb \
+	  > $(SETUP_TRIAL).log 2>&1; then \
+	  echo "eco-setup-trial: FAIL, the stage passed with $(ECO_SETUP_TRIAL_GIVE) ps of setup to give away"; exit 1; fi
+	@grep -h -m1 "the change gives away .* ps of setup at SS" $(SETUP_TRIAL).log || \
+	  { echo "eco-setup-trial: FAIL, the stage stopped for another cause (see $(SETUP_TRIAL).log)"; exit 1; }
+	@grep -h "^base slow \|^eco slow " $(SETUP_TRIAL)/reports/eco_summary.txt
+	@echo "eco-setup-trial: PASS, the stage stopped with $(ECO_SETUP_TRIAL_GIVE) ps of setup to give away"
 
 # SIGN-OFF RUN
 # From a clean checkout: the layout, then the sign-off command, then the project's own checks of what the command

@@ -1514,7 +1514,9 @@ setup at SS in sign-off within a few ps of the grade's +54.8 ps, well inside the
 stage's own stop at 10 ps below the base is taken in the flow's timing, whose gap to sign-off differs from path to
 path (11.9 ps on the grade's worst path, 10.8 ps on run 12's tap path), so it is a guard against a gross loss and
 does not stand in for the goal. The sign-off goal judges the result, and run 24 gives the worst tap paths in the
-flow and in sign-off.
+flow and in sign-off. The stop's allowance is ``ECO_SETUP_GIVE`` (10 ps); ``make VARIANT=pvf900_eco
+eco-setup-trial`` runs the stage again on a copy with an allowance of 0 ps, where the grade's change, which costs
+some setup in the flow's timing, must make the stage stop (run 25).
 
 Hold at FF: the change endpoints' hold after the change is that of the new cone, 37.4 ps on the block and 47.7 ps
 on the derivative after routing (run 21). The grade's cone is mapped and placed in its own groups on its own clock

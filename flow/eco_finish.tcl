@@ -98,8 +98,10 @@ if {[llength [concat $added $moved $resized $removed]]} { error "the change adde
 foreach line $timing_after {
     if {[lindex $line 3] < 0 || [lindex $line 7] < 0} { error "the change misses timing: $line" }
 }
-# The change may give away at most 10 ps of setup at SS against the base revision on the same extraction.
+# The change may give away at most ECO_SETUP_GIVE ps of setup at SS against the base revision on the same extraction.
 set base_setup [lindex [lsearch -inline $timing_before "base slow *"] 3]
 set eco_setup [lindex [lsearch -inline $timing_after "eco slow *"] 3]
-if {$eco_setup < $base_setup - 10.0} { error "the change gives away [expr {$base_setup - $eco_setup}] ps of setup at SS" }
+if {$eco_setup < $base_setup - $::env(ECO_SETUP_GIVE)} {
+    error [format "the change gives away %.1f ps of setup at SS, more than %s" [expr {$base_setup - $eco_setup}] $::env(ECO_SETUP_GIVE)]
+}
 if {$worst_hold < $::env(HOLD_MARGIN)} { error "an endpoint of the change has $worst_hold ps of hold, under $::env(HOLD_MARGIN)" }

@@ -126,6 +126,10 @@ ECO_DRIVE_REACH ?= 40
 # ECO_HOLD_TRIAL_MARGIN, above every endpoint's hold.
 ECO_HOLD_GUARD ?= 5
 ECO_HOLD_TRIAL_MARGIN ?= 60
+# The change may give away at most this much setup at SS, in ps, against its base on the flow's own extraction, or the
+# stage stops. make eco-setup-trial shows the stop act on a copy with the allowance set to ECO_SETUP_TRIAL_GIVE.
+ECO_SETUP_GIVE ?= 10
+ECO_SETUP_TRIAL_GIVE ?= 0
 SPARE_MAP_LIBS = $(filter %_RVT_SS_nldm_211120.lib.gz %_INVBUF_RVT_SS_nldm_220122.lib.gz,$(SS_LIBS))
 
 # REPORTS
