@@ -33,6 +33,43 @@ buildable from its commit.
      - release 1.3's base, grade and derivative as they were; the block's ECO revision made again by the new stage
        (metal only, no setup given away); the derivative's ECO revision (``make derivative-eco``)
      - SIGNOFF PASS pvf-base (29), pvf-eco (30), pvf900 (29), pvf2lane (29) and pvf2lane-eco (30)
+   * - 1.5
+     - 06d6556
+     - release 1.4's five levels as they were; the grade's ECO revision in metal from its spares (``make
+       grade-eco``); the ECO stage's bound on spare borrowing
+     - SIGNOFF PASS pvf-base (29), pvf-eco (30), pvf900 (29), pvf900-eco (29), pvf2lane (29) and pvf2lane-eco (30)
+
+After release 1.5
+-----------------
+
+6a0bb8d names the setup that the ECO stage may give away against its base (``ECO_SETUP_GIVE``, 10 ps) and adds
+``make eco-setup-trial``, which shows the stage stop on the grade at an allowance of 0 ps; all six final DEFs rebuilt
+from it are release 1.5's (run 25). Later commits change records and documents.
+
+Release 1.5
+-----------
+
+The clean run of 06d6556 built the six levels in 262 minutes on eight threads, and every recorded figure came
+out equal to ``runs/signoff.csv`` (run 25). The base, block ECO, grade, derivative and derivative ECO final DEFs
+are byte for byte release 1.4's; the grade's ECO revision gives run 24's stage figures, and its sum
+(``6554de76``) is first recorded in run 25. ``.ci/run`` passed on a fresh clone of
+06d6556 with an empty HOME in 30.3 minutes on four threads, beside the release run.
+
+- Closed: the grade's ECO revision ``pvf900-eco`` (``make grade-eco``), the late change at 1.111 ns in metal from
+  the grade's spares, planned and reviewed before its stage ran (specification, *The grade's change*; design review
+  GE1 to GE9) and signed off at +51.4 ps of setup at SS against the grade's +54.8 ps (run 24); which grade revision
+  ships, in the integration notes; the bound on spare borrowing (design review M8): the stage stops on a spare
+  farther than the spare plan's group spacing, and the ECO levels' floorplan check fails on one, with a self-test;
+  ``make eco-plan``, the base layout's timing at a change's taps before its stage runs; make stops with a plain
+  message where ``FLOW_HOME`` is unset or holds no ASAP7 platform, and README names what the build needs; the
+  release 1.4 ECO method's review rows have a letter of their own (M1 to M15).
+- Open: the three ECO revisions share only V7, M8, V8 and M9 with their base (``masks:pvf-eco``,
+  ``masks:pvf2lane-eco`` and ``masks:pvf900-eco``), because the rerouted nets reach M6 and M7 in the base and the
+  router rebuilds them in whole; nets that only lose pins are rerouted instead of trimmed; the cone script finds
+  changed endpoints by random patterns alone; the spare bound is one spacing for the whole layout, not one for each
+  group (design review GE3); six mutants of each level's draw survive, argued to change no port output, and on the
+  grade's ECO revision run alone on the mutated netlist without being caught (run 24); the bench's random runs play
+  other events at each period; the routed repair's take-back has not been seen followed by a pass.
 
 After release 1.4
 -----------------

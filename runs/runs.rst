@@ -418,3 +418,15 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,316.8
      - 66,936
      - 24-grade-eco-signoff
+   * - release run 1.5, six levels, clean clone, 8 threads, 262 min; CI on a clean clone; setup stop trial
+     - 06d6556
+     - SIGNOFF PASS on all six levels, record equal, every own check passing, exit 0; CI passed (30.3 min);
+       ``eco-setup-trial`` at 6a0bb8d stops the grade's stage at 0 ps
+     - +80.5 (base)
+     - 0
+     - +14.2 (base)
+     - 0
+     - 0
+     - 10,181.7 (base)
+     - 65,525 (base)
+     - 25-release-1.5

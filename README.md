@@ -19,20 +19,19 @@ the block's from run 19, the grade's from run 24, the derivative's from run 21).
 
 ## Status
 
-Release 1.4 (commit 001bb8d) is the latest release, signed off in all five levels. `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of 001bb8d ended **SIGNOFF PASS** for `pvf-base` (29 checks),
-`pvf-eco` (30), `pvf900` (29), `pvf2lane` (29) and `pvf2lane-eco` (30), every recorded figure equal and every own
-check passing, exit 0, in 116.5 minutes on eight threads (run 22). Later commits balance CI's branches, add the
-floorplan and spare check of the ECO revisions (run 21) and change records and documents.
+Release 1.5 (commit 06d6556) is the latest release, signed off in all six levels. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of 06d6556 ended **SIGNOFF PASS** for `pvf-base` (29 checks),
+`pvf-eco` (30), `pvf900` (29), `pvf900-eco` (30), `pvf2lane` (29) and `pvf2lane-eco` (30), every recorded figure
+equal and every own check passing, exit 0, in 262 minutes on eight threads (run 25). `.ci/run` passed on a clean
+clone of 06d6556 with an empty HOME in 30.3 minutes on four threads, beside the release run.
 
-The derivative's ECO revision (`make derivative-eco`, level `pvf2lane-eco`) is signed off in metal from its spares
-(run 21): the cone script now cuts at nets of the base layout's own netlist and proves each tap with the
-equivalence tool, after run 19's revision had taken a tap that timing repair had inverted. Both ECO revisions give
-away no setup at SS against their base, and reroute no net whose pins did not change. The stage puts spare hold
-buffers in by itself where a change input comes near the hold margin; neither product needs one, and `make
-eco-hold-trial` shows it act at a 60 ps margin. The base, grade and derivative layouts are those of release 1.3,
-and the block's ECO layout is run 19's, byte for byte. `.ci/run` passed on a clean clone of be3b754 with an empty
-HOME in 12.6 minutes on four threads.
+The grade's ECO revision (`make grade-eco`, level `pvf900-eco`) is new in release 1.5: the late change at 1.111 ns
+in metal from the grade's spares, 105 spares taken and no cell added, moved, resized or removed, setup at SS +51.4
+ps against the grade's +54.8 ps (run 24). The ECO stage now stops when a change would borrow a spare from farther
+than the spare plan's group spacing, and the ECO levels' floorplan check fails on such a spare (run 23). The five
+layouts of release 1.4 are unchanged, byte for byte. After the release, 6a0bb8d names the setup that the ECO stage
+may give away (10 ps) and shows its stop act with `make VARIANT=pvf900_eco eco-setup-trial`; the six final DEFs
+rebuilt from it are the release's (run 25). Later commits change records and documents.
 
 Each column gives the figures of the run and commit that it names. The release run repeated them.
 
