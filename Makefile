@@ -597,13 +597,19 @@ eco-layers-selftest:
 # HOLD RULE OF THE ECO STAGE
 # The ECO stage again, on a copy of the level's synthesized netlist in a folder of its own, with HOLD_MARGIN raised to
 # ECO_HOLD_TRIAL_MARGIN: the stage must put in at least one spare hold buffer and pass its routed hold check.
+# A trial's copy of the level's synthesized netlist and stamps, with the stage's stamp removed: $(call eco_trial,FOLDER)
+define eco_trial
+rm -rf $(1)
+mkdir -p $(1)
+cp -a $(BUILD)/synth $(BUILD)/design.json $(BUILD)/hash $(1)/
+rm -f $(1)/hash/route.sum
+endef
+unexport eco_trial
+
 HOLD_TRIAL = $(BUILD)_hold_trial
 .PHONY: eco-hold-trial
 eco-hold-trial:
-	rm -rf $(HOLD_TRIAL)
-	mkdir -p $(HOLD_TRIAL)
-	cp -a $(BUILD)/synth $(BUILD)/design.json $(BUILD)/hash $(HOLD_TRIAL)/
-	rm -f $(HOLD_TRIAL)/hash/route.sum
+	$(call eco_trial,$(HOLD_TRIAL))
 	$(MAKE) BUILD=$(HOLD_TRIAL) HOLD_MARGIN=$(ECO_HOLD_TRIAL_MARGIN) $(HOLD_TRIAL)/fill.odb
 	@grep -h "^hold " $(HOLD_TRIAL)/reports/eco_summary.txt || \
 	  { echo "eco-hold-trial: FAIL, no spare hold buffer at a margin of $(ECO_HOLD_TRIAL_MARGIN) ps"; exit 1; }
@@ -615,10 +621,7 @@ eco-hold-trial:
 SETUP_TRIAL = $(BUILD)_setup_trial
 .PHONY: eco-setup-trial
 eco-setup-trial:
-	rm -rf $(SETUP_TRIAL)
-	mkdir -p $(SETUP_TRIAL)
-	cp -a $(BUILD)/synth $(BUILD)/design.json $(BUILD)/hash $(SETUP_TRIAL)/
-	rm -f $(SETUP_TRIAL)/hash/route.sum
+	$(call eco_trial,$(SETUP_TRIAL))
 	@if $(MAKE) BUILD=$(SETUP_TRIAL) ECO_SETUP_GIVE=$(ECO_SETUP_TRIAL_GIVE) $(SETUP_TRIAL)/fill.odb \
 	  > $(SETUP_TRIAL).log 2>&1; then \
 	  echo "eco-setup-trial: FAIL, the stage passed with $(ECO_SETUP_TRIAL_GIVE) ps of setup to give away"; exit 1; fi
