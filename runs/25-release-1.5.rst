@@ -71,10 +71,13 @@ act. On the grade's ECO revision, in the working checkout on four threads:
 With ``ECO_SETUP_TRIAL_GIVE=10`` the stage passes and the trial fails, as it must
 (``eco-setup-trial: FAIL, the stage passed with 10 ps of setup to give away``). Each trial took 3.4 minutes. The
 six levels rebuilt at 6a0bb8d in the working checkout, with the new stamp, gave the same final DEFs as above:
-``ae0e909a``, ``d9bb3b21``, ``0a9fc2fa``, ``6554de76``, ``b2982f70`` and ``60dcb9aa``.
+``ae0e909a``, ``d9bb3b21``, ``0a9fc2fa``, ``6554de76``, ``b2982f70`` and ``60dcb9aa``. 4b47a45 gives both trials one
+function for their copy; at 4b47a45 the setup trial stopped the stage as above, and ``make VARIANT=pvf900_eco
+eco-hold-trial`` again put three spare ``HB1xp67`` in front of lane 2's weight registers at 60 ps and passed.
 
 CI
 --
 
 ``.ci/run`` with an empty HOME passed on a clean clone of 06d6556 in 30.3 minutes on four threads (exit 0), beside
-this run and the rebuilds, with no earlier build in the cache folder.
+this run and the rebuilds, with no earlier build in the cache folder. After the release, it passed on clean clones of 6a0bb8d in
+29.6 minutes and of 4b47a45 in 30.0 minutes, side by side on four threads each (exit 0 both).

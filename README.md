@@ -31,7 +31,8 @@ ps against the grade's +54.8 ps (run 24). The ECO stage now stops when a change 
 than the spare plan's group spacing, and the ECO levels' floorplan check fails on such a spare (run 23). The five
 layouts of release 1.4 are unchanged, byte for byte. After the release, 6a0bb8d names the setup that the ECO stage
 may give away (10 ps) and shows its stop act with `make VARIANT=pvf900_eco eco-setup-trial`; the six final DEFs
-rebuilt from it are the release's (run 25). Later commits change records and documents.
+rebuilt from it are the release's (run 25). 4b47a45 gives the ECO trials one copy function; `.ci/run` passed on a
+clean clone of it in 30.0 minutes on four threads. Later commits change records and documents.
 
 Each column gives the figures of the run and commit that it names. The release run repeated them.
 
