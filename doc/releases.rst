@@ -44,7 +44,8 @@ After release 1.5
 
 6a0bb8d names the setup that the ECO stage may give away against its base (``ECO_SETUP_GIVE``, 10 ps) and adds
 ``make eco-setup-trial``, which shows the stage stop on the grade at an allowance of 0 ps; all six final DEFs rebuilt
-from it are release 1.5's (run 25). Later commits change records and documents.
+from it are release 1.5's (run 25). 4b47a45 gives the ECO stage's two trials one copy function (both rerun and
+passed); ``.ci/run`` passed on a clean clone of it in 30.0 minutes. Later commits change records and documents.
 
 Release 1.5
 -----------
