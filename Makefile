@@ -594,10 +594,9 @@ eco-layers-selftest:
 	  echo "layer_changes passed a rerouted net whose pins did not change"; exit 1; fi
 	@grep -h "^untouched_nets_rerouted 1 " $(BUILD)/reports/layer_changes_untouched.txt
 
-# HOLD RULE OF THE ECO STAGE
-# The ECO stage again, on a copy of the level's synthesized netlist in a folder of its own, with HOLD_MARGIN raised to
-# ECO_HOLD_TRIAL_MARGIN: the stage must put in at least one spare hold buffer and pass its routed hold check.
-# A trial's copy of the level's synthesized netlist and stamps, with the stage's stamp removed: $(call eco_trial,FOLDER)
+# TRIALS OF THE ECO STAGE
+# Each trial runs the stage again in a folder of its own, from a copy of the level's synthesized netlist, design file
+# and stamps, with the stage's own stamp removed so that it reruns: $(call eco_trial,FOLDER)
 define eco_trial
 rm -rf $(1)
 mkdir -p $(1)
@@ -606,6 +605,9 @@ rm -f $(1)/hash/route.sum
 endef
 unexport eco_trial
 
+# HOLD RULE OF THE ECO STAGE
+# The ECO stage again, on a copy, with HOLD_MARGIN raised to ECO_HOLD_TRIAL_MARGIN: the stage must put in at least one
+# spare hold buffer and pass its routed hold check.
 HOLD_TRIAL = $(BUILD)_hold_trial
 .PHONY: eco-hold-trial
 eco-hold-trial:

@@ -20,6 +20,22 @@ The record check passed on every level (18 items on the three base levels, 21 on
 at SS: +80.5 ps (base), +80.5 ps (block ECO), +54.8 ps (grade), +51.4 ps (grade ECO), +80.2 ps (derivative),
 +80.2 ps (derivative ECO).
 
+The new level's run, from the release log (check lines abridged to those that judge the layout and the change):
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 600 s
+   PASS  slack        36 of 36 items passed, 756 s
+   PASS  lvs          7 of 7 items passed, 908 s
+   PASS  rtl          7 of 7 items passed, 1673 s
+   PASS  drc          3 of 3 items passed, 2330 s
+   PASS  mutants      2 of 2 items passed, 2487 s
+   PASS  gatesim      24 of 24 items passed, 2540 s
+   PASS  ir           2 of 2 items passed, 2660 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pvf900-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Final DEFs by sum (sha256, first eight digits), each equal to the one its run record names, apart from the grade's
 ECO revision, whose sum is first recorded here:
 

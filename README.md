@@ -27,8 +27,8 @@ clone of 06d6556 with an empty HOME in 30.3 minutes on four threads, beside the 
 
 The grade's ECO revision (`make grade-eco`, level `pvf900-eco`) is new in release 1.5: the late change at 1.111 ns
 in metal from the grade's spares, 105 spares taken and no cell added, moved, resized or removed, setup at SS +51.4
-ps against the grade's +54.8 ps (run 24). The ECO stage now stops when a change would borrow a spare from farther
-than the spare plan's group spacing, and the ECO levels' floorplan check fails on such a spare (run 23). The five
+ps against the grade's +54.8 ps (run 24, 97a0cd9; the release run repeated it). The ECO stage now stops when a change would borrow a spare from farther
+than the spare plan's group spacing, and the ECO levels' floorplan check fails on such a spare (bc1c926, run 23). The five
 layouts of release 1.4 are unchanged, byte for byte. After the release, 6a0bb8d names the setup that the ECO stage
 may give away (10 ps) and shows its stop act with `make VARIANT=pvf900_eco eco-setup-trial`; the six final DEFs
 rebuilt from it are the release's (run 25). 4b47a45 gives the ECO trials one copy function; `.ci/run` passed on a
