@@ -1188,6 +1188,238 @@ bit with the model's vectors for that lane count (``tests/cases/vectors_2lane_tr
 ``vectors_2lane_expect.hex`` at two lanes). The hand-written hub cut list plays on lane 0 after a core reset, so
 it holds at both counts. The block is still signed off at three lanes on ``design.json``.
 
+32-bit memory derivative
+------------------------
+
+The 32-bit memory derivative is the block with each 256x64 single-port store made of two of the kit's
+``fakeram7_256x32`` macros, since the kit's ``fakeram7`` family has no 256x64 single-port macro. It keeps the
+block's function, clocks, modes, port budgets, corners, layers, outline, pin places and pin order, so a chip can
+take it without a change to its own floorplan. The level is ``pvf32``, built by ``make memory-derivative`` into
+``build/pvf32`` with ``flow/pvf32.mk`` over the block's settings, and signed off on ``signoff/pvf32.toml``. Its
+locked limits are the block's, with 1.0 mW for each ``fakeram7_256x32`` and 1.0 mW for each parent array. Figures
+below are marked as estimates made before layout, or as taken from the trial synthesis and floorplan.
+
+Stores and RTL
+~~~~~~~~~~~~~~
+
+In each lane the raw store, the sorted store and the accumulator are each two ``fakeram7_256x32``, and the parent
+array stays one ``fakeregfile_64x64``: 18 and 3, 21 macros. Half ``u_lo`` holds bits 31:0 and half ``u_hi`` bits
+63:32. Both take the one clock, enable, write enable and address, so a store reads and writes a whole word in the
+cycles of the 256x64 macro, with read data in the next cycle. The store wrapper ``pvf_sram_sp256x64`` has a second
+implementation, ``rtl/pvf_sram_sp256x64_pair.sv``, with the same module name and ports, built from two
+``pvf_sram_sp256x32`` (``rtl/pvf_sram_sp256x32.sv``), each holding one macro as ``u_ram``. The level's design file,
+``build/pvf32/design.json``, which ``make memory-derivative`` writes from ``design.json``, lists these two files in
+place of ``rtl/pvf_sram_sp256x64.sv`` and names the level's macros. Nothing else in the RTL differs, and the block's
+files stay as they are. Each macro keeps a path ending in ``u_ram`` (``g_lane[0].u_lane.u_accum.u_lo.u_ram``), so
+the flow's patterns for macro clock pins find all 21.
+
+The ``fakeram7_256x32`` has the Liberty of the ``fakeram_256x64`` but for the width: 218 ps from clock to read data,
+50 ps of setup and of hold on every input, 25 fF on the clock pin and one typical view, which takes the same 10%
+derate in the constraints. Its area, 8.36 by 42.00 um, is half that of the 16.72 by 42.00 um macro. The testbench's
+model, ``tb/models/fakeram7_256x32.v``, is written from its LEF pin list and Liberty like the others.
+
+The trial synthesis gives 57,209 cells, 8,427.1 um2 and 12,761 flops with 21 macros (block: 57,222 cells,
+8,425.6 um2, the same flops, 12 macros).
+
+Data flow
+~~~~~~~~~
+
+Each store's users are the block's, and all sit in the lane's slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Written from
+     - Read into
+     - Worst setup at SS, in, out (block)
+     - Worst hold at FF, in (block)
+   * - raw store
+     - the track bus (``u_track_in.in_data``), address and enables from the lane's front end
+     - ``u_zsort.scatter_word``
+     - +295.0, +909.5 ps
+     - +25.5 ps, ``wd_in[25]`` from the track bus
+   * - sorted store
+     - ``u_zsort.scatter_word``
+     - ``u_edges``, ``u_fit.weight``
+     - +237.6, +905.9 ps
+     - +30.8 ps
+   * - accumulator
+     - ``u_fit.complete_w``, ``complete_z``, ``complete_t``
+     - ``u_divide`` operands
+     - +365.6, +868.5 ps
+     - +30.2 ps
+
+The block's figures are ``make path_groups`` on release 1.5's base layout, with the groups for the stores added to
+it for this level. Every path into or out of a store has more than 230 ps of setup, so the split costs no setup that
+matters. The thinnest paths are hold at the stores' inputs, which the flow repairs.
+
+Loops through a memory
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only one path runs from a memory's read data back to the same memory in one cycle: the find loop, from the parent
+array's read data through ``u_unionfind``'s compare and select to its read address. The parent array is not split
+and keeps the block's place and orientation, and the find logic is placed by the same flow in the same channel, so
+the loop's wire and budget are the block's: its worst setup at SS is +209.0 ps on release 1.5's base layout
+(lane 2). The block's worst setup path in run 11, +80.5 ps, also started at the parent array's read data, into
+``u_unionfind.second_valid``, and the split does not touch it.
+
+The accumulator has no read-modify-write. The fit adds each track into registers (``u_fit.slot_sum_*``, the
+accumulate loop of the block's reports, +189.2 ps) and writes a component's sums once, when it is complete, at the
+component's root. The readback reads the winners after the event's fit has ended (the lane's checks assert that a
+write and a read never meet). No path goes from the accumulator's read data to its inputs, so splitting the word
+lengthens no loop. What the split changes is the reach of each half: the write data and read data of ``u_lo`` cross
+the gap and the near half, about 13 um more than in the block, against 365 and 868 ps of setup.
+
+Placement of the halves
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``fakeram7_256x32`` has its 75 signal pins on one long edge, on M4 at a 0.528 um pitch (read data from the
+bottom, then write data, address, write enable, enable and clock at the top), and obstructs M1 to M4 over its
+whole area. A 256x64 store has 139 signal pins on its edge. Two halves side by side can't both touch the channel
+with their pin edge, and one above the other they would take 84 of the core's 136 um height. So the halves of a
+store stand side by side in the orientation of the block's macro, with their pin edges towards the slice's logic:
+
+- ``u_lo``, the far half, stands where the 256x64 macro's outer edge stood, by the block's rule: against the
+  slice's west side, or against its east side, moved a site further in where the next slice's macro would stand
+  closer than the wide-metal spacing.
+- ``u_hi``, the near half, stands ``MACRO_PAIR_GAP`` (4.32 um, two halos) further into the slice, rounded out to a
+  site: 4.33 um.
+- ``u_lo``'s pins face the gap. Its wires leave on M4 into the gap, rise to M5 there and cross ``u_hi`` on M6 and
+  M7, which the macros leave free.
+
+``u_hi`` carries ``z0`` and ``time`` of the track word, which the edge and fit arithmetic reads, and ``u_lo``
+``pt`` and the quality fields. Every path to or from either half has over 230 ps of setup, so this choice is one
+rule for all nine stores rather than one per path.
+
+The macros stand on the north edge at y = 98.400 um and on the south edge at y = 4.320 um:
+
+.. list-table:: Lower-left corners in um; west stores MY with pins east, east stores R0 with pins west
+   :header-rows: 1
+
+   * - Lane
+     - Raw store ``u_lo``, ``u_hi``
+     - Sorted store and accumulator ``u_hi``, ``u_lo``
+     - Parent array
+   * - 0
+     - 4.320, 17.010
+     - 55.890, 68.580
+     - 4.320
+   * - 1
+     - 77.058, 89.748
+     - 128.628, 141.318
+     - 77.058
+   * - 2
+     - 149.796, 162.486
+     - 201.420, 214.110
+     - 149.796
+
+Lane 0's and lane 1's east ``u_lo`` stand one site west of their snapped place, 0.118 um from the next slice's
+macro, so that the full-height M4 obstructions keep the 0.072 um wide-metal spacing. In the block only lane 0's
+east macros needed the site, as the half's width, like the whole macro's, is not a whole number of sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - Derivative
+   * - core and die
+     - 218.16 x 136.08 um in 226.80 x 144.72 um
+     - the same
+   * - macro area
+     - 7,022.4 um2, 12 macros
+     - 7,022.4 um2, 21 macros
+   * - north channel, between the near edges of the track stores
+     - 39.22 um
+     - 30.52 to 30.57 um
+   * - south channel, between the parent array and the accumulator
+     - 47.58 um
+     - 43.21 to 43.26 um
+   * - centre band
+     - 52.08 um
+     - 52.08 um
+   * - gap between the halves of a store
+     - none
+     - 4.33 um, no cells (the two halos)
+   * - signal pins on each channel's store edges
+     - north 278, south 139 and the parent array's
+     - north 150 facing it and 150 through the gaps; south 75 and 75, and the parent array's
+
+The placeable area falls by the nine gaps, 9 x 4.33 x 44.16 um, about 1,720 um2 of halo, from about 20,200 to about
+18,500 um2 for 10,200 um2 of cells after repair. The cells' density outside the halos rises from about 50% to about
+55%, under the placement density of 0.62 (estimate).
+
+Tracks in the channels and gaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A gap of 4.33 um holds 90 M5 tracks at 0.048 um, of which the macro grid's M5 straps (a VDD and VSS pair every
+  1.08 um, 0.312 um wide with their spacing) take about a third: about 58 remain for ``u_lo``'s 75 pins. The pins
+  lie 0.528 um, eleven M4 tracks, apart, so each needs a via stack of its own in the gap, not a track of its own,
+  and two pins can share an M5 track.
+- Over ``u_hi``, 42 um of M6 at 0.064 um gives 656 tracks, of which the macro grid's M6 straps (a pair every
+  2.16 um, 0.672 um wide) take about 31%: about 450 for ``u_lo``'s 75 nets.
+- A north channel of 30.52 um holds about 640 M5 and 470 M7 tracks in the vertical, before straps, for the 300
+  store pins that meet it (278 in 39.2 um in the block), and the centre band above it is unchanged. Each lane's
+  share of the track bus, 64 wires from ``u_track_in`` through the centre band, now ends at two edges: the upper
+  32 bits at ``u_hi``'s east edge, 4.33 um further east than the block's pins, the lower 32 through the gap.
+- The spare groups are placed as in the block: each lane's group between its sorted store's read data bits 20 to
+  31 (in ``u_lo``, 13 um further from the channel) and ``u_fit.weight``, and the spread points 8 um clear of every
+  macro. The narrower north channel may leave fewer spread points than the block's 15; the floorplan check's
+  minimum stays 12.
+
+We judge the floorplan at placement and global route: congestion at the gaps and at the near halves' pin edges, and
+the worst paths of each store's group.
+
+Clock tree, hold and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree takes 21 macro clock pins of 25 fF each, against 12, every macro on a leaf buffer of its own at the
+registers' depth as in the block. The registers are the block's, so the tree is the block's with nine more macro
+leaves, and we expect its insertion and skew within a few ps of the block's.
+
+The macros have 1,209 inputs that need 50 ps of hold at every corner, against 1,119: each of the nine stores has its
+address, enable and write enable twice (ten pins more). Those nets each drive two pins 12.7 um apart, the far one
+through the gap, so the hold repair can pad them before the fork or per pin. The routed block has 4,053 hold
+buffers, about four for each macro input. We expect at most about 4,500 (the block's and five for each new pin),
+and fewer where a buffer before the fork serves both halves, since ``u_lo``'s inputs also gain wire. The
+scan chains are the block's: the same 12,761 flops, seven chains on ``core_clk`` and one on ``apb_clk``, stitched
+by place.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the block's. Its macro grid doubles the M5 and M6 straps over each macro and its halo, now over 21
+outlines; over a gap the two halves' halos meet, so the gap has the macro grid's straps too. The bumps are the
+block's, over the block's outline, so the feed points are the block's, written again from this level's layout.
+
+The specified macro power is the same, 18 x 1.0 + 3 x 1.0 = 21 mW. The sign-off command's power adds each macro's
+Liberty power to that, and the ``fakeram7_256x32`` has the 256x64's clock energy for half the bits (1.345 in the
+Liberty's energy units on each clock edge). In the block the macros' Liberty power was 33.8 of 54.8 mW. With 18
+store macros in place of 9 we expect about 53 mW of it, and about 83 mW on the workload in all against 63.1 mW
+(estimate). Scaled by the total current, the block's static drop of 1.60% would become about 2.1%, over the 2%
+limit. The worst drop has so far always been inside a parent array, set by its own current through its M5 straps,
+and that current does not change. The new current is in the store halves, each under eight M5 strap pairs of the
+macro grid. So we expect between 1.6% and 2.1%, and measure it on the routed trial. Should it exceed 2%, the grid
+over the store rows is strengthened first, in this level's settings.
+
+Spares and a later ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups, mix and spread rule are the block's (spare cells section), so a metal-only ECO revision can
+follow as for the other levels. This release has none.
+
+Checks of the memory derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level must pass the sign-off command on ``signoff/pvf32.toml`` with the block's bench goals, and, with
+``VARIANT=pvf32``, the four-state reset check on the RTL and the routed netlist, scan shift through each chain of the
+routed database, the SLVT share, the pin order and its comparison with the block's (``make pin-order-base``, whose
+self-test fails on two swapped pins), the clock report, and the floorplan and spare-cell check. The floorplan
+check holds each half to its role, edge, orientation and side, and ``u_hi`` to ``MACRO_PAIR_GAP`` from ``u_lo``.
+``make signoff`` builds the level after the block's levels, and CI runs its placement, floorplan check and the
+sign-off command's early pass on its placed DEF.
+
 RTL freeze
 ----------
 

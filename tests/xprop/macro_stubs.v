@@ -12,6 +12,19 @@ module fakeram_256x64 (
 
 endmodule
 
+module fakeram7_256x32 (
+  input         clk,
+  input         ce_in,
+  input         we_in,
+  input  [7:0]  addr_in,
+  input  [31:0] wd_in,
+  output [31:0] rd_out
+);
+
+  assign rd_out = {32{1'bx}};
+
+endmodule
+
 module fakeregfile_64x64 (
   input         rclk,
   input         wclk,

@@ -1,0 +1,21 @@
+// Wrapper of the 256x32 single-port SRAM macro: one half of a store of the 32-bit memory derivative. The macro keeps
+// the instance name u_ram, as in every other wrapper.
+module pvf_sram_sp256x32 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  fakeram7_256x32 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
