@@ -2,10 +2,12 @@ VARIANT ?= base
 # A speed grade's or a derivative's own settings stand over the 800 MHz block's.
 GRADES = pvf900
 DERIVATIVES = pvf2lane
+# The 32-bit memory derivative: the block with each 256x64 store made of two 256x32 macros
+MEMORY_DERIVATIVES = pvf32
 # The derivative's ECO revision (pvf2lane_eco) takes the derivative's settings, and the grade's (pvf900_eco) the
 # grade's.
 ECO_VARIANTS = eco pvf2lane_eco pvf900_eco
-ifneq ($(filter $(VARIANT),$(GRADES) $(DERIVATIVES)),)
+ifneq ($(filter $(VARIANT),$(GRADES) $(DERIVATIVES) $(MEMORY_DERIVATIVES)),)
 include flow/$(VARIANT).mk
 endif
 ifeq ($(VARIANT),pvf2lane_eco)
@@ -43,8 +45,9 @@ SCAN_DB = $(BUILD)/final/pvf_top.odb
 endif
 # A speed grade and a derivative keep their checks apart, and scan shift reads their routed database. Their design
 # files are the block's with the grade's period (grade-design), which only the sign-off command reads, or with the
-# derivative's lane count (derivative-design), from which the derivative is also built.
-ifneq ($(filter $(VARIANT),$(GRADES) $(DERIVATIVES)),)
+# derivative's lane count (derivative-design) or memories (memory-derivative-design), from which the derivative is
+# also built.
+ifneq ($(filter $(VARIANT),$(GRADES) $(DERIVATIVES) $(MEMORY_DERIVATIVES)),)
 XPROP_DIR = build/checks/$(VARIANT)/xprop
 SCAN_DIR = build/checks/$(VARIANT)/scan
 SCAN_DB = $(BUILD)/final/pvf_top.odb
@@ -90,7 +93,7 @@ $(HASHES)/synth.sum: FORCE
 $(HASHES)/floorplan.sum: $(NETLIST) FORCE
 	$(call content_hash,$(FLOORPLAN_INPUTS),"$(FLOW_DONT_USE_CELLS)" "$(CORE_CELL_AREA)" "$(CORE_UTILIZATION)" \
 	  "$(CORE_ASPECT)" "$(CORE_MARGIN)" "$(CORE_GRID)" "$(MACRO_HALO)" "$(TAP_DISTANCE)" "$(SCAN_EXCLUDE)" \
-	  "$(BUMP_PITCH)" "$(SIGNAL_LAYERS)" "$(CLOCK_LAYERS)")
+	  "$(BUMP_PITCH)" "$(SIGNAL_LAYERS)" "$(CLOCK_LAYERS)" $(if $(MACRO_PAIR_GAP),"$(MACRO_PAIR_GAP)" "$(MACRO_NAMES)"))
 # The ECO revision has stage rules of its own (ECO REVISION below), so these stand for every other build.
 ifeq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 $(HASHES)/place.sum: $(BUILD)/floorplan.odb FORCE
@@ -176,7 +179,7 @@ $(FINAL)/$(DESIGN_TOP).def: $(LAYOUT_DB) flow/finish.tcl
 
 # KLayout merges the DEF with the cells' GDS. The macros have no layout and stay empty.
 GDS_CELLS = $(foreach vt,$(VT_LAYOUTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_ALLOW_EMPTY = fake(ram|regfile)_.*
+GDS_ALLOW_EMPTY = fake(ram|ram7|regfile)_.*
 $(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def scripts/gds_merge.py
 	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  -rd def_file=$< -rd gds_files="$(GDS_CELLS)" -rd top=$(DESIGN_TOP) -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
@@ -465,7 +468,28 @@ $(DESIGN_JSON): design.json flow/$(VARIANT).mk scripts/level_design.py
 $(HASHES)/synth.sum: $(DESIGN_JSON)
 endif
 
-ifneq ($(filter $(VARIANT),$(GRADES) $(DERIVATIVES)),)
+# MEMORY DERIVATIVES
+# make memory-derivative builds the 32-bit memory derivative in build/pvf32, with the settings of flow/pvf32.mk,
+# after the base revision's floorplan, whose pins it copies. Its design file lists the store wrapper's second
+# implementation (STORE_FILES) in place of the block's and names its macros; the rest is the block's.
+.PHONY: memory-derivative memory-derivative-design memory-derivative-picture
+memory-derivative:
+	$(MAKE) floorplan
+	$(MAKE) VARIANT=pvf32 memory-derivative-design
+	$(MAKE) VARIANT=pvf32 final
+memory-derivative-picture:
+	$(MAKE) VARIANT=pvf32 doc/images/pvf32_layout.png
+
+ifneq ($(filter $(VARIANT),$(MEMORY_DERIVATIVES)),)
+memory-derivative-design: $(DESIGN_JSON)
+$(DESIGN_JSON): design.json flow/$(VARIANT).mk scripts/level_design.py
+	@mkdir -p $(@D)
+	python3 scripts/level_design.py design.json $@ --config flow/$(VARIANT).mk \
+	  --replace-file rtl/pvf_sram_sp256x64.sv $(STORE_FILES) --macros $(MACRO_NAMES)
+$(HASHES)/synth.sum: $(DESIGN_JSON)
+endif
+
+ifneq ($(filter $(VARIANT),$(GRADES) $(DERIVATIVES) $(MEMORY_DERIVATIVES)),)
 doc/images/$(VARIANT)_layout.png: $(FINAL)/$(DESIGN_TOP).def scripts/layout_picture.tcl scripts/picture_scale.py
 	$(call draw_picture,$<,$(BUILD))
 endif
@@ -494,10 +518,11 @@ bench-long: eco-src
 # CONTINUOUS INTEGRATION
 # Two branches of about equal length. The block's: the flow through placement with its checks, equivalence of the
 # placed netlist, the reset check and the early pass of the sign-off command on the placed DEF, then the bench of
-# the three ECO revisions on the patched sources, and the 900 MHz grade, whose pins come from the block's floorplan,
-# through placement with the early pass on its placed DEF. The derivative's, which shares no build folder with it:
-# the two-lane derivative's bench, placement and early pass, then the block's function, coverage and mutants, which
-# read only the sources. Each branch runs its own steps one at a time.
+# the three ECO revisions on the patched sources, and the 900 MHz grade and the 32-bit memory derivative, whose pins
+# come from the block's floorplan, each through placement with its floorplan check and the early pass on its placed
+# DEF. The derivative's, which shares no build folder with it: the two-lane derivative's bench, placement and early
+# pass, then the block's function, coverage and mutants, which read only the sources. Each branch runs its own steps
+# one at a time.
 .PHONY: ci-block ci-derivative
 ci:
 	$(MAKE) -j 2 ci-block ci-derivative
@@ -512,6 +537,8 @@ ci-block:
 	signoff run signoff/pvf900_eco.toml --only design,bench --out $(CI_OUT)/grade-eco-function -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf900 grade-design place check_floorplan
 	signoff run signoff/pvf900.toml --early build/pvf900/place.def --out $(CI_OUT)/grade-early -j $(THREADS)
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf32 memory-derivative-design place check_floorplan
+	signoff run signoff/pvf32.toml --early build/pvf32/place.def --out $(CI_OUT)/memory-derivative-early -j $(THREADS)
 ci-derivative:
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane derivative-design
 	signoff run signoff/pvf2lane.toml --only design,bench --out $(CI_OUT)/derivative-function -j $(THREADS)
@@ -635,8 +662,8 @@ eco-setup-trial:
 # SIGN-OFF RUN
 # From a clean checkout: the layout, then the sign-off command, then the project's own checks of what the command
 # does not measure. Every part runs, and the target fails if any part failed.
-# Both revisions of the block, both revisions of the 900 MHz grade and both revisions of the two-lane derivative are
-# built and judged, base first. The other levels' checks run the same scripts on their own builds; the self-tests, which show that
+# Both revisions of the block, both revisions of the 900 MHz grade, both revisions of the two-lane derivative and the
+# 32-bit memory derivative are built and judged, base first. The other levels' checks run the same scripts on their own builds; the self-tests, which show that
 # each check can fail, run once.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_order clock_report targets-selftest
@@ -645,6 +672,7 @@ ECO_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report eco-layers eco
 GRADE_OWN_CHECKS = xprop scan-shift vt_share pin_order pin-order-base pin-order-base-selftest clock_report \
                    check_floorplan
 DERIVATIVE_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report check_floorplan
+MEMORY_DERIVATIVE_OWN_CHECKS = xprop scan-shift vt_share pin_order pin-order-base clock_report check_floorplan
 GRADE_ECO_OWN_CHECKS = $(ECO_OWN_CHECKS) pin-order-base
 
 .PHONY: signoff
@@ -670,5 +698,9 @@ signoff: all
 	signoff run signoff/pvf2lane_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k VARIANT=pvf2lane_eco xprop-netlist XPROP_NETLIST=build/pvf2lane_eco/views/$(DESIGN_TOP).v \
 	  $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) memory-derivative || status=1; \
+	signoff run signoff/pvf32.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k VARIANT=pvf32 xprop-netlist XPROP_NETLIST=build/pvf32/views/$(DESIGN_TOP).v \
+	  $(MEMORY_DERIVATIVE_OWN_CHECKS) || status=1; \
 	echo "make signoff: exit $$status"; \
 	exit $$status

@@ -30,7 +30,7 @@ SYNTH_VT_FLAVOURS ?= $(VT_FLAVOURS)
 SYNTH_SS_LIBS = $(call cell_libs,$(SYNTH_VT_FLAVOURS),SS)
 # Hold is repaired at the slow and the fast corner together. The macros have one typical view, read at both.
 FF_LIBS = $(call cell_libs,$(VT_FLAVOURS),FF)
-MACRO_NAMES = fakeram_256x64 fakeregfile_64x64
+MACRO_NAMES ?= fakeram_256x64 fakeregfile_64x64
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

@@ -75,7 +75,9 @@ proc register_places {pattern} {
 # GROUP CENTRES
 set centres {}
 for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
+    # The store's read data bits 20 to 31, in its half u_lo where the store is two macros
     set store [$block findInst "g_lane\\\[$lane\\\].u_lane.u_sorted_store.u_ram"]
+    if {$store eq "NULL"} { set store [$block findInst "g_lane\\\[$lane\\\].u_lane.u_sorted_store.u_lo.u_ram"] }
     if {$store eq "NULL"} { error "no sorted store in lane $lane" }
     set pins {}
     for {set bit 20} {$bit < 32} {incr bit} {

@@ -67,7 +67,9 @@ verdict utilization $faults [format "core %.2f x %.2f um, sized for %.1f%%, plac
 
 # MACROS
 # Lane L owns the slice [L, L+1) x width/lanes. Track stores on the north edge, parent array and accumulator on
-# the south edge; raw store and parent array MY at the slice's west side, the others R0 at its east side.
+# the south edge; raw store and parent array MY at the slice's west side, the others R0 at its east side. A store of
+# the 32-bit memory derivative is two halves, u_lo at the whole macro's place and u_hi MACRO_PAIR_GAP (up to a site
+# more) further into the slice, in the same orientation.
 set rules {
     u_raw_store    {edge north side west orient MY}
     u_sorted_store {edge north side east orient R0}
@@ -82,9 +84,17 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} { lappend faults "$name: no lane"; continue }
     set role ""
-    dict for {candidate rule} $rules { if {[string match "*${candidate}\[./\]u_ram" $name]} { set role $candidate } }
+    set half whole
+    dict for {candidate rule} $rules {
+        if {[string match "*${candidate}\[./\]u_ram" $name]} { set role $candidate }
+        if {[regexp "${candidate}\[./\](u_lo|u_hi)\[./\]u_ram\$" $name -> found_half]} {
+            set role $candidate
+            set half $found_half
+        }
+    }
     if {$role eq ""} { lappend faults "$name: no role"; continue }
-    dict set lanes $lane $role $inst
+    if {[dict exists $lanes $lane $role $half]} { lappend faults "$name: a second $role $half in lane $lane"; continue }
+    dict set lanes $lane $role $half $inst
     lappend macros $inst
 }
 set lane_count [dict size $lanes]
@@ -93,28 +103,44 @@ set slice_width [expr {$core_width / max($lane_count, 1)}]
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set obstruction_spacing [microns [lindex [[[ord::get_db_tech] findLayer M4] getV55SpacingTable] end end]]
 dict for {lane roles} $lanes {
-    if {[dict size $roles] != 4} { lappend faults "lane $lane has [dict size $roles] macros" }
+    if {[dict size $roles] != 4} { lappend faults "lane $lane has [dict size $roles] of the four roles" }
     set slice_left [expr {$core_left + $lane * $slice_width}]
     set slice_right [expr {$slice_left + $slice_width}]
-    dict for {role inst} $roles {
+    dict for {role halves} $roles {
         set rule [dict get $rules $role]
-        lassign [box_microns [$inst getBBox]] left bottom right top
-        set name [$inst getName]
-        if {[$inst getOrient] ne [dict get $rule orient]} { lappend faults "$name is [$inst getOrient], not [dict get $rule orient]" }
-        if {[dict get $rule edge] eq "north" && ![near $top $core_top]} { lappend faults "$name is not flush with the north edge" }
-        if {[dict get $rule edge] eq "south" && ![near $bottom $core_bottom]} { lappend faults "$name is not flush with the south edge" }
-        if {[dict get $rule side] eq "west" && ![near $left $slice_left]} { lappend faults [format "%s is not at its slice's west side (%.2f, not %.2f)" $name $left $slice_left] }
-        # An east macro with a slice beyond it stands up to one site more to the west, for the wide-metal spacing.
-        set east_room [expr {$lane < $lane_count - 1 ? $site_width + $obstruction_spacing : 0.06}]
-        if {[dict get $rule side] eq "east" && ($right > $slice_right + 0.001 || $right < $slice_right - $east_room)} {
-            lappend faults [format "%s is not at its slice's east side (%.2f, not %.2f)" $name $right $slice_right]
+        if {[lsort [dict keys $halves]] ni {whole {u_hi u_lo}}} {
+            lappend faults "lane $lane: $role is neither one macro nor the halves u_lo and u_hi"
+            continue
+        }
+        if {[dict exists $halves u_hi]} {
+            lassign [box_microns [[dict get $halves u_lo] getBBox]] lo_left - lo_right -
+            lassign [box_microns [[dict get $halves u_hi] getBBox]] hi_left - hi_right -
+            set gap [expr {[dict get $rule side] eq "west" ? $hi_left - $lo_right : $lo_left - $hi_right}]
+            if {$gap < $::env(MACRO_PAIR_GAP) - 0.001 || $gap > $::env(MACRO_PAIR_GAP) + $site_width + 0.001} {
+                lappend faults [format "lane %d %s: u_hi stands %.3f um from u_lo, not %s um further into the slice" \
+                                    $lane $role $gap $::env(MACRO_PAIR_GAP)]
+            }
+        }
+        dict for {half inst} $halves {
+            lassign [box_microns [$inst getBBox]] left bottom right top
+            set name [$inst getName]
+            if {[$inst getOrient] ne [dict get $rule orient]} { lappend faults "$name is [$inst getOrient], not [dict get $rule orient]" }
+            if {[dict get $rule edge] eq "north" && ![near $top $core_top]} { lappend faults "$name is not flush with the north edge" }
+            if {[dict get $rule edge] eq "south" && ![near $bottom $core_bottom]} { lappend faults "$name is not flush with the south edge" }
+            if {$half eq "u_hi"} continue
+            if {[dict get $rule side] eq "west" && ![near $left $slice_left]} { lappend faults [format "%s is not at its slice's west side (%.2f, not %.2f)" $name $left $slice_left] }
+            # An east macro with a slice beyond it stands up to one site more to the west, for the wide-metal spacing.
+            set east_room [expr {$lane < $lane_count - 1 ? $site_width + $obstruction_spacing : 0.06}]
+            if {[dict get $rule side] eq "east" && ($right > $slice_right + 0.001 || $right < $slice_right - $east_room)} {
+                lappend faults [format "%s is not at its slice's east side (%.2f, not %.2f)" $name $right $slice_right]
+            }
         }
     }
 }
 foreach inst $macros {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend faults "[$inst getName] is [$inst getPlacementStatus], not fixed" }
 }
-verdict macros $faults "[llength $macros] macros in $lane_count slices of [format %.2f $slice_width] um, by role and orientation"
+verdict macros $faults "[llength $macros] macros for [expr {4 * $lane_count}] roles in $lane_count slices of [format %.2f $slice_width] um, by role and orientation"
 
 # KEEP-OUTS
 lassign $::env(MACRO_HALO) halo_x halo_y
@@ -137,14 +163,16 @@ verdict keepouts $faults "no cell within $halo_x x $halo_y um of a macro"
 
 # PINS
 # The centre band lies between the south macros' tops and the north macros' bottoms, less the halo. The south
-# channels lie between each lane's parent array and accumulator.
+# channels lie between each lane's parent array and accumulator, the near half u_hi of a store in halves.
 set band_bottom $core_bottom
 set band_top $core_top
 set channels {}
 dict for {lane roles} $lanes {
     foreach role {u_parent u_accum u_raw_store u_sorted_store} {
         if {![dict exists $roles $role]} continue
-        lassign [box_microns [[dict get $roles $role] getBBox]] left bottom right top
+        set halves [dict get $roles $role]
+        set near [dict get $halves [expr {[dict exists $halves u_hi] ? "u_hi" : [lindex [dict keys $halves] 0]}]]
+        lassign [box_microns [$near getBBox]] left bottom right top
         if {$role in {u_parent u_accum}} { set band_bottom [expr {max($band_bottom, $top)}] } else { set band_top [expr {min($band_top, $bottom)}] }
         if {$role eq "u_parent"} { dict set channels $lane left $right }
         if {$role eq "u_accum"} { dict set channels $lane right $left }
@@ -403,9 +431,11 @@ foreach lane [lsort -integer [dict keys $lanes]] {
     set members [dict get $groups lane$lane]
     set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
     set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+    # The store's bit 26, in u_lo of a store in halves
     set store ""
     foreach inst [$block getInsts] {
-        if {[string match "g_lane?$lane?.u_lane.u_sorted_store.u_ram" [string map {\\ {}} [$inst getName]]]} { set store $inst }
+        if {[string match "g_lane?$lane?.u_lane.u_sorted_store.u_ram" [string map {\\ {}} [$inst getName]]] ||
+            [string match "g_lane?$lane?.u_lane.u_sorted_store.u_lo.u_ram" [string map {\\ {}} [$inst getName]]]} { set store $inst }
     }
     if {$store eq ""} { lappend faults "no sorted store in lane $lane"; continue }
     lassign [[$store findITerm "rd_out\[26\]"] getAvgXY] found pin_x pin_y

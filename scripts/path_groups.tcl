@@ -33,7 +33,10 @@ proc worst_path {corner side args} {
 
 # GROUPS
 set parents [get_cells {*u_parent?u_ram}]
-set sorted_stores [get_cells {*u_sorted_store?u_ram}]
+# A store is one macro, or two halves of 32 bits (u_lo and u_hi) in the 32-bit memory derivative.
+set raw_stores [get_cells {*u_raw_store*u_ram}]
+set sorted_stores [get_cells {*u_sorted_store*u_ram}]
+set accumulators [get_cells {*u_accum*u_ram}]
 set lane_registers [registers {g_lane*}]
 set groups [dict create \
     find_loop [list -through [pins_of $parents "direction == output"] -to [pins_of $parents "full_name =~ *raddr_in*"]] \
@@ -48,6 +51,11 @@ set groups [dict create \
     sorted_read_to_weight [list -through [pins_of $sorted_stores "direction == output"] -to [registers {*u_fit.weight\[*}]] \
     weight_to_products [list -from [registers {*u_fit.weight\[*}]] \
     divider_remainder [list -from [registers {*u_divide.remainder_*}] -to [registers {*u_divide.*}]] \
+    raw_store_inputs [list -to [pins_of $raw_stores "direction == input && full_name !~ */clk"]] \
+    raw_store_read [list -through [pins_of $raw_stores "direction == output"]] \
+    sorted_store_inputs [list -to [pins_of $sorted_stores "direction == input && full_name !~ */clk"]] \
+    accumulator_inputs [list -to [pins_of $accumulators "direction == input && full_name !~ */clk"]] \
+    accumulator_read [list -through [pins_of $accumulators "direction == output"]] \
 ]
 
 # REPORT

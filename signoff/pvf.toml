@@ -1,5 +1,5 @@
 include = ["signoff/pvf.limits.toml", "signoff/power_sources.toml", "signoff/pvf_common.toml",
-           "signoff/pvf_modes.toml"]
+           "signoff/pvf_stores.toml", "signoff/pvf_modes.toml"]
 name = "pvf-$variant"
 design = "design.json"
 patience = 3

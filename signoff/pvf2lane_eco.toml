@@ -1,5 +1,5 @@
 include = ["signoff/pvf2lane.limits.toml", "signoff/pvf2lane_power_sources.toml", "signoff/pvf_common.toml",
-           "signoff/pvf_modes.toml"]
+           "signoff/pvf_stores.toml", "signoff/pvf_modes.toml"]
 name = "pvf2lane-eco"
 design = "build/pvf2lane_eco/design.json"
 patience = 3

@@ -1,5 +1,5 @@
 include = ["signoff/pvf900.limits.toml", "signoff/power_sources.toml", "signoff/pvf_common.toml",
-           "signoff/pvf900_modes.toml"]
+           "signoff/pvf_stores.toml", "signoff/pvf900_modes.toml"]
 name = "pvf900"
 design = "build/pvf900/design.json"
 patience = 3

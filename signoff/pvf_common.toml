@@ -1,8 +1,6 @@
 # MACROS
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
+# The parent arrays. Each level's single-port stores stand in a file of their own (signoff/pvf_stores.toml for the
+# 256x64 macros, or the 32-bit memory derivative's configuration).
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]

@@ -1,0 +1,20 @@
+# 32-BIT MEMORY DERIVATIVE
+# The block with each 256x64 single-port store made of two fakeram7_256x32 macros, 21 macros in all, in the block's
+# outline and with the block's pins, clocks and budgets. The Makefile reads this file ahead of flow/settings.mk when
+# VARIANT is pvf32 (make memory-derivative). Specification, "32-bit memory derivative".
+DESIGN_JSON = build/pvf32/design.json
+MACRO_NAMES = fakeram7_256x32 fakeregfile_64x64
+# The store wrapper's second implementation, in place of the block's rtl/pvf_sram_sp256x64.sv
+STORE_FILES = rtl/pvf_sram_sp256x32.sv rtl/pvf_sram_sp256x64_pair.sv
+
+# FLOORPLAN
+# The block's outline follows from the block's frozen cell area (flow/settings.mk), as the two halves of a store
+# have the area of the 256x64 macro. The pins are the base revision's, copied from its floorplan.
+PIN_SOURCE_DEF = build/base/floorplan.def
+# The two halves of a store stand side by side with their pin edges towards the logic, this far apart in um: the
+# halo of each, so that the far half's pins have a channel to escape through.
+MACRO_PAIR_GAP = 4.32
+
+# POWER GRID
+# The block's outline, mesh and bumps give the block's feed points, so make VARIANT=pvf32 power_sources writes the
+# block's file (signoff/power_sources.toml) again, and must leave it as it is.
