@@ -745,3 +745,146 @@ those files and ran no tool. The rows went in before the stage ran on the grade.
 The reviewer found no fault in the counts and arithmetic, in the spares of each lane (the fullest lane group keeps
 73% free), in the grade's worst sign-off path (not tapped), in the change endpoints' setup, or in the masks
 prediction.
+
+32-bit memory derivative
+------------------------
+
+The plan for release 1.6 (specification, "32-bit memory derivative", as first written with a 4.32 um gap between
+the halves of a store) was read by one reviewer who had no part in it, with the requirements, the level's locked
+limits, the kit's LEF and Liberty of the three macros, the flow scripts that the plan names, and the log and DEF of
+the level's first floorplan. The reviewer computed the cases below from those files and ran no tool. The rows went
+in before the level's trial placement ran. Rows are numbered P1 to P16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 20 12
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - P1
+     - note
+     - The kit views agree with the plan: 75 signal pins on M4 at one edge of the 8.36 by 42.00 um half, 139 on
+       the 256x64, and the same Liberty but for width and area (218 ps to data, 50 ps setup and hold, 25 fF clock).
+     - None.
+     - None.
+     - Recomputed, matched.
+   * - P2
+     - note
+     - The macro places, gaps, channel widths and pin counts of the first plan were recomputed from the placement
+       rule and matched the floorplan log. Lanes 0 and 1 move their east ``u_lo`` a site for the wide-metal spacing.
+     - The places change with the gap (P3); the plan's table gives the new ones from the floorplan log.
+     - Floorplan check item ``macros``.
+     - Run 26.
+   * - P3
+     - serious
+     - With a 4.32 um gap the accumulator's near half covers 14 of the block's south pins: ten APB data pins in lane
+       0 (x = 55.93 to 58.09 um) and ``scan_in[4]`` to ``scan_in[7]`` in lane 2 (201.61 to 203.53 um). The pins can't
+       move, and the pin item of the floorplan check would fail on all 14.
+     - ``MACRO_PAIR_GAP`` is 1.08 um, enough for one via stack at each of the far half's pins. ``u_hi`` of the
+       accumulator then starts at 59.13 and 204.66 um, east of the last pin of lanes 0 and 2.
+     - Floorplan check item ``pins``; ``make pin-order-base``.
+     - Run 26.
+   * - P4
+     - note
+     - The far half's pins are 0.024 um M4 squares inside its M4 obstruction, on the M4 tracks, so they are reached
+       from the gap only. The wide-metal spacing to ``u_hi``'s obstruction takes 0.072 um of the gap. Pin access was
+       not run.
+     - None.
+     - Pin access and DRC at the trial's detailed route.
+     - Run 26.
+   * - P5
+     - minor
+     - The macro grid stops at the macro outlines, so a gap has no M5 straps of it (the plan said a third of the
+       tracks). Over ``u_hi`` the M6 straps and their spacing take 38% of the 656 tracks, leaving 409, and M7 runs
+       north and south, so all of ``u_lo``'s nets cross ``u_hi`` on M6.
+     - The plan states the layer directions and these figures.
+     - Congestion map and global route overflow at the gaps and at ``u_hi``'s pin edges.
+     - Run 26.
+   * - P6
+     - serious
+     - A lane spare group needs 36 um of channel (a 20 by 12 um box, 8 um from every macro). The 30.52 um north
+       channel can't hold it, so the groups would fall into the centre band, at 42.0 to 46.7 um from their sorted
+       store's ``rd_out[26]`` (now on ``u_lo``), against the check's 40 um, with the block's weight register places.
+     - The 1.08 um gap leaves north channels of about 37 um. The reach depends on where placement puts the weight
+       registers, so the trial decides.
+     - Floorplan check item ``spare_cells`` at the trial placement.
+     - Run 26.
+   * - P7
+     - note
+     - The spread points stay at 15 of the 24 candidates, against a minimum of 12. They need only clear the halos,
+       not the 8 um of the lane groups, as the plan said.
+     - The plan is corrected.
+     - Floorplan check item ``spare_cells``.
+     - Run 26.
+   * - P8
+     - note
+     - Confirmed from the RTL: the accumulator's read data goes only to ``u_divide``, its write data comes from
+       ``u_fit``'s complete registers, and an assertion keeps writes and readback apart, so no loop runs through it.
+       The parent arrays keep the block's places and M5 straps.
+     - None.
+     - None.
+     - Recomputed, matched.
+   * - P9
+     - minor
+     - The south channel that holds ``u_unionfind`` narrows, so the find loop's budget and the block's worst path
+       into ``u_unionfind.second_valid`` (+14.6 ps placed and +80.5 ps at sign-off in run 11) need a measurement.
+     - None before the trial.
+     - ``make path_groups`` and placed and routed setup on the trial.
+     - Run 26.
+   * - P10
+     - minor
+     - The Liberty has 74 inputs with hold on the 256x64, 42 on the half and 142 on the parent array, so the block
+       has 1,092 and this level 1,182, not 1,119 and 1,209 (the increase of 90 stands). The gaps hold no rows, so
+       every hold buffer of ``u_lo`` stands at least 14.9 um from its pins.
+     - The plan's counts are corrected. The estimate of at most about 4,500 hold buffers stands.
+     - Hold buffers and the worst macro input hold at FF on the routed trial.
+     - Run 26.
+   * - P11
+     - serious
+     - A half draws the Liberty power of a whole 256x64 (2.28 mW), so the workload is about 84 mW and the block's
+       1.596% drop scales to 2.12%. Four halves have 6 M5 strap pairs of the macro grid, not 8, twelve have one M7
+       strap of a net, and the macro grid's pitches are fixed in the power grid script, so the plan's mitigation in
+       this level's settings has nothing to act on. The 32 missing M6 to M7 vias at x = 147.54 um are the block's too.
+     - The drop is measured on the routed trial before any grid change; a change, if needed, is made a setting with
+       the block's value as its default.
+     - Sign-off ``power`` and ``ir`` on the routed trial, with the drop map read at the halves.
+     - Run 26.
+   * - P12
+     - minor
+     - The locked 1.0 mW for each half keeps a store at the block's 2.0 mW. The Liberty gives a half the clock power
+       of a whole macro, so the stated reason of half the bits is the lock's reading, not the kit's.
+     - The plan says so, and gives the drop's margin.
+     - Sign-off ``ir``.
+     - Run 26.
+   * - P13
+     - note
+     - The rest of the locked limits are the block's, the macro area equals the block's (7,022.4 um2) and the die of
+       32,822.5 um2 lies inside 32,400 to 33,200 um2. No limit misstates the requirements.
+     - None.
+     - Sign-off ``lock``.
+     - Recomputed, matched.
+   * - P14
+     - minor
+     - The level's settings named a feed point file that no configuration read.
+     - The level reads the block's feed points, and ``make VARIANT=pvf32 power_sources`` must leave that file as
+       it is.
+     - ``git diff`` after ``make VARIANT=pvf32 power_sources``.
+     - Run 26.
+   * - P15
+     - note
+     - Each of the 21 macros gets its leaf buffer, but ``u_lo``'s clock pin faces the gap, which has no rows, so its
+       buffer stands beyond ``u_hi`` and its clock wire crosses ``u_hi``, a few ps later than ``u_hi``'s.
+     - None.
+     - Clock report, macro arrivals at SS and FF.
+     - Run 26.
+   * - P16
+     - note
+     - The fit reads ``sorted_rdata[63:20]``, so the weight (``pt``, bits 31:20) comes from ``u_lo``, not from
+       ``u_hi`` as the plan said. Harmless at +905.9 ps.
+     - The plan is corrected.
+     - None.
+     - Mended in the text.

@@ -1269,30 +1269,36 @@ accumulate loop of the block's reports, +189.2 ps) and writes a component's sums
 component's root. The readback reads the winners after the event's fit has ended (the lane's checks assert that a
 write and a read never meet). No path goes from the accumulator's read data to its inputs, so splitting the word
 lengthens no loop. What the split changes is the reach of each half: the write data and read data of ``u_lo`` cross
-the gap and the near half, about 13 um more than in the block, against 365 and 868 ps of setup.
+the gap and the near half, about 9.5 um more than in the block, against 365 and 868 ps of setup.
 
 Placement of the halves
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A ``fakeram7_256x32`` has its 75 signal pins on one long edge, on M4 at a 0.528 um pitch (read data from the
-bottom, then write data, address, write enable, enable and clock at the top), and obstructs M1 to M4 over its
-whole area. A 256x64 store has 139 signal pins on its edge. Two halves side by side can't both touch the channel
-with their pin edge, and one above the other they would take 84 of the core's 136 um height. So the halves of a
-store stand side by side in the orientation of the block's macro, with their pin edges towards the slice's logic:
+A ``fakeram7_256x32`` has its 75 signal pins on one long edge, on M4 (read data from the bottom at a 0.528 um
+pitch, then write data, address, write enable, enable and clock at the top), and obstructs M1 to M4 over its whole
+area. A 256x64 store has 139 signal pins on its edge. Two halves side by side can't both touch the channel with
+their pin edge, and one above the other they would take 84 of the core's 136 um height. So the halves of a store
+stand side by side in the orientation of the block's macro, with their pin edges towards the slice's logic:
 
 - ``u_lo``, the far half, stands where the 256x64 macro's outer edge stood, by the block's rule: against the
   slice's west side, or against its east side, moved a site further in where the next slice's macro would stand
   closer than the wide-metal spacing.
-- ``u_hi``, the near half, stands ``MACRO_PAIR_GAP`` (4.32 um, two halos) further into the slice, rounded out to a
-  site: 4.33 um.
-- ``u_lo``'s pins face the gap. Its wires leave on M4 into the gap, rise to M5 there and cross ``u_hi`` on M6 and
-  M7, which the macros leave free.
+- ``u_hi``, the near half, stands ``MACRO_PAIR_GAP`` (1.08 um) further into the slice, rounded out to a site:
+  1.09 um.
+- ``u_lo``'s pins face the gap. Each leaves on M4 into the gap and rises there to M6, which crosses ``u_hi`` east
+  or west (M5 and M7 run north and south in this kit).
 
-``u_hi`` carries ``z0`` and ``time`` of the track word, which the edge and fit arithmetic reads, and ``u_lo``
-``pt`` and the quality fields. Every path to or from either half has over 230 ps of setup, so this choice is one
-rule for all nine stores rather than one per path.
+The gap is set by the pins that the block fixes. With the first plan's 4.32 um (two halos), the accumulator's near
+half covered ten APB pins of lane 0 (x = 55.93 to 58.09 um) and ``scan_in[4]`` to ``scan_in[7]`` of lane 2 (201.61 to
+203.53 um), which the chip expects in the south channels (design review, P3), and the north channels were 30.5 um,
+under the 36 um that a lane spare group needs (P6). With 1.09 um the accumulators' near halves start at 59.13 and
+204.66 um.
 
-The macros stand on the north edge at y = 98.400 um and on the south edge at y = 4.320 um:
+``u_hi`` carries ``z0`` and ``time`` of the track word, and ``u_lo`` ``pt`` and the quality fields, so the fit's
+weight (``pt``, bits 31:20) comes from ``u_lo``. Every path to or from either half has over 230 ps of setup, so one
+rule serves all nine stores.
+
+The macros stand on the north edge at y = 98.400 um and on the south edge at y = 4.320 um (floorplan log):
 
 .. list-table:: Lower-left corners in um; west stores MY with pins east, east stores R0 with pins west
    :header-rows: 1
@@ -1302,16 +1308,16 @@ The macros stand on the north edge at y = 98.400 um and on the south edge at y =
      - Sorted store and accumulator ``u_hi``, ``u_lo``
      - Parent array
    * - 0
-     - 4.320, 17.010
-     - 55.890, 68.580
+     - 4.320, 13.770
+     - 59.130, 68.580
      - 4.320
    * - 1
-     - 77.058, 89.748
-     - 128.628, 141.318
+     - 77.058, 86.508
+     - 131.868, 141.318
      - 77.058
    * - 2
-     - 149.796, 162.486
-     - 201.420, 214.110
+     - 149.796, 159.246
+     - 204.660, 214.110
      - 149.796
 
 Lane 0's and lane 1's east ``u_lo`` stand one site west of their snapped place, 0.118 um from the next slice's
@@ -1332,41 +1338,40 @@ east macros needed the site, as the half's width, like the whole macro's, is not
      - 7,022.4 um2, 21 macros
    * - north channel, between the near edges of the track stores
      - 39.22 um
-     - 30.52 to 30.57 um
+     - 37.00 to 37.05 um
    * - south channel, between the parent array and the accumulator
      - 47.58 um
-     - 43.21 to 43.26 um
+     - 46.45 to 46.50 um
    * - centre band
      - 52.08 um
      - 52.08 um
    * - gap between the halves of a store
      - none
-     - 4.33 um, no cells (the two halos)
+     - 1.09 um, inside both halos, no rows
    * - signal pins on each channel's store edges
-     - north 278, south 139 and the parent array's
-     - north 150 facing it and 150 through the gaps; south 75 and 75, and the parent array's
+     - north 278, south 139 and the parent array's 208
+     - north 150 facing it and 150 through the gaps; south 75 and 75, and the parent array's 208
 
-The placeable area falls by the nine gaps, 9 x 4.33 x 44.16 um, about 1,720 um2 of halo, from about 20,200 to about
-18,500 um2 for 10,200 um2 of cells after repair. The cells' density outside the halos rises from about 50% to about
-55%, under the placement density of 0.62 (estimate).
+Each store with its halos grows by the gap, 1.09 by 44.16 um, so the placeable area falls by about 430 um2 from
+about 20,200 um2, for about 10,200 um2 of cells after repair (estimate).
 
 Tracks in the channels and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A gap of 4.33 um holds 90 M5 tracks at 0.048 um, of which the macro grid's M5 straps (a VDD and VSS pair every
-  1.08 um, 0.312 um wide with their spacing) take about a third: about 58 remain for ``u_lo``'s 75 pins. The pins
-  lie 0.528 um, eleven M4 tracks, apart, so each needs a via stack of its own in the gap, not a track of its own,
-  and two pins can share an M5 track.
+- A gap of 1.09 um holds 22 M5 tracks at 0.048 um. The macro grid stops at the macro outlines, so no strap of it
+  stands in a gap. ``u_lo``'s pins lie 0.528 um, eleven M4 tracks, apart, so each needs a via stack in the gap, not
+  a track of its own, and the stacks can share a few M5 tracks. The stub keeps 0.072 um from ``u_hi``'s M4
+  obstruction.
 - Over ``u_hi``, 42 um of M6 at 0.064 um gives 656 tracks, of which the macro grid's M6 straps (a pair every
-  2.16 um, 0.672 um wide) take about 31%: about 450 for ``u_lo``'s 75 nets.
-- A north channel of 30.52 um holds about 640 M5 and 470 M7 tracks in the vertical, before straps, for the 300
+  2.16 um, 0.288 um wide each) take 38% with their spacing, leaving about 409 for ``u_lo``'s 75 nets.
+- A north channel of 37.0 um holds about 770 M5 and 580 M7 tracks north and south before straps, for the 300
   store pins that meet it (278 in 39.2 um in the block), and the centre band above it is unchanged. Each lane's
   share of the track bus, 64 wires from ``u_track_in`` through the centre band, now ends at two edges: the upper
-  32 bits at ``u_hi``'s east edge, 4.33 um further east than the block's pins, the lower 32 through the gap.
+  32 bits at ``u_hi``'s east edge, 1.09 um further east than the block's pins, the lower 32 through the gap.
 - The spare groups are placed as in the block: each lane's group between its sorted store's read data bits 20 to
-  31 (in ``u_lo``, 13 um further from the channel) and ``u_fit.weight``, and the spread points 8 um clear of every
-  macro. The narrower north channel may leave fewer spread points than the block's 15; the floorplan check's
-  minimum stays 12.
+  31 (now on ``u_lo``, 9.45 um further from the channel) and ``u_fit.weight``, 8 um clear of every macro, which
+  takes 36 um of a channel. The spread points need only clear the halos. The reviewer counted 15 of them on the
+  first floorplan, as in the block, against the check's minimum of 12.
 
 We judge the floorplan at placement and global route: congestion at the gaps and at the near halves' pin edges, and
 the worst paths of each store's group.
@@ -1376,32 +1381,39 @@ Clock tree, hold and scan
 
 The clock tree takes 21 macro clock pins of 25 fF each, against 12, every macro on a leaf buffer of its own at the
 registers' depth as in the block. The registers are the block's, so the tree is the block's with nine more macro
-leaves, and we expect its insertion and skew within a few ps of the block's.
+leaves, and we expect its insertion and skew within a few ps of the block's. ``u_lo``'s clock pin faces the gap,
+so its leaf buffer stands beyond ``u_hi`` and its clock arrives a few ps after ``u_hi``'s.
 
-The macros have 1,209 inputs that need 50 ps of hold at every corner, against 1,119: each of the nine stores has its
-address, enable and write enable twice (ten pins more). Those nets each drive two pins 12.7 um apart, the far one
-through the gap, so the hold repair can pad them before the fork or per pin. The routed block has 4,053 hold
-buffers, about four for each macro input. We expect at most about 4,500 (the block's and five for each new pin),
-and fewer where a buffer before the fork serves both halves, since ``u_lo``'s inputs also gain wire. The
+The macros have 1,182 inputs with a 50 ps hold check in their Liberty at every corner, against 1,092 in the block:
+each of the nine stores has its address, enable and write enable twice (ten pins more). Those nets each drive two
+pins 9.45 um apart, the far one through the gap, so the hold repair can pad them before the fork or per pin. The
+gaps have no rows, so ``u_lo``'s hold buffers stand beyond ``u_hi``, at least 10 um from its pins. The routed block
+has 4,053 hold buffers, many of them on scan hops (run 11). We expect at most about 4,500 (the block's and five for
+each new pin), and fewer where a buffer before the fork serves both halves, since ``u_lo``'s inputs also gain
+wire. The
 scan chains are the block's: the same 12,761 flops, seven chains on ``core_clk`` and one on ``apb_clk``, stitched
 by place.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grid is the block's. Its macro grid doubles the M5 and M6 straps over each macro and its halo, now over 21
-outlines; over a gap the two halves' halos meet, so the gap has the macro grid's straps too. The bumps are the
-block's, over the block's outline, so the feed points are the block's, written again from this level's layout.
+The grid is the block's. Its macro grid doubles the M5 and M6 straps over each of the 21 macro outlines, and stops
+at them. Where a strap of the 1.08 um pitch falls on a half depends on its place, so four halves get six M5 pairs
+and the others eight, and twelve halves lie under a single core M7 strap of one net. The bumps, outline and mesh are
+the block's, so the level reads the block's feed points, and ``make VARIANT=pvf32 power_sources``, which writes them
+from this level's routed layout, must leave that file unchanged.
 
-The specified macro power is the same, 18 x 1.0 + 3 x 1.0 = 21 mW. The sign-off command's power adds each macro's
+The specified macro power is the same, 18 x 1.0 + 3 x 1.0 = 21 mW. The locked 1.0 mW for a half keeps each store
+at the block's 2.0 mW. That is our reading, since the Liberty gives a half the clock power of a whole macro (design
+review, P12). The sign-off command's power adds each macro's
 Liberty power to that, and the ``fakeram7_256x32`` has the 256x64's clock energy for half the bits (1.345 in the
 Liberty's energy units on each clock edge). In the block the macros' Liberty power was 33.8 of 54.8 mW. With 18
 store macros in place of 9 we expect about 53 mW of it, and about 83 mW on the workload in all against 63.1 mW
 (estimate). Scaled by the total current, the block's static drop of 1.60% would become about 2.1%, over the 2%
 limit. The worst drop has so far always been inside a parent array, set by its own current through its M5 straps,
-and that current does not change. The new current is in the store halves, each under eight M5 strap pairs of the
-macro grid. So we expect between 1.6% and 2.1%, and measure it on the routed trial. Should it exceed 2%, the grid
-over the store rows is strengthened first, in this level's settings.
+and that current does not change. The new current is in the store halves. So we expect between 1.6% and 2.1%, and measure it on the routed trial.
+Should it exceed 2%, the grid over the store halves is strengthened first, by a setting of this level with the
+block's value as its default.
 
 Spares and a later ECO
 ~~~~~~~~~~~~~~~~~~~~~~

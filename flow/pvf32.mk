@@ -11,9 +11,10 @@ STORE_FILES = rtl/pvf_sram_sp256x32.sv rtl/pvf_sram_sp256x64_pair.sv
 # The block's outline follows from the block's frozen cell area (flow/settings.mk), as the two halves of a store
 # have the area of the 256x64 macro. The pins are the base revision's, copied from its floorplan.
 PIN_SOURCE_DEF = build/base/floorplan.def
-# The two halves of a store stand side by side with their pin edges towards the logic, this far apart in um: the
-# halo of each, so that the far half's pins have a channel to escape through.
-MACRO_PAIR_GAP = 4.32
+# The two halves of a store stand side by side with their pin edges towards the logic, this far apart in um, so that
+# each pin of the far half has room for its via stack. A wider gap puts the accumulator's near half over the block's
+# last south pins in lanes 0 and 2, and leaves the north channel narrower than a lane spare group needs (36 um).
+MACRO_PAIR_GAP = 1.08
 
 # POWER GRID
 # The block's outline, mesh and bumps give the block's feed points, so make VARIANT=pvf32 power_sources writes the
