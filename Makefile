@@ -98,7 +98,7 @@ $(HASHES)/floorplan.sum: $(NETLIST) FORCE
 ifeq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 $(HASHES)/place.sum: $(BUILD)/floorplan.odb FORCE
 	$(call content_hash,$(PLACE_INPUTS),"$(PLACE_DENSITY)" "$(SCAN_CHAINS_CORE)" "$(SCAN_CHAINS_APB)" \
-	  "$(ACCUMULATE_REGISTERS)")
+	  "$(ACCUMULATE_REGISTERS)" "$(SPARE_LANE_BOX)")
 CTS_INPUTS = $(BUILD)/place.odb $(FLOW_SDC) flow/setup.tcl flow/cts.tcl flow/find_loop.tcl
 $(HASHES)/cts.sum: $(BUILD)/place.odb FORCE
 	$(call content_hash,$(CTS_INPUTS),"$(CTS_ROOT_BUFFER)" "$(CTS_BUFFERS)" "$(CTS_CLUSTER_SIZE)" \
@@ -520,9 +520,10 @@ bench-long: eco-src
 # placed netlist, the reset check and the early pass of the sign-off command on the placed DEF, then the bench of
 # the three ECO revisions on the patched sources, and the 900 MHz grade and the 32-bit memory derivative, whose pins
 # come from the block's floorplan, each through placement with its floorplan check and the early pass on its placed
-# DEF. The derivative's, which shares no build folder with it: the two-lane derivative's bench, placement and early
-# pass, then the block's function, coverage and mutants, which read only the sources. Each branch runs its own steps
-# one at a time.
+# DEF. The derivative's, which shares no build folder with the block's: the bench of the 32-bit memory derivative,
+# whose design file it writes before the block's branch places that level, the two-lane derivative's bench,
+# placement and early pass, then the block's function, coverage and mutants, which read only the sources. Each branch
+# runs its own steps one at a time.
 .PHONY: ci-block ci-derivative
 ci:
 	$(MAKE) -j 2 ci-block ci-derivative
@@ -537,9 +538,11 @@ ci-block:
 	signoff run signoff/pvf900_eco.toml --only design,bench --out $(CI_OUT)/grade-eco-function -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf900 grade-design place check_floorplan
 	signoff run signoff/pvf900.toml --early build/pvf900/place.def --out $(CI_OUT)/grade-early -j $(THREADS)
-	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf32 memory-derivative-design place check_floorplan
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf32 place check_floorplan
 	signoff run signoff/pvf32.toml --early build/pvf32/place.def --out $(CI_OUT)/memory-derivative-early -j $(THREADS)
 ci-derivative:
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf32 memory-derivative-design
+	signoff run signoff/pvf32.toml --only design,bench --out $(CI_OUT)/memory-derivative-function -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane derivative-design
 	signoff run signoff/pvf2lane.toml --only design,bench --out $(CI_OUT)/derivative-function -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane place check_floorplan

@@ -16,6 +16,12 @@ PIN_SOURCE_DEF = build/base/floorplan.def
 # last south pins in lanes 0 and 2, and leaves the north channel narrower than a lane spare group needs (36 um).
 MACRO_PAIR_GAP = 1.08
 
+# SPARES
+# A lane group's box stands on end. Its sorted store's far half puts the read data 9.45 um further from the channel,
+# and a 20 um wide box that keeps 8 um from every macro has only 1 um of play across the 37 um north channel, so the
+# lane 0 group of the trial fell back beside the channel, 41.2 um from that read data.
+SPARE_LANE_BOX = 12 20
+
 # POWER GRID
 # The block's outline, mesh and bumps give the block's feed points, so make VARIANT=pvf32 power_sources writes the
 # block's file (signoff/power_sources.toml) again, and must leave it as it is.

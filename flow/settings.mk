@@ -116,6 +116,8 @@ FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER
 SPARE_GATES ?= $(foreach type,AND2x2 OR2x2 NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 XOR2x1 XNOR2x1 BUFx2,$(type)_ASAP7_75t_R)
 # Spread points of single spare gates over the core, at least
 SPARE_SPREAD_MIN ?= 12
+# Width and height in um of a lane group's box, which keeps 8 um from every macro
+SPARE_LANE_BOX ?= 20 12
 # The change's wiring stays on M2 to this layer at least, and up to the highest layer that its rerouted nets already
 # use in the base revision, so that no further mask changes.
 ECO_TOP_LAYER ?= M5

@@ -23,6 +23,7 @@ lappend spare_groups {*}{
 }
 # Group boxes in um, and the room kept between a box and every macro
 set spare_box {20 12}
+set spare_lane_box $::env(SPARE_LANE_BOX)
 set spare_point_box {8 6}
 set spare_macro_clearance 8.0
 set spare_spread_pitch {36 34}

@@ -91,12 +91,12 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
     for {set share 0.5} {$share <= 1.0001} {set share [expr {$share + 0.02}]} {
         set x [expr {$pin_x + $share * ($weight_x - $pin_x)}]
         set y [expr {$pin_y + $share * ($weight_y - $pin_y)}]
-        if {[box_clear $x $y $spare_box $spare_macro_clearance $spare_macro_clearance]} {
+        if {[box_clear $x $y $spare_lane_box $spare_macro_clearance $spare_macro_clearance]} {
             set placed 1
             break
         }
     }
-    if {!$placed} { lassign [nearest_clear $weight_x $weight_y $spare_box $spare_macro_clearance] x y }
+    if {!$placed} { lassign [nearest_clear $weight_x $weight_y $spare_lane_box $spare_macro_clearance] x y }
     dict set centres lane$lane [list $x $y]
 }
 foreach {group pattern} {apb {^u_apb_regs\.} sync {^u_cfg_sync\.}} {
@@ -173,7 +173,11 @@ foreach {group kind clock} $spare_groups {
     }
 
     lassign [dict get $centres $group] centre_x centre_y
-    lassign [expr {$kind eq "spread" ? $spare_point_box : $spare_box}] width height
+    switch $kind {
+        spread { lassign $spare_point_box width height }
+        lane { lassign $spare_lane_box width height }
+        default { lassign $spare_box width height }
+    }
     set columns [expr {max(1, int(ceil(sqrt([llength $cells] * $width / $height))))}]
     set rows [expr {int(ceil([llength $cells] / double($columns)))}]
     set index 0
