@@ -69,6 +69,22 @@ pvf2lane-eco,setup_slack_ns,0.080185
 pvf2lane-eco,synth_cells,38734
 pvf2lane-eco,timed_endpoints,36362
 pvf2lane-eco,wire_length_um,271201
+pvf32,bench_event_interval_cycles,480
+pvf32,bench_latency_cycles,1536
+pvf32,bench_truncated_events,0
+pvf32,cell_area_um2,10227.8
+pvf32,core_area_um2,29687.2
+pvf32,die_area_um2,32822.5
+pvf32,excepted_endpoints,376
+pvf32,exceptions,14
+pvf32,hold_slack_ns,0.014765
+pvf32,max_delays_ns,1.25
+pvf32,period_ns,1.25
+pvf32,power_mw,83.7812
+pvf32,setup_slack_ns,0.053047
+pvf32,synth_cells,57188
+pvf32,timed_endpoints,53538
+pvf32,wire_length_um,408963
 pvf900,bench_event_interval_cycles,480
 pvf900,bench_latency_cycles,1536
 pvf900,bench_truncated_events,0
