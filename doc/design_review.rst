@@ -787,7 +787,7 @@ in before the level's trial placement ran. Rows are numbered P1 to P16.
      - ``MACRO_PAIR_GAP`` is 1.08 um, enough for one via stack at each of the far half's pins. ``u_hi`` of the
        accumulator then starts at 59.13 and 204.66 um, east of the last pin of lanes 0 and 2.
      - Floorplan check item ``pins``; ``make pin-order-base``.
-     - Run 26.
+     - Run 26: both pass.
    * - P4
      - note
      - The far half's pins are 0.024 um M4 squares inside its M4 obstruction, on the M4 tracks, so they are reached
@@ -795,7 +795,7 @@ in before the level's trial placement ran. Rows are numbered P1 to P16.
        not run.
      - None.
      - Pin access and DRC at the trial's detailed route.
-     - Run 26.
+     - Run 26: no violation.
    * - P5
      - minor
      - The macro grid stops at the macro outlines, so a gap has no M5 straps of it (the plan said a third of the
@@ -803,16 +803,17 @@ in before the level's trial placement ran. Rows are numbered P1 to P16.
        north and south, so all of ``u_lo``'s nets cross ``u_hi`` on M6.
      - The plan states the layer directions and these figures.
      - Congestion map and global route overflow at the gaps and at ``u_hi``'s pin edges.
-     - Run 26.
+     - Run 26: no overflow; under 10% of a gap's M5 and about a third of the free M6 over a near half in use.
    * - P6
      - serious
      - A lane spare group needs 36 um of channel (a 20 by 12 um box, 8 um from every macro). The 30.52 um north
        channel can't hold it, so the groups would fall into the centre band, at 42.0 to 46.7 um from their sorted
        store's ``rd_out[26]`` (now on ``u_lo``), against the check's 40 um, with the block's weight register places.
-     - The 1.08 um gap leaves north channels of about 37 um. The reach depends on where placement puts the weight
-       registers, so the trial decides.
+     - The 1.08 um gap leaves north channels of 37.0 um. The trial's lane 0 group still fell 41.2 um from its read
+       data, since its weight registers sat in the channel and a 20 um box had 1 um of play there. A lane group's
+       box now stands on end in this level (12 by 20 um).
      - Floorplan check item ``spare_cells`` at the trial placement.
-     - Run 26.
+     - Run 26: failed once, then passed.
    * - P7
      - note
      - The spread points stay at 15 of the 24 candidates, against a minimum of 12. They need only clear the halos,
@@ -834,7 +835,8 @@ in before the level's trial placement ran. Rows are numbered P1 to P16.
        into ``u_unionfind.second_valid`` (+14.6 ps placed and +80.5 ps at sign-off in run 11) need a measurement.
      - None before the trial.
      - ``make path_groups`` and placed and routed setup on the trial.
-     - Run 26.
+     - Run 26: find loop +197.9 ps (block +209.0), and the worst path moved to the divider (+53.0 ps at sign-off,
+       not traced).
    * - P10
      - minor
      - The Liberty has 74 inputs with hold on the 256x64, 42 on the half and 142 on the parent array, so the block
@@ -842,7 +844,7 @@ in before the level's trial placement ran. Rows are numbered P1 to P16.
        every hold buffer of ``u_lo`` stands at least 14.9 um from its pins.
      - The plan's counts are corrected. The estimate of at most about 4,500 hold buffers stands.
      - Hold buffers and the worst macro input hold at FF on the routed trial.
-     - Run 26.
+     - Run 26: 4,421 hold buffers; the thinnest store input keeps +27.7 ps at FF in the flow.
    * - P11
      - serious
      - A half draws the Liberty power of a whole 256x64 (2.28 mW), so the workload is about 84 mW and the block's
@@ -852,14 +854,14 @@ in before the level's trial placement ran. Rows are numbered P1 to P16.
      - The drop is measured on the routed trial before any grid change; a change, if needed, is made a setting with
        the block's value as its default.
      - Sign-off ``power`` and ``ir`` on the routed trial, with the drop map read at the halves.
-     - Run 26.
+     - Run 26: 83.8 mW, drop 1.71% and 1.75%, worst at the parent arrays, so no grid change.
    * - P12
      - minor
      - The locked 1.0 mW for each half keeps a store at the block's 2.0 mW. The Liberty gives a half the clock power
        of a whole macro, so the stated reason of half the bits is the lock's reading, not the kit's.
      - The plan says so, and gives the drop's margin.
      - Sign-off ``ir``.
-     - Run 26.
+     - Stated. The drop at 2.0 mW a half was not run.
    * - P13
      - note
      - The rest of the locked limits are the block's, the macro area equals the block's (7,022.4 um2) and the die of
@@ -872,15 +874,15 @@ in before the level's trial placement ran. Rows are numbered P1 to P16.
      - The level's settings named a feed point file that no configuration read.
      - The level reads the block's feed points, and ``make VARIANT=pvf32 power_sources`` must leave that file as
        it is.
-     - ``git diff`` after ``make VARIANT=pvf32 power_sources``.
-     - Run 26.
+     - ``git status`` after ``make VARIANT=pvf32 power_sources``.
+     - Run 26: unchanged.
    * - P15
      - note
      - Each of the 21 macros gets its leaf buffer, but ``u_lo``'s clock pin faces the gap, which has no rows, so its
        buffer stands beyond ``u_hi`` and its clock wire crosses ``u_hi``, a few ps later than ``u_hi``'s.
      - None.
      - Clock report, macro arrivals at SS and FF.
-     - Run 26.
+     - Run 26: ``u_lo`` from 0.4 ps earlier to 3.4 ps later at SS.
    * - P16
      - note
      - The fit reads ``sorted_rdata[63:20]``, so the weight (``pt``, bits 31:20) comes from ``u_lo``, not from

@@ -133,6 +133,52 @@ pin order file, so it does not drop into the block's place. What differs at its 
 
 ``core_clk``, ``apb_clk``, the port budgets, APB, scan and the reset rules are those of the block.
 
+32-bit memory derivative
+------------------------
+
+The 32-bit memory derivative is the block built from the kit's 32-bit memories: each 256x64 store is two
+``fakeram7_256x32`` macros, so the block has 21 macros instead of 12. It drops into the block's place. It is built
+by ``make memory-derivative`` into ``build/pvf32``, and its pin order file equals the block's line for line (``make
+VARIANT=pvf32 pin-order-base``). What stays the same:
+
+- the outline (226.80 x 144.72 um), every pin's layer, shape and place, and the pin order
+- the function, registers, clocks, modes, port budgets, scan chains and reset rules
+- the bumps and the M8 and M9 mesh, so the chip's feed points are the block's
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - 32-bit memory derivative
+   * - single-port store macros
+     - nine ``fakeram_256x64``
+     - eighteen ``fakeram7_256x32``, two for each store, bits 31:0 and 63:32
+   * - macro inputs with a 50 ps hold check
+     - 1,092
+     - 1,182
+   * - hold buffers, routed
+     - 4,053
+     - 4,421
+   * - cells, routed
+     - 65,525
+     - 65,987
+   * - specified macro power
+     - 21 mW (2.0 mW for each store macro)
+     - 21 mW (1.0 mW for each half)
+   * - power on the workload, static IR drop
+     - 63.1 mW, 1.60%
+     - 83.8 mW, 1.75%
+   * - setup at SS, hold at FF (sign-off)
+     - +80.5 ps, +14.2 ps
+     - +53.0 ps, +14.8 ps
+
+The macros' own Liberty power counts a clock edge of a half as the same energy as one of the whole 256x64 macro,
+so the derivative draws more power than the block from the same function. The derivative's figures are those of
+run 26. Power and drop rest on the macros' abstract, typical-only views and are estimates.
+
 Views
 -----
 

@@ -37,7 +37,7 @@ buildable from its commit.
      - 06d6556
      - release 1.4's five levels as they were; the grade's ECO revision in metal from its spares (``make
        grade-eco``); the ECO stage's bound on spare borrowing
-     - SIGNOFF PASS pvf-base (29), pvf-eco (30), pvf900 (29), pvf900-eco (29), pvf2lane (29) and pvf2lane-eco (30)
+     - SIGNOFF PASS pvf-base (29), pvf-eco (30), pvf900 (29), pvf900-eco (30), pvf2lane (29) and pvf2lane-eco (30)
 
 After release 1.5
 -----------------
@@ -46,6 +46,13 @@ After release 1.5
 ``make eco-setup-trial``, which shows the stage stop on the grade at an allowance of 0 ps; all six final DEFs rebuilt
 from it are release 1.5's (run 25). 4b47a45 gives the ECO stage's two trials one copy function (both rerun and
 passed); ``.ci/run`` passed on a clean clone of it in 30.0 minutes. Later commits change records and documents.
+
+The 32-bit memory derivative (level ``pvf32``, ``make memory-derivative``) followed: the block with each 256x64 store
+made of two ``fakeram7_256x32`` halves, 21 macros, in the block's outline and pins. Its plan (specification, "32-bit
+memory derivative") was reviewed in rows P1 to P16 before the trial placement, which changed the gap between the
+halves and the lane spare groups' box. It passed the sign-off command on its routed trial with its figures recorded
+(run 26, faec1e0). The macro placement, spare groups and floorplan check take a store in halves, and the six
+released levels rebuilt with them are unchanged.
 
 Release 1.5
 -----------

@@ -430,3 +430,25 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,181.7 (base)
      - 65,525 (base)
      - 25-release-1.5
+   * - 32-bit memory derivative, trial placement
+     - 95cdb18
+     - placement, floorplan check failed (lane 0 spare group 41.2 um from its read data)
+     - +1.5
+     - 0
+     -
+     -
+     -
+     - 9,737.4
+     - 61,218
+     - 26-memory-derivative
+   * - 32-bit memory derivative, sign-off
+     - faec1e0
+     - SIGNOFF PASS pvf32, recorded
+     - +53.0
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 10,227.8
+     - 65,987
+     - 26-memory-derivative
