@@ -516,37 +516,42 @@ bench-long: eco-src
 	cd $(ECO_SRC) && BENCH_VERILATE="$(BENCH_VERILATE)" tb/run.sh $(CURDIR)/build/bench-long-eco "" tb/long_runs.txt
 
 # CONTINUOUS INTEGRATION
-# Two branches of about equal length. The block's: the flow through placement with its checks, equivalence of the
-# placed netlist, the reset check and the early pass of the sign-off command on the placed DEF, then the bench of
-# the three ECO revisions on the patched sources, and the 900 MHz grade and the 32-bit memory derivative, whose pins
-# come from the block's floorplan, each through placement with its floorplan check and the early pass on its placed
-# DEF. The derivative's, which shares no build folder with the block's: the bench of the 32-bit memory derivative,
-# whose design file it writes before the block's branch places that level, the two-lane derivative's bench,
-# placement and early pass, then the block's function, coverage and mutants, which read only the sources. Each branch
-# runs its own steps one at a time.
-.PHONY: ci-block ci-derivative
+# Five branches, each running its steps one at a time. The sign-off command's early passes take about eight minutes
+# each, so each layout level has a branch of its own. The block's: its flow through placement with its checks,
+# equivalence of the placed netlist, the reset check and the early pass on the placed DEF. The 900 MHz grade's and
+# the 32-bit memory derivative's, whose pins come from the block's floorplan, which the three branches wait for: each
+# level's placement with its floorplan check and early pass, and the memory derivative's bench, whose design file
+# only its branch writes. The two-lane derivative's, which shares no build folder with the others: its bench,
+# placement and early pass, then the bench of the three ECO revisions on the patched sources. The block's function,
+# coverage and mutants, which read only the sources.
+.PHONY: ci-floorplan ci-block ci-grade ci-memory-derivative ci-derivative ci-function
 ci:
-	$(MAKE) -j 2 ci-block ci-derivative
-ci-block:
+	$(MAKE) -j 5 ci-block ci-grade ci-memory-derivative ci-derivative ci-function
+ci-floorplan:
+	$(MAKE) SERIAL_STEPS=1 floorplan
+ci-block: ci-floorplan
 	$(MAKE) SERIAL_STEPS=1 place check test_checks equiv equiv-selftest xprop xprop-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early -j $(THREADS)
+ci-grade: ci-floorplan
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf900 grade-design place check_floorplan
+	signoff run signoff/pvf900.toml --early build/pvf900/place.def --out $(CI_OUT)/grade-early -j $(THREADS)
+ci-memory-derivative: ci-floorplan
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf32 memory-derivative-design
+	signoff run signoff/pvf32.toml --only design,bench --out $(CI_OUT)/memory-derivative-function -j $(THREADS)
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf32 place check_floorplan
+	signoff run signoff/pvf32.toml --early build/pvf32/place.def --out $(CI_OUT)/memory-derivative-early -j $(THREADS)
+ci-derivative:
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane derivative-design
+	signoff run signoff/pvf2lane.toml --only design,bench --out $(CI_OUT)/derivative-function -j $(THREADS)
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane place check_floorplan
+	signoff run signoff/pvf2lane.toml --early build/pvf2lane/place.def --out $(CI_OUT)/derivative-early -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 eco-src
 	signoff run signoff/pvf_eco.toml --only design,bench --out $(CI_OUT)/eco-function -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane_eco derivative-eco-design
 	signoff run signoff/pvf2lane_eco.toml --only design,bench --out $(CI_OUT)/derivative-eco-function -j $(THREADS)
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf900_eco grade-eco-design
 	signoff run signoff/pvf900_eco.toml --only design,bench --out $(CI_OUT)/grade-eco-function -j $(THREADS)
-	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf900 grade-design place check_floorplan
-	signoff run signoff/pvf900.toml --early build/pvf900/place.def --out $(CI_OUT)/grade-early -j $(THREADS)
-	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf32 place check_floorplan
-	signoff run signoff/pvf32.toml --early build/pvf32/place.def --out $(CI_OUT)/memory-derivative-early -j $(THREADS)
-ci-derivative:
-	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf32 memory-derivative-design
-	signoff run signoff/pvf32.toml --only design,bench --out $(CI_OUT)/memory-derivative-function -j $(THREADS)
-	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane derivative-design
-	signoff run signoff/pvf2lane.toml --only design,bench --out $(CI_OUT)/derivative-function -j $(THREADS)
-	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane place check_floorplan
-	signoff run signoff/pvf2lane.toml --early build/pvf2lane/place.def --out $(CI_OUT)/derivative-early -j $(THREADS)
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(THREADS)
 
 # A branch's sub-make takes its goals one at a time by .NOTPARALLEL and keeps to the jobserver. With -j 1 instead,

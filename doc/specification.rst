@@ -1265,7 +1265,8 @@ array's read data through ``u_unionfind``'s compare and select to its read addre
 and keeps the block's place and orientation, and the find logic is placed by the same flow in the same channel, so
 the loop's wire and budget are the block's: its worst setup at SS is +209.0 ps on release 1.5's base layout
 (lane 2). The block's worst setup path in run 11, +80.5 ps, also started at the parent array's read data, into
-``u_unionfind.second_valid``, and the split does not touch it.
+``u_unionfind.second_valid``, and the split does not touch it. On the routed trial the find loop keeps +197.9 ps
+(run 26).
 
 The accumulator has no read-modify-write. The fit adds each track into registers (``u_fit.slot_sum_*``, the
 accumulate loop of the block's reports, +189.2 ps) and writes a component's sums once, when it is complete, at the
@@ -1432,8 +1433,8 @@ The level must pass the sign-off command on ``signoff/pvf32.toml`` with the bloc
 routed database, the SLVT share, the pin order and its comparison with the block's (``make pin-order-base``, whose
 self-test fails on two swapped pins), the clock report, and the floorplan and spare-cell check. The floorplan
 check holds each half to its role, edge, orientation and side, and ``u_hi`` to ``MACRO_PAIR_GAP`` from ``u_lo``.
-``make signoff`` builds the level after the block's levels, and CI runs its placement, floorplan check and the
-sign-off command's early pass on its placed DEF.
+``make signoff`` builds the level after the block's levels, and CI runs its bench, placement, floorplan check and
+the sign-off command's early pass on its placed DEF. The routed trial passed all of these (run 26).
 
 RTL freeze
 ----------
