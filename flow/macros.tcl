@@ -19,8 +19,8 @@ set macro_roles {
 
 # A store of the 32-bit memory derivative is two macros of half the width, u_lo (bits 31:0) and u_hi (63:32), side by
 # side with both pin edges towards the slice's logic: u_lo stands where the whole macro's outer edge stands, and u_hi
-# MACRO_PAIR_GAP further in, so that u_lo's pins escape through the gap and over u_hi on M5 to M7 (specification,
-# "32-bit memory derivative").
+# MACRO_PAIR_GAP further in, so that u_lo's pins rise in the gap and cross u_hi on M6 (specification, "32-bit memory
+# derivative").
 set lanes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -95,8 +95,12 @@ current is. No grid change was made. The drop with 2.0 mW for each half (design 
 
 The worst setup path at SS is now in the divider, ``u_divide.shift_z[15]`` to ``remainder_z[16]`` in lane 0, at
 +53.0 ps. In the flow's report the divider's remainder step has +46.7 ps against the block's +119.9 ps, and the
-fit's multiplier stage +46.5 ps against +81.1 ps. Neither path touches a store. The cause was not traced. Both
-units stand in the south channel beside the accumulator, which is 1.13 um narrower than in the block.
+fit's multiplier stage +46.5 ps against +81.1 ps. Neither path touches a store. We compared the divider's worst
+flow path at SS on both routed layouts. The split's netlist takes another gate structure for the same remainder
+step: 26 stages with a majority-gate carry chain, arriving at 1,351.8 ps, against 24 stages arriving at 1,292.5 ps in
+the block, with the same 1 to 3 fF on each stage and the clock 5 ps later at both ends. The loss comes from
+synthesis, not from the floorplan. The divider's cells stand where the block's do (lane 1's between x = 102.8 and
+127.3 um, against 105.4 and 129.2 um). The fit's multiplier stage was not traced.
 
 Mutants: the draw caught 29 of 30 (one proved equivalent) and 16 of 20 in control logic. The five survivors are
 the block's kinds (the first output word gate's clock inverted, ``slot_time`` loaded on every hand-off word, and
@@ -196,6 +200,28 @@ clock_report``.
    * - static IR drop, VDD and VSS
      - 1.5956%, 1.5953%
      - 1.7144%, 1.7511%
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty HOME and four threads, on a clean clone with nothing else running on the 15-core
+machine, exit 0 both times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Branches
+     - Minutes
+   * - 9af9c65
+     - two, the block's with three early passes in a row
+     - 37.2
+   * - a48b50c
+     - five, one for each layout level's early pass
+     - 15.6
+
+Each early pass of the sign-off command took about eight minutes, most of it in its single-threaded constraint
+audit at each corner, so three in one branch set its length.
 
 Not run on this level: the hold trial and the other trials of the ECO stage (the level has no ECO revision), and
 a second seed of the mutant draw.
