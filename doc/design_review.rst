@@ -861,7 +861,7 @@ in before the level's trial placement ran. Rows are numbered P1 to P16.
        of a whole macro, so the stated reason of half the bits is the lock's reading, not the kit's.
      - The plan says so, and gives the drop's margin.
      - Sign-off ``ir``.
-     - Stated. The drop at 2.0 mW a half was not run.
+     - Run 26: at 2.0 mW a half, 101.8 mW and a drop of 1.87%.
    * - P13
      - note
      - The rest of the locked limits are the block's, the macro area equals the block's (7,022.4 um2) and the die of

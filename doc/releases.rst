@@ -54,6 +54,10 @@ halves and the lane spare groups' box. It passed the sign-off command on its rou
 (run 26, faec1e0). The macro placement, spare groups and floorplan check take a store in halves, and the six
 released levels rebuilt with them are unchanged.
 
+a48b50c runs CI in five branches, one for each layout level's early pass: ``.ci/run`` passed on a clean clone in 15.6
+minutes with nothing else running, against 37.2 minutes in two branches at 9af9c65. Release 1.6, a clean ``make
+signoff`` of the seven levels, has not run yet.
+
 Release 1.5
 -----------
 

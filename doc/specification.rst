@@ -1417,7 +1417,9 @@ store macros in place of 9 we expect about 53 mW of it, and about 83 mW on the w
 limit. The worst drop has so far always been inside a parent array, set by its own current through its M5 straps,
 and that current does not change. The new current is in the store halves. So we expect between 1.6% and 2.1%, and measure it on the routed trial.
 Should it exceed 2%, the grid over the store halves is strengthened first, by a setting of this level with the
-block's value as its default.
+block's value as its default. The routed trial drew 83.8 mW with a drop of 1.71% on VDD and 1.75% on VSS, worst at the
+parent arrays, so the grid stays the block's. With 2.0 mW for each half it drew 101.8 mW, and the drop was 1.87%
+(run 26).
 
 Spares and a later ECO
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -91,7 +91,11 @@ other six levels) and wrote the level's rows of ``runs/signoff.csv``:
 The drop is worst at the parent arrays, as in the block (VDD 1.7144% at lane 2's, VSS 1.7511% at lane 1's), not
 at the store halves. The plan's estimate of 83 to 84 mW held (83.78 mW, of it 75.38 mW in the macros), and the
 drop came out under the 2.1% that scaling by the total current gave, as the plan expected from where the new
-current is. No grid change was made. The drop with 2.0 mW for each half (design review, P12) was not run.
+current is. No grid change was made.
+
+For the margin at the other reading of the macro power (design review, P12), ``signoff run --only power,ir`` ran on
+the same build with a copy of the configuration whose limits give 2.0 mW for each half, outside the project:
+101.8 mW on the workload, and a drop of 1.8276% on VDD and 1.867% on VSS, still at the parent arrays and under 2%.
 
 The worst setup path at SS is now in the divider, ``u_divide.shift_z[15]`` to ``remainder_z[16]`` in lane 0, at
 +53.0 ps. In the flow's report the divider's remainder step has +46.7 ps against the block's +119.9 ps, and the
@@ -117,6 +121,10 @@ The project's own checks ran on the same build (``MEMORY_DERIVATIVE_OWN_CHECKS``
    pin_order edges  PASS  236 pins in build/pvf32/views/pvf_top.pins, each on its specified edge
    pin-order-base: PASS, build/pvf32/views/pvf_top.pins equals build/base/views/pvf_top.pins
    floorplan spare_cells        PASS  22 groups, 15 spread points, nearest to a macro 9.0 um
+
+The level's final DEF has the sha256 22c0aae6 (first eight digits). After b34f7a9, which changed a comment of the
+macro placement, ``make`` and ``make memory-derivative`` ran the floorplan stage of both again, and nothing after it:
+the block's DEF is still ae0e909a and the level's 22c0aae6.
 
 ``make VARIANT=pvf32 power_sources`` wrote the block's feed point file again from this level's routed layout,
 and ``git status`` showed it unchanged.

@@ -36,14 +36,15 @@ may give away (10 ps) and shows its stop act with `make VARIANT=pvf900_eco eco-s
 rebuilt from it are the release's (run 25). 4b47a45 gives the ECO trials one copy function; `.ci/run` passed on a
 clean clone of it in 30.0 minutes on four threads. Later commits change records and documents.
 
-The 32-bit memory derivative (`make memory-derivative`, level `pvf32`) is new after release 1.5 and not yet in a
-release: SIGNOFF PASS on its routed trial with 28 checks and its figures recorded (run 26, faec1e0), and every own
-check passing, the comparison of its pin order with the block's included. Its plan is the specification's "32-bit
-memory derivative", reviewed in design review rows P1 to P16 before its trial placement. The six released levels'
-final DEFs rebuilt with its scripts are release 1.5's, byte for byte. CI now runs in five branches, one for each layout level's early
-pass of the sign-off command (about eight minutes each). `.ci/run` passed on a clean clone of a48b50c with an empty
-HOME in 15.6 minutes on four threads a branch, with nothing else running on the 15-core machine; the two branches
-before it took 37.2 minutes on 9af9c65 under the same load.
+The 32-bit memory derivative (`make memory-derivative`, level `pvf32`) is new after release 1.5: SIGNOFF PASS on its
+routed trial with 28 checks and its figures recorded (run 26, faec1e0), and every own check passing, the comparison of
+its pin order with the block's included. It is not yet in a release: `make signoff` now builds and judges seven
+levels, and that run has not been made from a clean clone. Its plan is the specification's "32-bit memory derivative",
+reviewed in design review rows P1 to P16 before its trial placement. The six released levels' final DEFs rebuilt with
+its scripts are release 1.5's, byte for byte. CI now runs in five branches, one for each layout level's early pass of
+the sign-off command (about eight minutes each). `.ci/run` passed on a clean clone of a48b50c with an empty HOME in
+15.6 minutes on four threads a branch, with nothing else running on the 15-core machine; the two branches before it
+took 37.2 minutes on 9af9c65 under the same load.
 
 Each column gives the figures of the run and commit that it names. The release run repeated the first six.
 
@@ -87,8 +88,9 @@ Open, and listed in the specification's known gaps, the run records and `signoff
 - The bench's random runs play other events at each period (run 18).
 - The routed repair's take-back has not been seen followed by a pass (run 15).
 - In the 32-bit memory derivative the worst setup path moved to the divider's remainder step (+53.0 ps against the
-  block's +80.5 ps at its own worst path), which synthesis built as a deeper gate chain than in the block. Its drop with 2.0 mW for each 256x32 half was
-  not run, and it has no ECO revision yet, though its spare plan is in place (run 26).
+  block's +80.5 ps at its own worst path), which synthesis built as a deeper gate chain than in the block. It has
+  no ECO revision yet, though its spare plan is in place, and its five mutant survivors are the block's kinds
+  (run 26).
 
 The release history, with each release's closed and open points, is in [doc/releases.rst](doc/releases.rst).
 
