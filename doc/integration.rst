@@ -139,7 +139,8 @@ pin order file, so it does not drop into the block's place. What differs at its 
 The 32-bit memory derivative is the block built from the kit's 32-bit memories: each 256x64 store is two
 ``fakeram7_256x32`` macros, so the block has 21 macros instead of 12. It drops into the block's place. It is built
 by ``make memory-derivative`` into ``build/pvf32``, and its pin order file equals the block's line for line (``make
-VARIANT=pvf32 pin-order-base``). What stays the same:
+VARIANT=pvf32 pin-order-base``), and its abstract LEF has the block's size and the block's 238 pin entries, text
+for text (run 26). What stays the same:
 
 - the outline (226.80 x 144.72 um), every pin's layer, shape and place, and the pin order
 - the function, registers, clocks, modes, port budgets, scan chains and reset rules

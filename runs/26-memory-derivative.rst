@@ -122,6 +122,11 @@ The project's own checks ran on the same build (``MEMORY_DERIVATIVE_OWN_CHECKS``
    pin-order-base: PASS, build/pvf32/views/pvf_top.pins equals build/base/views/pvf_top.pins
    floorplan spare_cells        PASS  22 groups, 15 spread points, nearest to a macro 9.0 um
 
+The hand-off views under ``build/pvf32/views`` are those of the block: GDS, abstract LEF, Liberty at the slow and
+fast corners, routed netlist, SPEF at both corners, the SDC of both modes and the pin order file. We compared the
+abstract LEF with the block's: the same size, 226.8 by 144.72 um, and all 238 pin entries, supply pins included,
+equal text for text.
+
 The level's final DEF has the sha256 22c0aae6 (first eight digits). After b34f7a9, which changed a comment of the
 macro placement, ``make`` and ``make memory-derivative`` ran the floorplan stage of both again, and nothing after it:
 the block's DEF is still ae0e909a and the level's 22c0aae6.
