@@ -721,8 +721,9 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
   since run 21, but an endpoint whose function changed only in states that the patterns miss would be left out of
   the change, and only the sign-off's equivalence checks of the ECO netlist would show it.
 - The 32-bit memory derivative's draw (run 26) leaves five survivors, 10, 93, 96, 100 and 109, all of the block's
-  kinds in the table below (10 inverts the clock of lane 0's first output word gate, as 11 does in the block). They
-  were argued from the RTL, not run alone on the mutated netlist.
+  kinds in the table below (10 inverts the clock of lane 0's first output word gate, as 11 does in the block). Each
+  was run alone on the sign-off's mutated netlist in every bench run and the first millisecond of both status runs,
+  and no run caught it.
 
 .. list-table:: Surviving mutants
    :header-rows: 1

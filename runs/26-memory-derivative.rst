@@ -108,8 +108,18 @@ synthesis, not from the floorplan. The divider's cells stand where the block's d
 
 Mutants: the draw caught 29 of 30 (one proved equivalent) and 16 of 20 in control logic. The five survivors are
 the block's kinds (the first output word gate's clock inverted, ``slot_time`` loaded on every hand-off word, and
-the open-component slot clear at ``pvf_fit.sv`` line 215 for three fields). They were not run alone on the
-mutated netlist. Coverage is 100% of lines and 99.49% of branches.
+the open-component slot clear at ``pvf_fit.sv`` line 215 for three fields). Coverage is 100% of lines and 99.49% of
+branches.
+
+The five survivors were then run one by one as in runs 20 and 24, on a copy of the sign-off's mutated netlist. The
+bench was built once with the team's simulator, with the command's own source list and options, and each draw was
+selected by ``+signoff_mutant=N`` (150 selects none) in the twelve runs of the level's design file and the first
+millisecond of ``status_truncated`` and ``status_dropped``, all with ``+verilator+rand+reset+1``. Every log with a
+survivor selected equals the log with none, byte for byte, and the twelve logs with none equal the command's own
+repeat logs apart from the simulator's lines. Draws 0 and 1, which the command caught, fail here too (0 in all
+fourteen runs, 1 in ``test=cuts`` as in the command), so the selection works. Draw 0's ``both_resets`` log fails at
+the same times as the command's, with other counts in its error lines, which we did not explain. Not run: the status
+runs in full, gate-level runs of the survivors and any formal proof of the five.
 
 The project's own checks ran on the same build (``MEMORY_DERIVATIVE_OWN_CHECKS``), each passing:
 

@@ -83,14 +83,14 @@ Open, and listed in the specification's known gaps, the run records and `signoff
 - The ECO stage reroutes nets that only lose pins instead of trimming them, and finds changed endpoints by random
   patterns alone. Its bound on spare borrowing is one spacing for the whole layout, not one for each group
   (design review GE3).
-- Six mutants of each level's draw survive, each argued to change no port output; the derivative's and the grade
-  ECO revision's were also run alone on the mutated netlist (runs 20 and 24).
+- Six mutants of each level's draw survive (five in the 32-bit memory derivative's), each argued to change no port
+  output; the derivative's, the grade ECO revision's and the memory derivative's were also run alone on the mutated
+  netlist (runs 20, 24 and 26).
 - The bench's random runs play other events at each period (run 18).
 - The routed repair's take-back has not been seen followed by a pass (run 15).
 - In the 32-bit memory derivative the worst setup path moved to the divider's remainder step (+53.0 ps against the
   block's +80.5 ps at its own worst path), which synthesis built as a deeper gate chain than in the block. It has
-  no ECO revision yet, though its spare plan is in place, and its five mutant survivors are the block's kinds
-  (run 26).
+  no ECO revision yet, though its spare plan is in place (run 26).
 
 The release history, with each release's closed and open points, is in [doc/releases.rst](doc/releases.rst).
 
