@@ -104,7 +104,10 @@ flow path at SS on both routed layouts. The split's netlist takes another gate s
 step: 26 stages with a majority-gate carry chain, arriving at 1,351.8 ps, against 24 stages arriving at 1,292.5 ps in
 the block, with the same 1 to 3 fF on each stage and the clock 5 ps later at both ends. The loss comes from
 synthesis, not from the floorplan. The divider's cells stand where the block's do (lane 1's between x = 102.8 and
-127.3 um, against 105.4 and 129.2 um). The fit's multiplier stage was not traced.
+127.3 um, against 105.4 and 129.2 um). The fit's multiplier stage, from ``weight`` to the products, is alike: 26
+stages arriving at 1,356.3 ps against 29 stages at 1,290.8 ps in the block, on less load in all (64.8 against
+72.7 fF). Synthesis maps the same RTL to other gates when the design around it differs, so these two paths move
+from one level to another. We did not try to steer it.
 
 Mutants: the draw caught 29 of 30 (one proved equivalent) and 16 of 20 in control logic. The five survivors are
 the block's kinds (the first output word gate's clock inverted, ``slot_time`` loaded on every hand-off word, and
