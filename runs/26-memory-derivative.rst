@@ -245,6 +245,9 @@ machine, exit 0 both times:
    * - a48b50c
      - five, one for each layout level's early pass
      - 15.6
+   * - 180b298
+     - the same five (later commits change a comment and records)
+     - 13.3
 
 Each early pass of the sign-off command took about eight minutes, most of it in its single-threaded constraint
 audit at each corner, so three in one branch set its length.
