@@ -306,6 +306,14 @@ eco-floorplan-selftest: $(FLOORPLAN_CHECK_DB)
 	  echo "check_floorplan passed a spare that the change took from beyond the group spacing"; exit 1; fi
 	@grep -h "spare_reach .*FAIL.*beyond the group spacing" $(LOGS)/5_case_eco_spare_far.log
 
+# A memory derivative's floorplan check must fail when a store's near half stands away from its far half
+.PHONY: pair-gap-selftest
+pair-gap-selftest: $(BUILD)/place.odb
+	@if CHECK_DB=$(BUILD)/place.odb CHECK_CASE=tests/cases/floorplan_pair_gap.tcl \
+	  $(call pnr,scripts/check_floorplan.tcl,$(LOGS)/5_case_pair_gap.log); then \
+	  echo "check_floorplan passed a store's halves too far apart"; exit 1; fi
+	@grep -h "macros .*FAIL.*u_hi stands" $(LOGS)/5_case_pair_gap.log
+
 # The sign-off command's early pass on the placed DEF
 early: $(BUILD)/place.odb
 	signoff run signoff/pvf.toml --early $(BUILD)/place.def
@@ -538,7 +546,7 @@ ci-grade: ci-floorplan
 ci-memory-derivative: ci-floorplan
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf32 memory-derivative-design
 	signoff run signoff/pvf32.toml --only design,bench --out $(CI_OUT)/memory-derivative-function -j $(THREADS)
-	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf32 place check_floorplan
+	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf32 place check_floorplan pair-gap-selftest
 	signoff run signoff/pvf32.toml --early build/pvf32/place.def --out $(CI_OUT)/memory-derivative-early -j $(THREADS)
 ci-derivative:
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf2lane derivative-design
@@ -680,7 +688,7 @@ ECO_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report eco-layers eco
 GRADE_OWN_CHECKS = xprop scan-shift vt_share pin_order pin-order-base pin-order-base-selftest clock_report \
                    check_floorplan
 DERIVATIVE_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report check_floorplan
-MEMORY_DERIVATIVE_OWN_CHECKS = xprop scan-shift vt_share pin_order pin-order-base clock_report check_floorplan
+MEMORY_DERIVATIVE_OWN_CHECKS = xprop scan-shift vt_share pin_order pin-order-base clock_report check_floorplan pair-gap-selftest
 GRADE_ECO_OWN_CHECKS = $(ECO_OWN_CHECKS) pin-order-base
 
 .PHONY: signoff

@@ -1435,7 +1435,8 @@ The level must pass the sign-off command on ``signoff/pvf32.toml`` with the bloc
 ``VARIANT=pvf32``, the four-state reset check on the RTL and the routed netlist, scan shift through each chain of the
 routed database, the SLVT share, the pin order and its comparison with the block's (``make pin-order-base``, whose
 self-test fails on two swapped pins), the clock report, and the floorplan and spare-cell check. The floorplan
-check holds each half to its role, edge, orientation and side, and ``u_hi`` to ``MACRO_PAIR_GAP`` from ``u_lo``.
+check holds each half to its role, edge, orientation and side, and ``u_hi`` to ``MACRO_PAIR_GAP`` from ``u_lo``;
+its self-test (``make VARIANT=pvf32 pair-gap-selftest``) moves one near half 2.16 um away and must fail.
 ``make signoff`` builds the level after the block's levels, and CI runs its bench, placement, floorplan check and
 the sign-off command's early pass on its placed DEF. The routed trial passed all of these (run 26).
 

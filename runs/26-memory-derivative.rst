@@ -79,10 +79,13 @@ other six levels) and wrote the level's rows of ``runs/signoff.csv``:
 
 .. code-block:: text
 
+   PASS  slack        36 of 36 items passed, 706 s
    PASS  bench        16 of 16 items passed, 784 s
-   PASS  power        4 of 4 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  mutants      2 of 2 items passed
+   PASS  lvs          7 of 7 items passed, 810 s
+   PASS  power        4 of 4 items passed, 2158 s
+   PASS  drc          3 of 3 items passed, 2663 s
+   PASS  ir           2 of 2 items passed, 2770 s
+   PASS  mutants      2 of 2 items passed, 2861 s
    figures: bench_event_interval_cycles=480 bench_latency_cycles=1536 bench_truncated_events=0 synth_cells=57188
      die_area_um2=32822 core_area_um2=29687 cell_area_um2=10228 wire_length_um=4.0896e+05 power_mw=83.781
      period_ns=1.25 setup_slack_ns=0.053047 hold_slack_ns=0.014765 ...
@@ -143,6 +146,14 @@ equal text for text.
 The level's final DEF has the sha256 22c0aae6 (first eight digits). After b34f7a9, which changed a comment of the
 macro placement, ``make`` and ``make memory-derivative`` ran the floorplan stage of both again, and nothing after it:
 the block's DEF is still ae0e909a and the level's 22c0aae6.
+
+The check of the gap between a store's halves had not been seen to fail. ``make VARIANT=pvf32 pair-gap-selftest``
+(added after the run, now among the level's own checks and in CI) moves lane 1's accumulator near half 2.16 um west
+on the placed database, and the check fails as it should:
+
+.. code-block:: text
+
+   floorplan macros             FAIL  1: lane 1 u_accum: u_hi stands 3.250 um from u_lo, not 1.08 um further into the slice
 
 ``make VARIANT=pvf32 power_sources`` wrote the block's feed point file again from this level's routed layout,
 and ``git status`` showed it unchanged.

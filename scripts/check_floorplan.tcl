@@ -171,7 +171,7 @@ dict for {lane roles} $lanes {
     foreach role {u_parent u_accum u_raw_store u_sorted_store} {
         if {![dict exists $roles $role]} continue
         set halves [dict get $roles $role]
-        set near [dict get $halves [expr {[dict exists $halves u_hi] ? "u_hi" : [lindex [dict keys $halves] 0]}]]
+        set near [dict get $halves [expr {[dict exists $halves u_hi] ? "u_hi" : "whole"}]]
         lassign [box_microns [$near getBBox]] left bottom right top
         if {$role in {u_parent u_accum}} { set band_bottom [expr {max($band_bottom, $top)}] } else { set band_top [expr {min($band_top, $bottom)}] }
         if {$role eq "u_parent"} { dict set channels $lane left $right }
@@ -432,12 +432,11 @@ foreach lane [lsort -integer [dict keys $lanes]] {
     set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
     set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
     # The store's bit 26, in u_lo of a store in halves
-    set store ""
-    foreach inst [$block getInsts] {
-        if {[string match "g_lane?$lane?.u_lane.u_sorted_store.u_ram" [string map {\\ {}} [$inst getName]]] ||
-            [string match "g_lane?$lane?.u_lane.u_sorted_store.u_lo.u_ram" [string map {\\ {}} [$inst getName]]]} { set store $inst }
-    }
-    if {$store eq ""} { lappend faults "no sorted store in lane $lane"; continue }
+    if {![dict exists $lanes $lane u_sorted_store]} { lappend faults "no sorted store in lane $lane"; continue }
+    set halves [dict get $lanes $lane u_sorted_store]
+    set half [expr {[dict exists $halves u_lo] ? "u_lo" : "whole"}]
+    if {![dict exists $halves $half]} { lappend faults "no sorted store's read data in lane $lane"; continue }
+    set store [dict get $halves $half]
     lassign [[$store findITerm "rd_out\[26\]"] getAvgXY] found pin_x pin_y
     set reach [expr {abs($centre_x - [microns $pin_x]) + abs($centre_y - [microns $pin_y])}]
     if {$reach > 40.0} { lappend faults [format "lane %d group %.1f um from its sorted store's read data" $lane $reach] }
