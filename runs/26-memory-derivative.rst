@@ -259,6 +259,9 @@ machine, exit 0 both times:
    * - 180b298
      - the same five (later commits change a comment and records)
      - 13.3
+   * - 545d33c
+     - the same five, with the pair-gap self-test
+     - 12.3
 
 Each early pass of the sign-off command took about eight minutes, most of it in its single-threaded constraint
 audit at each corner, so three in one branch set its length.

@@ -43,8 +43,8 @@ levels, and that run has not been made from a clean clone. Its plan is the speci
 reviewed in design review rows P1 to P16 before its trial placement. The six released levels' final DEFs rebuilt with
 its scripts are release 1.5's, byte for byte. CI now runs in five branches, one for each layout level's early pass of
 the sign-off command (about eight minutes each). `.ci/run` passed on a clean clone of a48b50c with an empty HOME in
-15.6 minutes on four threads a branch, with nothing else running on the 15-core machine, and on 180b298 in 13.3
-minutes; the two branches before it took 37.2 minutes on 9af9c65 under the same load.
+15.6 minutes on four threads a branch, with nothing else running on the 15-core machine, on 180b298 in 13.3
+minutes and on 545d33c in 12.3 minutes; the two branches before it took 37.2 minutes on 9af9c65 under the same load.
 
 Each column gives the figures of the run and commit that it names. The release run repeated the first six.
 
