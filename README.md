@@ -41,7 +41,7 @@ routed trial with 28 checks and its figures recorded (run 26, faec1e0), and ever
 its pin order with the block's included. It is not yet in a release: `make signoff` now builds and judges seven
 levels, and that run has not been made from a clean clone. Its plan is the specification's "32-bit memory derivative",
 reviewed in design review rows P1 to P16 before its trial placement. The six released levels' final DEFs rebuilt with
-its scripts are release 1.5's, byte for byte. CI now runs in five branches, one for each layout level's early pass of
+its scripts are release 1.5's, byte for byte (run 26). CI now runs in five branches, one for each layout level's early pass of
 the sign-off command (about eight minutes each). `.ci/run` passed on a clean clone of a48b50c with an empty HOME in
 15.6 minutes on four threads a branch, with nothing else running on the 15-core machine, on 180b298 in 13.3
 minutes and on 545d33c in 12.3 minutes; the two branches before it took 37.2 minutes on 9af9c65 under the same load.
