@@ -218,7 +218,7 @@ index 48d3a39..257d2f9 100644
      check = commands.add_parser("check", help="hand-worked cases")
      check.add_argument("--corrupt", metavar="CASE", help="spoil the expected value of one case")
 diff --git a/rtl/pvf_apb_regs.sv b/rtl/pvf_apb_regs.sv
-index b6f8d89..e4621b0 100644
+index 3783186..3b74459 100644
 --- a/rtl/pvf_apb_regs.sv
 +++ b/rtl/pvf_apb_regs.sv
 @@ -12,6 +12,7 @@ module pvf_apb_regs (
@@ -237,8 +237,8 @@ index b6f8d89..e4621b0 100644
          writable = 1'b1;
        end
        ADDR_ZWIN: begin
-@@ -147,7 +149,10 @@ module pvf_apb_regs (
-     if (rst) begin
+@@ -157,7 +159,10 @@ module pvf_apb_regs (
+     if (!rst && reload && config_idle) begin
        zwin <= ZWIN_RESET;
        twin <= TWIN_RESET;
 +      saturate_enable <= 1'b1;
@@ -249,10 +249,10 @@ index b6f8d89..e4621b0 100644
          zwin <= pwdata[15:0];
        if (word_address == ADDR_TWIN)
 diff --git a/rtl/pvf_cfg_sync.sv b/rtl/pvf_cfg_sync.sv
-index 4faa209..28b2d34 100644
+index e84c74a..d2576f4 100644
 --- a/rtl/pvf_cfg_sync.sv
 +++ b/rtl/pvf_cfg_sync.sv
-@@ -5,9 +5,11 @@ module pvf_cfg_sync (
+@@ -6,9 +6,11 @@ module pvf_cfg_sync (
    input  logic        cfg_toggle,   // apb_clk domain
    input  logic [15:0] zwin_apb,     // apb_clk domain, held until the acknowledge returns
    input  logic [15:0] twin_apb,
@@ -264,9 +264,14 @@ index 4faa209..28b2d34 100644
 +  output logic        saturate_enable
  );
  
-   logic toggle_sync;
-@@ -31,6 +33,7 @@ module pvf_cfg_sync (
-     if (load) begin
+   // Same reset values as the APB registers
+@@ -35,10 +37,12 @@ module pvf_cfg_sync (
+     if (both_reset) begin
+       zwin <= ZWIN_RESET;
+       twin <= TWIN_RESET;
++      saturate_enable <= 1'b1;
+       cfg_ack <= toggle_sync;
+     end else if (load) begin
        zwin <= zwin_apb;
        twin <= twin_apb;
 +      saturate_enable <= saturate_enable_apb;
@@ -340,10 +345,10 @@ index 9c1e391..5bc487b 100644
      .found_index  (found_index),
      .found_root   (found_root),
 diff --git a/rtl/pvf_top.sv b/rtl/pvf_top.sv
-index 8dc3f69..1bf0213 100644
+index d899b9f..de3cdd9 100644
 --- a/rtl/pvf_top.sv
 +++ b/rtl/pvf_top.sv
-@@ -87,6 +87,7 @@ module pvf_top #(
+@@ -95,6 +95,7 @@ module pvf_top #(
    // LANES
    logic [15:0]                zwin;
    logic [15:0]                twin;
@@ -351,7 +356,7 @@ index 8dc3f69..1bf0213 100644
    logic [NUM_LANES-1:0]       out_free;
    logic [NUM_LANES-1:0]       ho_valid;
    logic [NUM_LANES-1:0]       ho_last;
-@@ -108,6 +109,7 @@ module pvf_top #(
+@@ -116,6 +117,7 @@ module pvf_top #(
        .in_stamp  (in_stamp),
        .zwin      (zwin),
        .twin      (twin),
@@ -359,7 +364,7 @@ index 8dc3f69..1bf0213 100644
        .out_free  (out_free[lane]),
        .ho_valid  (ho_valid[lane]),
        .ho_last   (ho_last[lane]),
-@@ -145,6 +147,7 @@ module pvf_top #(
+@@ -153,6 +155,7 @@ module pvf_top #(
    // APB REGISTERS
    logic [15:0] zwin_apb;
    logic [15:0] twin_apb;
@@ -367,7 +372,7 @@ index 8dc3f69..1bf0213 100644
    logic        cfg_toggle;
    logic        cfg_ack;
    logic        status_req;
-@@ -166,6 +169,7 @@ module pvf_top #(
+@@ -174,6 +177,7 @@ module pvf_top #(
      .pslverr        (apb_pslverr),
      .zwin           (zwin_apb),
      .twin           (twin_apb),
@@ -375,16 +380,30 @@ index 8dc3f69..1bf0213 100644
      .cfg_toggle     (cfg_toggle),
      .cfg_ack        (cfg_ack),
      .status_req     (status_req),
-@@ -183,9 +187,11 @@ module pvf_top #(
-     .cfg_toggle (cfg_toggle),
-     .zwin_apb   (zwin_apb),
-     .twin_apb   (twin_apb),
+@@ -186,15 +190,17 @@ module pvf_top #(
+ 
+   // CORE SIDE OF THE CROSSINGS
+   pvf_cfg_sync u_cfg_sync (
+-    .clk          (core_clk),
+-    .rst          (core_rst),
+-    .apb_in_reset (apb_in_reset),
+-    .cfg_toggle   (cfg_toggle),
+-    .zwin_apb     (zwin_apb),
+-    .twin_apb     (twin_apb),
+-    .cfg_ack      (cfg_ack),
+-    .zwin         (zwin),
+-    .twin         (twin)
++    .clk                 (core_clk),
++    .rst                 (core_rst),
++    .apb_in_reset        (apb_in_reset),
++    .cfg_toggle          (cfg_toggle),
++    .zwin_apb            (zwin_apb),
++    .twin_apb            (twin_apb),
 +    .saturate_enable_apb (saturate_enable_apb),
-     .cfg_ack    (cfg_ack),
-     .zwin       (zwin),
--    .twin       (twin)
-+    .twin       (twin),
-+    .saturate_enable (saturate_enable)
++    .cfg_ack             (cfg_ack),
++    .zwin                (zwin),
++    .twin                (twin),
++    .saturate_enable     (saturate_enable)
    );
  
    pvf_status_sync u_status_sync (

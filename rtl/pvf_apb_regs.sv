@@ -116,7 +116,8 @@ module pvf_apb_regs (
   logic error;
   logic config_write;
   logic status_read;
-  logic config_busy;
+  logic config_idle;
+  logic config_wait;
   logic status_pending;
   logic status_done;
   logic status_idle;
@@ -126,25 +127,34 @@ module pvf_apb_regs (
   assign config_write = access && pwrite && writable;
   assign status_read = access && !pwrite && status_register;
 
-  // A write waits for the core to take the previous snapshot, unless the core is in reset and loads every cycle.
-  assign config_busy = cfg_toggle != cfg_ack_sync && !core_in_reset;
+  assign config_idle = cfg_toggle == cfg_ack_sync;
   assign status_idle = status_ack_sync == status_req;
 
-  assign pready = !rst && !(config_write && config_busy) && !(status_read && !status_done && !core_in_reset);
+  // A configuration access waits while the reset values are still to be sent, and a write also waits for the core
+  // to take the previous snapshot.
+  assign config_wait = access && writable && (reload || pwrite && !config_idle);
+  assign pready = !rst && !config_wait && !(status_read && !status_done && !core_in_reset);
   assign complete = access && pready;
 
   assign prdata = complete && !error ? read_data : '0;
   assign pslverr = complete && error;
 
   // CONFIGURATION REGISTERS
-  logic reset_seen;
+  // The registers are also the snapshot that the core loads, so they change only together with the toggle and only
+  // once the core has taken the previous snapshot. An APB reset therefore leaves them as they are and loads the
+  // reset values as a new snapshot after it ends. The toggle is reset so that four-state simulation starts known,
+  // and the core takes that edge like any other, since the registers stand still through the reset.
+  logic reload;   // reset values not yet sent
 
   always_ff @(posedge clk) begin
-    reset_seen <= rst;
+    if (rst)
+      reload <= 1'b1;
+    else if (config_idle)
+      reload <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst && reload && config_idle) begin
       zwin <= ZWIN_RESET;
       twin <= TWIN_RESET;
     end else if (config_write && complete) begin
@@ -155,12 +165,10 @@ module pvf_apb_regs (
     end
   end
 
-  // The toggle flips once as the reset ends, so the core always sees a change and reloads the reset values. It is
-  // reset as well, because a toggle without reset would stay unknown in four-state simulation.
   always_ff @(posedge clk) begin
     if (rst)
       cfg_toggle <= 1'b0;
-    else if (reset_seen || (config_write && complete))
+    else if (reload && config_idle || config_write && complete)
       cfg_toggle <= !cfg_toggle;
   end
 

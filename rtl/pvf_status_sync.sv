@@ -2,6 +2,7 @@
 module pvf_status_sync (
   input  logic        clk,
   input  logic        rst,
+  input  logic        apb_in_reset,     // APB reset, synchronized to clk
   input  logic        status_req,       // apb_clk domain
   input  logic [15:0] events_sent,
   input  logic [15:0] truncated_sent,
@@ -13,6 +14,7 @@ module pvf_status_sync (
 );
 
   logic request_sync;
+  logic both_reset;
   logic capture;
 
   pvf_sync u_request_sync (
@@ -21,17 +23,17 @@ module pvf_status_sync (
     .q   (request_sync)
   );
 
-  assign capture = rst || request_sync != status_ack;
+  // The hold changes only on a request and then stays until the next one, in a core reset as well. While both
+  // domains are in reset the acknowledge follows the request without a capture, so that it starts known, and no
+  // copy is pending on the APB side.
+  assign both_reset = rst && apb_in_reset;
+  assign capture = request_sync != status_ack && !both_reset;
 
-  // The acknowledge follows the request through the reset, so both toggles agree when it ends.
   always_ff @(posedge clk) begin
-    if (capture)
+    if (both_reset || capture)
       status_ack <= request_sync;
   end
 
-  // Captured throughout the core reset as well, so that an acknowledge never hands the APB side a value that no
-  // capture wrote. The counters are zero after the reset's first cycle, so the held value settles long before
-  // the APB side copies it.
   always_ff @(posedge clk) begin
     if (capture) begin
       events_hold <= events_sent;

@@ -56,6 +56,14 @@ module pvf_top #(
     .rst       (apb_rst)
   );
 
+  logic apb_in_reset;    // apb_rst seen by the core
+
+  pvf_sync u_apb_in_reset_sync (
+    .clk (core_clk),
+    .d   (apb_rst),
+    .q   (apb_in_reset)
+  );
+
   // TRACK INPUT
   logic [NUM_LANES-1:0] in_valid;
   logic                 in_first;
@@ -178,19 +186,21 @@ module pvf_top #(
 
   // CORE SIDE OF THE CROSSINGS
   pvf_cfg_sync u_cfg_sync (
-    .clk        (core_clk),
-    .rst        (core_rst),
-    .cfg_toggle (cfg_toggle),
-    .zwin_apb   (zwin_apb),
-    .twin_apb   (twin_apb),
-    .cfg_ack    (cfg_ack),
-    .zwin       (zwin),
-    .twin       (twin)
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .apb_in_reset (apb_in_reset),
+    .cfg_toggle   (cfg_toggle),
+    .zwin_apb     (zwin_apb),
+    .twin_apb     (twin_apb),
+    .cfg_ack      (cfg_ack),
+    .zwin         (zwin),
+    .twin         (twin)
   );
 
   pvf_status_sync u_status_sync (
     .clk            (core_clk),
     .rst            (core_rst),
+    .apb_in_reset   (apb_in_reset),
     .status_req     (status_req),
     .events_sent    (events_sent),
     .truncated_sent (truncated_sent),
