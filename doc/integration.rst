@@ -29,7 +29,7 @@ revision already holds (specification, floorplan section).
      - ``make eco``: the base build, then the patch in ``eco/`` and the ECO stage on the base's routed database
    * - cells after layout (taps and fill aside)
      - 65,525, of them 618 spares
-     - the same 65,525; 93 spare gates and 5 spare flops now carry the change
+     - the same 65,525; 102 spare gates and 5 spare flops now carry the change
    * - scan chains
      - eight, as below
      - the same eight, with the same flops in the same order
@@ -38,16 +38,17 @@ revision already holds (specification, floorplan section).
      - ``build/eco/views``
 
 Masks. Both revisions share every base layer (wells, diffusion, poly and the cells' own layers), the supply mesh on
-M8 and M9, the via layer V8 between them and V7 below them. The ECO revision changes wiring on M1 to M7 and
-the via layers V1 to V6, on the nets of the change alone and three neighbours that the router moved (run 12).
-The release record gives the shapes changed on each layer.
+M8 and M9, the via layer V8 between them and V7 below them. The ECO revision rewires 218 nets on M1 to M7 and
+the via layers V1 to V6, all of them nets of the change, and reroutes no other net (run 19). The release record
+gives the shapes changed on each layer.
 
-A later metal-only fix uses the spares that the ECO revision leaves: 76 to 86 in each lane group, 36 in the APB
-group and 23 in the synchronizer's, one flop among each of these, the two vertex output groups almost whole, and
-81 at the 15 spread points (run 12 lists them by group). The ECO stage takes such a fix from a patch of the ECO
-revision's RTL, with the ECO revision's build as its base; that use of the stage has not been tried. A spare flop
-is already on an ungated leaf of its unit's clock and in a scan chain, so such a fix leaves the clock tree and
-the chains as they are.
+The ECO revision takes 16, 27 and 24 spares from the three lane groups, 20 from the APB group, 4 from the
+synchronizer's, 1 and 2 from the two vertex output groups and 13 from the spread points. A later metal-only fix
+uses the spares that it leaves: 86, 75 and 78 in the lane groups, 34 in the APB group and 23 in the synchronizer's,
+one flop among each of these, 33 and 32 in the vertex output groups, and 77 at the 15 spread points. The ECO stage
+takes such a fix from a patch of the ECO revision's RTL, with the ECO revision's build as its base; that use of the
+stage has not been tried. A spare flop is already on an ungated leaf of its unit's clock and in a scan chain, so
+such a fix leaves the clock tree and the chains as they are.
 
 The ECO revision's timing views differ from the base's only on paths through the changed wiring: the enable's
 paths, the sorted store's read data into the weight registers, ``apb_prdata[0]``, and the base nets that the change
@@ -240,11 +241,11 @@ the macro rows. APB, clocks, resets and test ports are on the south edge. The pi
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh, with M9 straps of each net every 50 um. The
-static IR-drop target of 2% of the supply was met with the chip's bumps modelled as one of each rail every 50 um in
-x and y, each spread over a 16 um pad. At the chip level the drops of the package, the chip grid and the block
-add, so the chip's own grid must stay within its share of the total budget, and the block's figure is the share it
-takes.
+The block's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh, with four 2 um straps of each net per 50 um on
+each of the two layers. The static IR-drop target of 2% of the supply was met with the chip's bumps modelled as one
+of each rail every 50 um in x and y, each spread over a 16 um pad. At the chip level the drops of the package, the
+chip grid and the block add, so the chip's own grid must stay within its share of the total budget, and the block's
+figure is the share it takes.
 
 Test
 ----

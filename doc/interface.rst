@@ -197,17 +197,18 @@ two-lane derivative, whose figures follow in parentheses.
   source may pause inside an event by holding ``trk_valid`` low. An event ends only with ``trk_last``.
 - The first track of the next event is taken at the earliest on edge ``max(S + 1440 / NUM_LANES, L + 2)``, where
   ``S + 1440 / NUM_LANES`` is ``S + 480`` (``S + 720``) and ``L`` is the edge that took the previous event's last
-  track. ``trk_ready`` is high in the cycle that ends with that edge, so a source that always has a track ready
-  starts an event exactly every 480 (720) cycles when each event lasts fewer than 479 (719) cycles.
-- ``trk_ready`` is low while the core is in reset and for at least 8 cycles after the core reset ends.
+  track. ``trk_ready`` is low from the cycle after ``L`` until the cycle that ends with that edge, is high in that
+  cycle, and stays high from then until the next event's last track is taken. So a source that always has a track
+  ready starts an event exactly every 480 (720) cycles when each event lasts fewer than 479 (719) cycles.
+- ``trk_ready`` is low during a core reset and for some cycles after it, as the section *Resets* gives.
 - A track with ``trk_valid`` low is ignored. ``trk_data`` and ``trk_last`` are don't-care then.
 
 Tracks of an event
 ~~~~~~~~~~~~~~~~~~
 
-The first 256 tracks transferred in an event are candidates. A candidate that passes the quality cuts is
-*accepted* and takes part in vertex finding. Every other track of the event is *dropped*: a candidate that fails
-the cuts, any track after the 256th, and any track transferred after the event's deadline (below). Tracks dropped
+The first 256 tracks transferred in an event are candidates. A candidate that passes the quality cuts is *accepted*
+and takes part in vertex finding. Every other track of the event is *dropped*: a candidate that fails the cuts, any
+track after the 256th, and any track transferred on or after the deadline edge ``S + 1420`` (below). Tracks dropped
 after the event's list has been handed to the output unit are not counted. After the 256th track the lane goes on
 at once, and the rest of the event is taken at full rate and dropped.
 
@@ -324,7 +325,9 @@ APB registers
 
 The APB slave follows the AMBA 3 APB protocol. A transfer completes on the edge at which ``apb_psel``,
 ``apb_penable`` and ``apb_pready`` are high. ``apb_prdata`` and ``apb_pslverr`` are valid in that cycle and are
-zero otherwise. ``apb_pready`` is low while the APB logic is in reset, so no transfer completes then.
+zero otherwise. ``apb_pready`` is low while the APB logic is in reset, so no transfer completes then. Reads of
+``ID``, ``CTRL``, ``ZWIN`` and ``TWIN``, and every transfer that ends in an error, complete in the access cycle. A
+transfer that ends in an error sends no snapshot.
 
 .. list-table::
    :header-rows: 1
@@ -376,8 +379,8 @@ Configuration writes
 write completes in the access cycle (no wait state) unless the core has not yet taken the previous write's
 snapshot, in which case ``apb_pready`` stays low until it has. The core uses the new windows for every event
 whose start edge comes at least 8 ``core_clk`` cycles after the write's completing edge plus 2 ``apb_clk``
-cycles. An event already in progress may see either value for tracks linked after the change, so software
-changes the windows only between events.
+cycles. An event already in progress judges the links of the tracks before some index with the old windows and of
+the rest with the new ones, so software changes the windows only between events.
 
 Status reads
 ~~~~~~~~~~~~
@@ -385,7 +388,8 @@ Status reads
 A read of ``EVENTS`` or ``DROPPED`` captures both status registers in the core and returns the addressed one.
 It takes wait states while the request and acknowledge cross the clock domains, typically 3 to 5 ``apb_clk``
 cycles. While the core is in reset, a status read completes without wait states and returns the value of the
-last completed capture (zero after an APB reset).
+last completed capture (zero after an APB reset). A list counts in ``EVENTS`` and ``DROPPED`` on the edge that
+samples its header, so a capture after that edge includes it.
 
 Resets
 ------
@@ -413,11 +417,12 @@ Each clock must run during its reset.
 
 Timing of a core reset at the ports:
 
-- ``trk_ready`` and ``vtx_valid`` fall at most 3 ``core_clk`` edges after ``core_rst_n`` falls. Tracks
+- ``trk_ready`` and ``vtx_valid`` fall at most 4 ``core_clk`` edges after ``core_rst_n`` falls. Tracks
   transferred on those edges belong to an interrupted event and are discarded with it. From then until the end of
   the reset no track is transferred and no vertex word is sent.
-- After ``core_rst_n`` rises, ``trk_ready`` stays low for at least 8 cycles after the core logic leaves reset,
-  which itself happens 3 or 4 edges after ``core_rst_n`` rises.
+- After ``core_rst_n`` rises, ``trk_ready`` rises on the 16th or 17th ``core_clk`` edge, 13 edges after the core
+  logic leaves reset, which itself happens 3 or 4 edges after ``core_rst_n`` rises. The first track is taken on the
+  17th or 18th edge at the earliest.
 - After a core reset the source must discard the rest of the event it was sending and resume with the first track
   of its next event. The block takes the first track transferred after the reset as the first track of an event.
 

@@ -204,8 +204,8 @@ of the last candidate (the 256th, or the track with ``trk_last``), ``N`` is the 
    * - a complete component is written and offered
      - one cycle after the accumulate step of the track 8 indices past its last member
    * - components still open after the last track
-     - written out one a cycle from the cycle after the last accumulate step, lowest register first, and each
-       offered in the cycle after it is written out
+     - leave their registers one a cycle from the cycle after the last accumulate step, lowest register first, and
+       each is written and offered in the cycle after it leaves, also when a component closes at the last track
    * - list taken
      - two cycles after the last offer, or ``F + 2`` when ``N`` is 0
 
@@ -222,14 +222,15 @@ following, and a root track that comes next is never resolved in a cycle in whic
 A new component takes the lowest free open-component register, a closing register counting as free in the cycle
 it closes. The lane is cut in cycle 1420 when the list would be taken after it. The components offered up to
 cycle 1419 stay in the top-8 list and the rest are lost. A lane that has not started its fit by cycle 1420 clears
-the list, and a lane still in ingest at cycle 1421 is cut in cycle 1422 with an empty list. Note that a list taken
-in cycle 1420 is not cut, while one taken in cycle 1421 is flagged truncated although every component was offered.
+the list. It is cut in cycle 1420, in cycle 1421 when it sees its last candidate in cycle 1420, and in cycle 1422
+when it is still in ingest at cycle 1421. Note that a list taken in cycle 1420 is not cut, while one taken in
+cycle 1421 is flagged truncated although every component was offered.
 
-After the take in cycle ``T`` with ``V`` vertices, the header is handed to the output unit in cycle
-``T + 8 + 9V`` (``T + 5`` with no vertex), or one cycle after the lane's previous list has left the output unit,
-whichever is later. The vertex words follow one a cycle, and the lane's back phases are idle again from the cycle
-after the last one. A dropped track is counted when it is transferred at least three cycles before the header is
-handed over.
+After the take in cycle ``T`` (for a cut list, the cycle of the cut) with ``V`` vertices, the header is handed to
+the output unit in cycle ``T + 8 + 9V`` (``T + 5`` with no vertex), or one cycle after the lane's previous list has
+left the output unit, whichever is later. The vertex words follow one a cycle, and the lane's back phases are idle
+again from the cycle after the last one. A dropped track is counted when it is transferred at least three cycles
+before the header is handed over.
 
 As an example, take an event of twelve accepted tracks in one z bin, with the last one transferred at offset 1341.
 Track 6 is a hub that joins the separate roots 1, 2, 3 and 5, so ``X`` is 3. Track 4 hangs below root 3, track 9
@@ -248,7 +249,7 @@ run plays this event after a core reset and compares its list bit for bit.
    * - 1414
      - root 0 offered, closed at track 8, which takes its register 0 in the same cycle
    * - 1417 to 1421
-     - registers 0 to 4 written out, with roots 8, 1, 7, 10 and 11
+     - roots 8, 1, 7, 10 and 11 leave registers 0 to 4
    * - 1418, 1419
      - roots 8 and 1 offered and kept
    * - 1420

@@ -25,10 +25,10 @@ index 5c4470a..f5153dc 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 5f054e0..64f52cd 100644
+index b3353cb..63d1af6 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -214,7 +214,8 @@ at once, and the rest of the event is taken at full rate and dropped.
+@@ -215,7 +215,8 @@ at once, and the rest of the event is taken at full rate and dropped.
  Vertex finding
  --------------
  
@@ -38,7 +38,7 @@ index 5f054e0..64f52cd 100644
  
  1. The accepted tracks are put in a stable order by z bin. The bin of a track is ``z0[15:10]`` with bit 15
     inverted, which is ``(z0 + 32768) >> 10``: 64 bins of 10.24 mm from -327.68 mm. Tracks in one bin keep their
-@@ -222,7 +223,9 @@ The result of an event is defined here exactly, so that a model can predict ever
+@@ -223,7 +224,9 @@ The result of an event is defined here exactly, so that a model can predict ever
  2. Tracks ``i < j`` are linked when ``j - i <= 8``, ``|z0_j - z0_i| <= ZWIN`` and ``|time_j - time_i| <= TWIN``,
     with the differences taken exactly (17 bits) and ``ZWIN`` and ``TWIN`` the unsigned 16-bit windows set over APB.
  3. A *component* is a connected set of linked tracks. Its *root* is its lowest index.
@@ -49,7 +49,7 @@ index 5f054e0..64f52cd 100644
  
     - ``sum_w``, the sum of ``w`` (20 bits, unsigned, cannot overflow),
     - ``sum_z``, the sum of ``floor(w * z0 / 64)``, saturated to the signed 22-bit range after every addition,
-@@ -342,8 +345,8 @@ zero otherwise. ``apb_pready`` is low while the APB logic is in reset, so no tra
+@@ -345,8 +348,8 @@ transfer that ends in an error sends no snapshot.
     * - 0x004
       - ``CTRL``
       - read/write
@@ -60,7 +60,7 @@ index 5f054e0..64f52cd 100644
     * - 0x008
       - ``ZWIN``
       - read/write
-@@ -365,20 +368,45 @@ zero otherwise. ``apb_pready`` is low while the APB logic is in reset, so no tra
+@@ -368,20 +371,45 @@ transfer that ends in an error sends no snapshot.
       - 0
       - 23:0 sum of the dropped counts of lists sent (saturating), 31:24 zero
  
@@ -77,13 +77,12 @@ index 5f054e0..64f52cd 100644
 -write completes in the access cycle (no wait state) unless the core has not yet taken the previous write's
 -snapshot, in which case ``apb_pready`` stays low until it has. The core uses the new windows for every event
 -whose start edge comes at least 8 ``core_clk`` cycles after the write's completing edge plus 2 ``apb_clk``
--cycles. An event already in progress may see either value for tracks linked after the change, so software
 +``CTRL``, ``ZWIN`` and ``TWIN`` are held in the APB domain and copied to the core as one snapshot after every
 +write. A write completes in the access cycle (no wait state) unless the core has not yet taken the previous
 +write's snapshot, in which case ``apb_pready`` stays low until it has. The core uses the new values for every
 +event whose start edge comes at least 8 ``core_clk`` cycles after the write's completing edge plus 2 ``apb_clk``
-+cycles. An event already in progress may see either window value for tracks linked after the change, so software
- changes the windows only between events.
+ cycles. An event already in progress judges the links of the tracks before some index with the old windows and of
+ the rest with the new ones, so software changes the windows only between events.
  
 +Weight saturation
 +~~~~~~~~~~~~~~~~~
