@@ -3,7 +3,8 @@ module pvf_reset_sync (
   input  logic clk,
   input  logic rst_n,      // asynchronous reset pin
   input  logic test_mode,  // takes the reset straight from the pin
-  output logic rst
+  output logic rst,
+  output logic sync_rst_n  // synchronizer output, without the bypass
 );
 
   logic meta_n;
@@ -15,6 +16,16 @@ module pvf_reset_sync (
     sync_n <= meta_n;
   end
 
-  assign rst = test_mode ? !rst_n : !sync_n;
+  // The bypass is a kit cell, because synthesis may build a multiplexer with a consensus term on the pin, which
+  // case analysis on test_mode can't cut.
+  OAI22xp5_ASAP7_75t_R u_bypass (
+    .A1 (!test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode),
+    .B2 (sync_n),
+    .Y  (rst)
+  );
+
+  assign sync_rst_n = sync_n;
 
 endmodule

@@ -37,12 +37,14 @@ module pvf_top #(
   logic core_port_rst;   // stops trk_ready and vtx_valid
   logic core_rst;        // the rest of the core, one cycle later
   logic apb_rst;
+  logic apb_sync_rst_n;  // apb_rst without the test bypass, active low
 
   pvf_reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .rst       (core_port_rst)
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst        (core_port_rst),
+    .sync_rst_n ()
   );
 
   always_ff @(posedge core_clk) begin
@@ -50,19 +52,25 @@ module pvf_top #(
   end
 
   pvf_reset_sync u_apb_reset_sync (
-    .clk       (apb_clk),
-    .rst_n     (apb_rst_n),
-    .test_mode (test_mode),
-    .rst       (apb_rst)
+    .clk        (apb_clk),
+    .rst_n      (apb_rst_n),
+    .test_mode  (test_mode),
+    .rst        (apb_rst),
+    .sync_rst_n (apb_sync_rst_n)
   );
 
-  logic apb_in_reset;    // apb_rst seen by the core
+  // The core's view of the APB reset starts at the synchronizer's flop, so that no path runs from the pin into
+  // core_clk, and test mode leaves it as it is.
+  logic apb_in_reset_n;
+  logic apb_in_reset;
 
   pvf_sync u_apb_in_reset_sync (
     .clk (core_clk),
-    .d   (apb_rst),
-    .q   (apb_in_reset)
+    .d   (apb_sync_rst_n),
+    .q   (apb_in_reset_n)
   );
+
+  assign apb_in_reset = !apb_in_reset_n;
 
   // TRACK INPUT
   logic [NUM_LANES-1:0] in_valid;

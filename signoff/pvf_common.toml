@@ -21,7 +21,7 @@ reason = "outside resets, asynchronous by the specification and synchronized on 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cfg_toggle", "u_cfg_sync.cfg_ack", "u_apb_regs.status_req", "u_status_sync.status_ack", "core_rst", "apb_rst"]
+from = ["u_apb_regs.cfg_toggle", "u_cfg_sync.cfg_ack", "u_apb_regs.status_req", "u_status_sync.status_ack", "core_rst", "u_apb_reset_sync.sync_n"]
 reason = "toggles of the configuration and status handshakes, the core's reset flag seen by the APB side and the APB reset flag seen by the core"
 
 [[crossing]]

@@ -1,0 +1,12 @@
+// Simulation model of the OAI22xp5_ASAP7_75t_R cell.
+module OAI22xp5_ASAP7_75t_R (
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2,
+  output Y
+);
+
+  assign Y = !((A1 | A2) & (B1 | B2));
+
+endmodule
