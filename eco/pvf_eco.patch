@@ -25,7 +25,7 @@ index 5c4470a..f5153dc 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index b3353cb..63d1af6 100644
+index 78f1642..7b746a1 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -215,7 +215,8 @@ at once, and the rest of the event is taken at full rate and dropped.
@@ -60,7 +60,7 @@ index b3353cb..63d1af6 100644
     * - 0x008
       - ``ZWIN``
       - read/write
-@@ -368,20 +371,45 @@ transfer that ends in an error sends no snapshot.
+@@ -368,20 +371,46 @@ transfer that ends in an error sends no snapshot.
       - 0
       - 23:0 sum of the dropped counts of lists sent (saturating), 31:24 zero
  
@@ -107,8 +107,9 @@ index b3353cb..63d1af6 100644
 +     - ``CTRL`` returns to 1. Events that start once the reset values have been taken, as for the windows, are
 +       saturated. An event already in progress uses either value.
 +   * - both, overlapping
-+     - ``CTRL`` returns to 1 and the first event after the resets is saturated. Resets that do not overlap act one
-+       after the other, as the rows above say.
++     - ``CTRL`` returns to 1 and the first event after the resets is saturated. The resets overlap when
++       ``apb_rst_n`` falls at least 40 ns before ``core_rst_n`` rises. Resets with less overlap act one after the
++       other, as the rows above say.
 +
  Status reads
  ~~~~~~~~~~~~
@@ -217,7 +218,7 @@ index 48d3a39..257d2f9 100644
      check = commands.add_parser("check", help="hand-worked cases")
      check.add_argument("--corrupt", metavar="CASE", help="spoil the expected value of one case")
 diff --git a/rtl/pvf_apb_regs.sv b/rtl/pvf_apb_regs.sv
-index 3783186..3b74459 100644
+index eee0d82..2a6812b 100644
 --- a/rtl/pvf_apb_regs.sv
 +++ b/rtl/pvf_apb_regs.sv
 @@ -12,6 +12,7 @@ module pvf_apb_regs (
@@ -236,7 +237,7 @@ index 3783186..3b74459 100644
          writable = 1'b1;
        end
        ADDR_ZWIN: begin
-@@ -157,7 +159,10 @@ module pvf_apb_regs (
+@@ -156,7 +158,10 @@ module pvf_apb_regs (
      if (!rst && reload && config_idle) begin
        zwin <= ZWIN_RESET;
        twin <= TWIN_RESET;
@@ -344,10 +345,10 @@ index 9c1e391..5bc487b 100644
      .found_index  (found_index),
      .found_root   (found_root),
 diff --git a/rtl/pvf_top.sv b/rtl/pvf_top.sv
-index d899b9f..de3cdd9 100644
+index b7f253e..7db8973 100644
 --- a/rtl/pvf_top.sv
 +++ b/rtl/pvf_top.sv
-@@ -95,6 +95,7 @@ module pvf_top #(
+@@ -103,6 +103,7 @@ module pvf_top #(
    // LANES
    logic [15:0]                zwin;
    logic [15:0]                twin;
@@ -355,7 +356,7 @@ index d899b9f..de3cdd9 100644
    logic [NUM_LANES-1:0]       out_free;
    logic [NUM_LANES-1:0]       ho_valid;
    logic [NUM_LANES-1:0]       ho_last;
-@@ -116,6 +117,7 @@ module pvf_top #(
+@@ -124,6 +125,7 @@ module pvf_top #(
        .in_stamp  (in_stamp),
        .zwin      (zwin),
        .twin      (twin),
@@ -363,7 +364,7 @@ index d899b9f..de3cdd9 100644
        .out_free  (out_free[lane]),
        .ho_valid  (ho_valid[lane]),
        .ho_last   (ho_last[lane]),
-@@ -153,6 +155,7 @@ module pvf_top #(
+@@ -161,6 +163,7 @@ module pvf_top #(
    // APB REGISTERS
    logic [15:0] zwin_apb;
    logic [15:0] twin_apb;
@@ -371,7 +372,7 @@ index d899b9f..de3cdd9 100644
    logic        cfg_toggle;
    logic        cfg_ack;
    logic        status_req;
-@@ -174,6 +177,7 @@ module pvf_top #(
+@@ -182,6 +185,7 @@ module pvf_top #(
      .pslverr        (apb_pslverr),
      .zwin           (zwin_apb),
      .twin           (twin_apb),
@@ -379,7 +380,7 @@ index d899b9f..de3cdd9 100644
      .cfg_toggle     (cfg_toggle),
      .cfg_ack        (cfg_ack),
      .status_req     (status_req),
-@@ -186,15 +190,17 @@ module pvf_top #(
+@@ -194,15 +198,17 @@ module pvf_top #(
  
    // CORE SIDE OF THE CROSSINGS
    pvf_cfg_sync u_cfg_sync (

@@ -118,6 +118,7 @@ module pvf_apb_regs (
   logic status_read;
   logic config_idle;
   logic config_wait;
+  logic reload;           // reset values not yet sent
   logic status_pending;
   logic status_done;
   logic status_idle;
@@ -143,9 +144,7 @@ module pvf_apb_regs (
   // The registers are also the snapshot that the core loads, so they change only together with the toggle and only
   // once the core has taken the previous snapshot. An APB reset therefore leaves them as they are and loads the
   // reset values as a new snapshot after it ends. The toggle is reset so that four-state simulation starts known,
-  // and the core takes that edge like any other, since the registers stand still through the reset.
-  logic reload;   // reset values not yet sent
-
+  // and the core answers that edge like any other, since the registers stand still through the reset.
   always_ff @(posedge clk) begin
     if (rst)
       reload <= 1'b1;
