@@ -31,7 +31,7 @@ check_run = mkdir -p $(dir $(3)) && echo "$(2): $(3)" && start=$$(date +%s) && \
     test $$status -eq 0 && grep -q "^$(2): PASS" $(3); }
 
 # The settings export every variable, but these only make commands.
-unexport cell_aliases check_run xprop_run scan_plusargs scan_run
+unexport cell_aliases check_run xprop_run scan_plusargs scan_run crossing_run
 
 .PHONY: xprop xprop-netlist xprop-selftest scan-netlist scan-shift scan-shift-selftest
 
@@ -101,3 +101,36 @@ scan-shift-selftest: scan-netlist
 	    { echo "scan-shift-selftest: FAIL, the $$fault run broke before its verdict"; exit 1; }; \
 	done
 	@echo "scan-shift-selftest: PASS, the check failed on both faulty netlists"
+
+# CLOCK-CROSSING CHECK
+# The bench reads the level's core_clk period for its bound. An ECO level sets CROSSING_SATURATION, so that the
+# snapshot's saturation enable is watched as well.
+CROSSING_DIR ?= $(dir $(XPROP_DIR))crossing
+CROSSING_BENCH = tests/crossing/pvf_crossing_tb.sv
+CROSSING_DEFINES ?= $(if $(CROSSING_SATURATION),-DPVF_SATURATION)
+CROSSING_PLUSARGS ?=
+CROSSING_OPTIONS = $(CROSSING_DEFINES) +core_period_ps=$(or $(CORE_PERIOD_PS),1250) $(CROSSING_PLUSARGS)
+crossing_run = $(call check_run,pvf_crossing_tb,crossing,$(1),$(2) tb/models/*.v $(CROSSING_BENCH),$(CROSSING_OPTIONS))
+
+.PHONY: crossing crossing-selftest
+crossing:
+	@test -n "$(XPROP_RTL)" || { echo "crossing: no RTL, $(XPROP_DESIGN_JSON) could not be read"; exit 1; }
+	@$(call crossing_run,$(CROSSING_DIR)/rtl.log,$(XPROP_RTL))
+
+# The patch makes the core load the snapshot on every cycle of a core reset, so the check must fail on the patched
+# copy, and on that rule.
+CROSSING_SELFTEST_DIR = $(CROSSING_DIR)/selftest
+CROSSING_FAULT = tests/cases/crossing_load_in_reset.patch
+CROSSING_RTL_ROOT = $(patsubst %rtl/pvf_cfg_sync.sv,%,$(filter %/pvf_cfg_sync.sv,$(XPROP_RTL)))
+crossing-selftest:
+	@test -n "$(XPROP_RTL)" || { echo "crossing: no RTL, $(XPROP_DESIGN_JSON) could not be read"; exit 1; }
+	@rm -rf $(CROSSING_SELFTEST_DIR) && mkdir -p $(CROSSING_SELFTEST_DIR)
+	@cp --parents $(XPROP_RTL) $(CROSSING_SELFTEST_DIR)
+	@patch -s -p1 -d $(CROSSING_SELFTEST_DIR)/$(CROSSING_RTL_ROOT) < $(CROSSING_FAULT)
+	@if $(call crossing_run,$(CROSSING_SELFTEST_DIR)/rtl.log,$(addprefix $(CROSSING_SELFTEST_DIR)/,$(XPROP_RTL))); then \
+	  echo "crossing-selftest: FAIL, the check passed a core that loads the snapshot throughout its reset"; exit 1; fi
+	@grep -q "^crossing: FAIL" $(CROSSING_SELFTEST_DIR)/rtl.log || \
+	  { echo "crossing-selftest: FAIL, the run broke before its verdict"; exit 1; }
+	@grep -q "no new cfg_toggle to answer" $(CROSSING_SELFTEST_DIR)/rtl.log || \
+	  { echo "crossing-selftest: FAIL, the check failed, but not on the loads without a toggle"; exit 1; }
+	@echo "crossing-selftest: PASS, the check failed on the loads without a toggle"
