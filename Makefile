@@ -39,6 +39,7 @@ BASE_BUILD = $(or $(if $(filter pvf2lane_eco,$(VARIANT)),build/pvf2lane),$(if $(
 ECO_SRC = build/eco/src
 ifneq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 DESIGN_JSON = $(BUILD)/design.json
+CROSSING_SATURATION = 1
 XPROP_DIR = build/checks/$(VARIANT)/xprop
 SCAN_DIR = build/checks/$(VARIANT)/scan
 SCAN_DB = $(BUILD)/final/pvf_top.odb
@@ -526,7 +527,7 @@ bench-long: eco-src
 # CONTINUOUS INTEGRATION
 # Five branches, each running its steps one at a time. The sign-off command's early passes take about eight minutes
 # each, so each layout level has a branch of its own. The block's: its flow through placement with its checks,
-# equivalence of the placed netlist, the reset check and the early pass on the placed DEF. The 900 MHz grade's and
+# equivalence of the placed netlist, the reset and crossing checks and the early pass on the placed DEF. The 900 MHz grade's and
 # the 32-bit memory derivative's, whose pins come from the block's floorplan, which the three branches wait for: each
 # level's placement with its floorplan check and early pass, and the memory derivative's bench, whose design file
 # only its branch writes. The two-lane derivative's, which shares no build folder with the others: its bench,
@@ -538,7 +539,7 @@ ci:
 ci-floorplan:
 	$(MAKE) SERIAL_STEPS=1 floorplan
 ci-block: ci-floorplan
-	$(MAKE) SERIAL_STEPS=1 place check test_checks equiv equiv-selftest xprop xprop-selftest
+	$(MAKE) SERIAL_STEPS=1 place check test_checks equiv equiv-selftest xprop xprop-selftest crossing crossing-selftest
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(CI_OUT)/early -j $(THREADS)
 ci-grade: ci-floorplan
 	$(MAKE) SERIAL_STEPS=1 VARIANT=pvf900 grade-design place check_floorplan
@@ -682,13 +683,15 @@ eco-setup-trial:
 # 32-bit memory derivative are built and judged, base first. The other levels' checks run the same scripts on their own builds; the self-tests, which show that
 # each check can fail, run once.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = xprop xprop-selftest scan-shift scan-shift-selftest vt_share pin_order clock_report targets-selftest
-ECO_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report eco-layers eco-layers-selftest check_floorplan \
-                 eco-floorplan-selftest
-GRADE_OWN_CHECKS = xprop scan-shift vt_share pin_order pin-order-base pin-order-base-selftest clock_report \
+OWN_CHECKS = xprop xprop-selftest crossing crossing-selftest scan-shift scan-shift-selftest vt_share pin_order \
+             clock_report targets-selftest
+ECO_OWN_CHECKS = xprop crossing crossing-selftest scan-shift vt_share pin_order clock_report eco-layers \
+                 eco-layers-selftest check_floorplan eco-floorplan-selftest
+GRADE_OWN_CHECKS = xprop crossing scan-shift vt_share pin_order pin-order-base pin-order-base-selftest clock_report \
                    check_floorplan
-DERIVATIVE_OWN_CHECKS = xprop scan-shift vt_share pin_order clock_report check_floorplan
-MEMORY_DERIVATIVE_OWN_CHECKS = xprop scan-shift vt_share pin_order pin-order-base clock_report check_floorplan pair-gap-selftest
+DERIVATIVE_OWN_CHECKS = xprop crossing scan-shift vt_share pin_order clock_report check_floorplan
+MEMORY_DERIVATIVE_OWN_CHECKS = xprop crossing scan-shift vt_share pin_order pin-order-base clock_report check_floorplan \
+                               pair-gap-selftest
 GRADE_ECO_OWN_CHECKS = $(ECO_OWN_CHECKS) pin-order-base
 
 .PHONY: signoff
