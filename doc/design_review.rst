@@ -78,7 +78,7 @@ First round
      - The core loads the snapshot throughout its reset and after it, the APB side toggles once after its reset,
        and status reads during a core reset complete at once.
      - ``test=apb`` (which ends with the APB reset cases), ``test=core_reset`` and ``test=reset_sweep``.
-     - All three runs passed.
+     - All three runs passed. The loads in reset were replaced later (crossings around resets, below).
    * - R9
      - minor
      - The find loop's budget was taken before the 5% late derate, and hold cells for the macros' 50 ps hold could
@@ -126,7 +126,8 @@ Second round
      - The toggle synchronizer and edge detector run through the core reset, and the core loads on every cycle of
        its reset and on each toggle change.
      - ``test=reset_sweep``.
-     - ``test=reset_sweep`` passed after the status fix below.
+     - ``test=reset_sweep`` passed after the status fix below. The loads in reset were replaced later (crossings
+       around resets, below).
    * - C4
      - serious
      - A path-halving write could meet a find read on the same parent word, whose read data the macro's views do
@@ -149,9 +150,9 @@ Found by the bench
 
 The reset sweep found one fault that neither round had named. A status read whose access edge met the start of a
 core reset returned a value that no capture had written, because the core's acknowledge followed the request
-through the reset while the holding register kept its power-up content. The holding register now captures on
-every cycle of a core reset, so an acknowledge always hands over a captured value. ``test=reset_sweep`` passes
-from random start states since then.
+through the reset while the holding register kept its power-up content. The holding register was then made to
+capture on every cycle of a core reset, which was itself replaced later (crossings around resets, below).
+``test=reset_sweep`` passes from random start states since then.
 
 The ``test_mode`` run found a second one. With ``test_mode`` high and ``scan_en`` low every list left with each
 word equal to its last word (lane 0 sent ``3681ff5600064006`` nine times). The words of each result buffer in
@@ -890,3 +891,42 @@ in before the level's trial placement ran. Rows are numbered P1 to P16.
      - The plan is corrected.
      - None.
      - Mended in the text.
+
+Crossings around resets
+-----------------------
+
+Two faults in the data crossings were reported after release 1.5, each with its failing case worked at the times
+that the constraints allow. Both crossings were timed as ``qualified``, but around a reset each one could hand over
+a value that was neither the old nor the new one. Two-state simulation takes whole words, so the bench showed only
+the timing of each case. Rows are numbered X1 and X2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 20 12
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - X1
+     - serious
+     - After three window writes (toggle at 0), ``core_rst_n`` low for 40 ns and ``apb_rst_n`` falling 13 ns
+       later. The APB reset set ``ZWIN`` and ``TWIN`` to their reset values at 537.300 ns without a toggle edge,
+       and the core, which loaded the snapshot on every cycle of its reset, loaded it 0.825 ns later. Each of the 11
+       changing bits could be old, new or metastable until the APB reset ended.
+     - The registers stand still through an APB reset and take their reset values with a toggle flip after it.
+       The core loads only on a toggle, in its reset too, and takes the reset values itself while it sees both
+       resets.
+     - ``make crossing`` (case 1, the fall and rise sweeps), on every level's RTL.
+     - Fails on the RTL before the fix, passes after it.
+   * - X2
+     - serious
+     - Five events, a read of ``EVENTS``, and ``core_rst_n`` falling 20.3 ns after the core's acknowledge. The core
+       captured the status on every cycle of its reset, so the hold changed from 5 to 0 while the acknowledge
+       crossed, and the APB side copied it 0.425 ns later. Any mixture of 5 and 0 could be returned until the next
+       capture.
+     - The core captures only on a request toggle, in its reset too.
+     - ``make crossing`` (case 2, the sweeps).
+     - Fails on the RTL before the fix, passes after it.

@@ -202,6 +202,8 @@ Clocks and resets
   edges. Each clock must run during its reset, and each reset must stay low for at least 40 ns.
 - After a core reset the track source discards the rest of the event it was sending and resumes with the first
   track of its next event.
+- At power-up both resets must overlap, with ``apb_rst_n`` falling at least 40 ns before ``core_rst_n`` rises, so
+  that the core holds the registers' reset values before its first event.
 
 Port timing
 -----------

@@ -407,13 +407,17 @@ Each clock must run during its reset.
      - 40 ns, with ``core_clk`` and ``apb_clk`` running
      - Clears the track input, the lanes and the output unit. Events in progress are discarded and no list of
        theirs is sent. A list being sent is cut off without ``vtx_last``. The status counters and the event
-       number return to zero and the next event goes to lane 0. The APB registers keep their values, and the core
-       takes their snapshot again when its reset ends.
+       number return to zero and the next event goes to lane 0. The APB registers keep their values and the core
+       keeps the snapshot it holds. A snapshot that crosses during the reset is taken.
    * - ``apb_rst_n``
      - 40 ns, with ``apb_clk`` and ``core_clk`` running
      - Returns ``CTRL``, ``ZWIN`` and ``TWIN`` to their reset values and sends them to the core as a new snapshot
        when the APB reset ends. The core goes on working, and events that start after that snapshot has been
        taken use the reset values. A transfer in progress is abandoned.
+
+The resets overlap when ``apb_rst_n`` falls at least 40 ns before ``core_rst_n`` rises. The core then takes the
+reset values before its own reset ends, so the first event after the resets uses them. Resets with less overlap
+act one after the other, as the rows above say, so at power-up both resets must overlap.
 
 Timing of a core reset at the ports:
 
@@ -427,7 +431,9 @@ Timing of a core reset at the ports:
   of its next event. The block takes the first track transferred after the reset as the first track of an event.
 
 Timing of an APB reset at the ports: ``apb_pready`` is low from at most 3 ``apb_clk`` edges after ``apb_rst_n``
-falls until 2 or 3 edges after it rises. A transfer may start in the first cycle after that.
+falls until 2 or 3 edges after it rises. A transfer may start in the first cycle after that. The reset values go
+to the core in that cycle, and a configuration access waits until they have gone, which takes longer only after
+a reset shorter than its minimum.
 
 In scan shift mode (``test_mode`` high) the resets reach the logic directly, without synchronizers.
 
@@ -441,14 +447,20 @@ Where requests meet
      - Requests
      - Outcome
    * - Snapshot of the windows
-     - APB write and core load on the same cycle
-     - The core loads again after the write's toggle crosses, so it always ends with the last written values.
-   * - Snapshot at the end of a core reset
-     - Core reset ends while an APB write changes the snapshot
-     - The core takes the snapshot while its reset ends and again on the write's toggle, ending with the new values.
+     - APB write while the previous snapshot crosses
+     - The write waits until the core has taken the previous snapshot, so the core always ends with the last
+       written values.
+   * - Snapshot in a core reset
+     - APB write during a core reset, or a core reset while a write's snapshot crosses
+     - The core takes the snapshot on the write's toggle, in its reset or after it, and ends with the new values.
+   * - Snapshot in an APB reset
+     - APB reset while a write's snapshot crosses
+     - The core holds the old or the written values until the reset values arrive after the APB reset, or takes
+       the reset values at once when both resets overlap. It never holds a mixture.
    * - Status capture
      - Status read while the core resets
-     - The read completes at once with the last captured values. A capture in flight is finished or ignored.
+     - The read completes at once with the last captured values. A capture in flight is finished or ignored, and
+       the copy is either the whole capture or the previous one.
    * - Lane of event k
      - Event k + NUM_LANES starts while event k is still in readback or its list still waits for its slot
      - The new event's fit waits until the earlier list has been handed over, and its hand-off waits until the

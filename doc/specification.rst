@@ -337,18 +337,27 @@ Clocks and resets
 
 The two clocks are asynchronous. The crossings are:
 
+Both data crossings follow one rule. The sender changes the value only together with the toggle that announces
+it, and only once the other side has taken the previous value, and the receiver loads the value only on a toggle
+change. The value is then still for at least one period of the receiving clock before it is loaded, which is what
+the crossings' bound of one ``core_clk`` period assumes.
+
 - Configuration: the APB side holds ``ZWIN`` and ``TWIN`` and flips a toggle on each write. The core synchronizes
-  the toggle with ``pvf_sync`` and loads the snapshot when the synchronized toggle differs from the last one it
-  saw. While its own reset is asserted the core loads the snapshot on every cycle, and the toggle's synchronizer
-  and edge detector keep running through the core reset, so a write that lands while the reset ends causes a
-  reload. The core returns the toggle it last loaded as an acknowledge, and the APB side holds a further write
-  until that acknowledge arrives or the core is in reset. The APB reset clears the toggle together with the
-  registers, and the toggle flips once more when that reset ends, so the core sees a change and loads the reset
-  values whatever toggle it saw last.
+  the toggle with ``pvf_sync``, loads the snapshot when the synchronized toggle differs from its acknowledge, and
+  sets the acknowledge to that toggle. The APB side holds a further write until the acknowledge returns. Both
+  ends run through a core reset, so a write that crosses during a core reset is loaded.
+- APB reset: the registers stand still through the reset and the toggle is cleared, which the core answers like
+  any other toggle change. In the first cycle after the reset in which the acknowledge has returned, the
+  registers take their reset values and the toggle flips, so the core loads them as a new snapshot.
+  Configuration accesses wait until then.
+- Both resets: the APB reset crosses into the core through ``pvf_sync``. While the core sees both resets, it sets
+  its windows to the reset values itself and follows both toggles with its acknowledges without a load or a
+  capture. Both handshakes therefore start known after power-up, and the core holds the reset values before its
+  reset ends when the resets overlap.
 - Status: a status read flips a request toggle. The core synchronizes it, captures its counters into a holding
-  register and flips its acknowledge toggle. The APB side synchronizes the acknowledge, copies the held value into
-  its own register and completes the read. The core's reset flag crosses into the APB domain through ``pvf_sync``
-  so that a read during a core reset completes at once with the APB side's copy.
+  register and flips its acknowledge toggle, in a core reset as well. The APB side synchronizes the acknowledge,
+  copies the held value into its own register and completes the read. The core's reset flag crosses into the APB
+  domain through ``pvf_sync`` so that a read during a core reset completes at once with the APB side's copy.
 
 ``core_rst_n`` and ``apb_rst_n`` pass through two-flop synchronizers (``pvf_reset_sync``) on both edges, so every
 flop sees its reset synchronously. The ASAP7 scan flop has no asynchronous reset. In the core the synchronized
@@ -611,6 +620,11 @@ The project's own checks cover what the command does not measure:
    * - no control output unknown after reset
      - four-state simulation of the RTL and of the routed netlist from an unknown start
      - ``xprop``, ``xprop-netlist``
+   * - data crossings hold their values while they cross, around resets too
+     - four-state simulation of the RTL that watches the configuration snapshot and the status hold: data changes
+       only with its toggle and stays still until taken, loads answer a toggle and come at least one ``core_clk``
+       period after a change, through both reported cases and sweeps of overlapping resets in 10 ps steps
+     - ``crossing``
    * - scan chains
      - a pattern shifted through each of the eight chains of the placed netlist
      - ``scan-shift``
@@ -1497,8 +1511,8 @@ revision (run 08) that path has hundreds of picoseconds of slack, while ``weight
 among the block's worst paths, which is why the cap goes ahead of the register and not after it.
 
 The enable travels in the existing configuration snapshot. A write to ``CTRL`` already flips the snapshot toggle
-in the base revision, so the handshake is unchanged: the core loads ``saturate_enable`` together with the windows,
-on every cycle of its reset and on each toggle change. Each lane takes the snapshot's value into ``saturate`` in the
+in the base revision, so the handshake is unchanged: the core loads ``saturate_enable`` together with the windows
+on each toggle change, and sets it to 1 with the windows while it sees both resets. Each lane takes the snapshot's value into ``saturate`` in the
 cycle its fit starts, so all tracks of an event are weighted with one value. The rule for software is the one for
 the windows: an event whose first track arrives at least 8 ``core_clk`` cycles after the write's completing edge
 plus 2 ``apb_clk`` cycles uses the new value, and an earlier event uses either value for all of its tracks.
@@ -1515,15 +1529,16 @@ Resets
    * - Case
      - Effect on the enable
    * - core reset alone
-     - The APB copy keeps its value. The core reloads the snapshot in every cycle of its reset, and the next fit
-       of each lane takes it. With the enable cleared before the reset, the next event runs unsaturated.
+     - The APB copy keeps its value and so does the core's, and the next fit of each lane takes it. With the
+       enable cleared before the reset, the next event runs unsaturated.
    * - APB reset alone
-     - The APB copy returns to 1, the toggle flips as the reset ends, and the core loads 1. Events whose first
+     - The APB copy returns to 1 after the reset, with a toggle flip, and the core loads 1. Events whose first
        track arrives after that snapshot is taken are saturated. A fit already running keeps its value.
    * - both resets, overlapping
-     - The core loads the APB copy while both are in reset (1, the reset value) and again on the toggle that
-       follows the APB reset, so the first event after the resets is saturated. Resets that do not overlap act
-       one after the other as the rows above say, so at power-up both resets must overlap.
+     - The core sets its copy to 1 while it sees both resets, and loads 1 again on the toggle that follows the APB
+       reset, so the first event after the resets is saturated. The resets overlap when ``apb_rst_n`` falls at
+       least 40 ns before ``core_rst_n`` rises. Resets with less overlap act one after the other as the rows above
+       say, so at power-up both resets must overlap.
 
 Test
 ~~~~

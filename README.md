@@ -102,7 +102,7 @@ The release history, with each release's closed and open points, is in [doc/rele
 | `make ci` | the test command, which `.ci/run` calls after installing what it needs |
 | `make signoff` | every level from a clean checkout, the sign-off command on each, and the project's own checks |
 | `make bench`, `make bench-quick`, `make bench-long` | the testbench as the sign-off runs it, on the team's simulator, and the long status runs |
-| `make xprop`, `make scan-shift`, `make equiv` | the four-state reset check, the scan shift check, equivalence |
+| `make xprop`, `make crossing`, `make scan-shift`, `make equiv` | the four-state reset check, the four-state check of the two data crossings, the scan shift check, equivalence |
 | `make vt_share`, `make pin_order`, `make clock_report`, `make path_groups` | SLVT share, pin order file, clock tree, worst paths by group |
 | `make VARIANT=eco eco-layers`, `make VARIANT=eco eco-hold-trial`, `make VARIANT=pvf900_eco eco-setup-trial` | an ECO revision's wiring against its base, layer by layer, the ECO stage's hold rule at a raised margin, and its setup stop with no setup to give away |
 | `make VARIANT=pvf900_eco eco-plan` | the cone script alone and the base layout's timing at the taps and endpoints that a change would touch, before its stage runs |
