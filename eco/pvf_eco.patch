@@ -626,7 +626,7 @@ index 0000000..2ac44b0
 +    check_status();
 +  endtask
 diff --git a/tb/pvf_scoreboard.sv b/tb/pvf_scoreboard.sv
-index b431676..7230388 100644
+index 6ac05ea..d13bc08 100644
 --- a/tb/pvf_scoreboard.sv
 +++ b/tb/pvf_scoreboard.sv
 @@ -17,6 +17,8 @@ package pvf_scoreboard_pkg;
@@ -736,7 +736,7 @@ index b431676..7230388 100644
          end
      endfunction
 diff --git a/tb/pvf_tb.sv b/tb/pvf_tb.sv
-index 7d53d3c..077d44f 100644
+index af7e9bf..4035683 100644
 --- a/tb/pvf_tb.sv
 +++ b/tb/pvf_tb.sv
 @@ -181,6 +181,7 @@ module pvf_tb;
@@ -768,7 +768,7 @@ index 7d53d3c..077d44f 100644
      history.config_change(cycle, ZWIN_RESET, TWIN_RESET, 64'h7FFF_FFFF_FFFF_FFFF);
      history.apb_reset();
    end
-@@ -543,8 +546,9 @@ module pvf_tb;
+@@ -544,8 +547,9 @@ module pvf_tb;
        if (reply_done && request_write && !reply_error && !apb_in_reset) begin
          if (request_address[11:2] == ADDR_ZWIN[11:2]) apb_zwin = int'(request_wdata[15:0]);
          if (request_address[11:2] == ADDR_TWIN[11:2]) apb_twin = int'(request_wdata[15:0]);
@@ -780,7 +780,7 @@ index 7d53d3c..077d44f 100644
        end
        apb_request = 1'b0;
      end
-@@ -588,7 +592,7 @@ module pvf_tb;
+@@ -589,7 +593,7 @@ module pvf_tb;
  
    task automatic check_registers();
      apb_read_check(ADDR_ID, ID_VALUE);
@@ -789,7 +789,7 @@ index 7d53d3c..077d44f 100644
      apb_read_check(ADDR_ZWIN, 32'(apb_zwin));
      apb_read_check(ADDR_TWIN, 32'(apb_twin));
    endtask
-@@ -715,6 +719,8 @@ module pvf_tb;
+@@ -716,6 +720,8 @@ module pvf_tb;
      send_event(tracks);
    endfunction
  
@@ -798,7 +798,7 @@ index 7d53d3c..077d44f 100644
    // TESTS
    // Reference workload at the full input rate, also the activity for power
    task automatic test_workload();
-@@ -1085,7 +1091,7 @@ module pvf_tb;
+@@ -1086,7 +1092,7 @@ module pvf_tb;
  
      // reserved bits and the ignored address bits
      apb_write(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0, 0);
@@ -807,7 +807,7 @@ index 7d53d3c..077d44f 100644
      wait_edges(40);
      apb_write(ADDR_ZWIN, 32'hFFFF_1234, 1'b0, 0);
      apb_read_check(ADDR_ZWIN, 32'h0000_1234);
-@@ -1413,14 +1419,18 @@ module pvf_tb;
+@@ -1447,14 +1453,18 @@ module pvf_tb;
    endtask
  
    // Bit-exact comparison with the reference model's vectors
@@ -829,7 +829,7 @@ index 7d53d3c..077d44f 100644
      file = $fopen(tracks_name, "r");
      if (file == 0) begin
        fail({tracks_name, " not found"});
-@@ -1439,7 +1449,7 @@ module pvf_tb;
+@@ -1473,7 +1483,7 @@ module pvf_tb;
      $readmemh(expect_name, vector_expect);
      vector_mode = 1'b1;
  
@@ -838,7 +838,7 @@ index 7d53d3c..077d44f 100644
      events = 0;
      tracks = {};
      for (int i = 0; i < 8192 && track_words[i][65]; i++) begin
-@@ -1542,6 +1552,7 @@ module pvf_tb;
+@@ -1576,6 +1586,7 @@ module pvf_tb;
        end
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();
