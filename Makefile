@@ -99,7 +99,7 @@ $(HASHES)/floorplan.sum: $(NETLIST) FORCE
 ifeq ($(filter $(VARIANT),$(ECO_VARIANTS)),)
 $(HASHES)/place.sum: $(BUILD)/floorplan.odb FORCE
 	$(call content_hash,$(PLACE_INPUTS),"$(PLACE_DENSITY)" "$(SCAN_CHAINS_CORE)" "$(SCAN_CHAINS_APB)" \
-	  "$(ACCUMULATE_REGISTERS)" "$(SPARE_LANE_BOX)")
+	  "$(ACCUMULATE_REGISTERS)" "$(SPARE_LANE_BOX)" $(if $(SPARE_LANE_REACH),"$(SPARE_LANE_REACH)"))
 CTS_INPUTS = $(BUILD)/place.odb $(FLOW_SDC) flow/setup.tcl flow/cts.tcl flow/find_loop.tcl
 $(HASHES)/cts.sum: $(BUILD)/place.odb FORCE
 	$(call content_hash,$(CTS_INPUTS),"$(CTS_ROOT_BUFFER)" "$(CTS_BUFFERS)" "$(CTS_CLUSTER_SIZE)" \

@@ -21,6 +21,10 @@ MACRO_PAIR_GAP = 1.08
 # and a 20 um wide box that keeps 8 um from every macro has only 1 um of play across the 37 um north channel, so the
 # lane 0 group of the trial fell back beside the channel, 41.2 um from that read data.
 SPARE_LANE_BOX = 12 20
+# With the lane logic placed far south-west of the read data, as in run 27, the clear place on the line from the
+# read data to the weight registers lies 42.9 um from the read data, beyond the floorplan check's 40 um, so the
+# group moves to the clear place nearest the read data when the line gives more than this.
+SPARE_LANE_REACH = 36
 
 # POWER GRID
 # The block's outline, mesh and bumps give the block's feed points, so make VARIANT=pvf32 power_sources writes the

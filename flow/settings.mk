@@ -118,6 +118,8 @@ SPARE_GATES ?= $(foreach type,AND2x2 OR2x2 NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 
 SPARE_SPREAD_MIN ?= 12
 # Width and height in um of a lane group's box, which keeps 8 um from every macro
 SPARE_LANE_BOX ?= 20 12
+# Largest distance in um of a lane group from its sorted store's read data, where a level sets one
+SPARE_LANE_REACH ?=
 # The change's wiring stays on M2 to this layer at least, and up to the highest layer that its rerouted nets already
 # use in the base revision, so that no further mask changes.
 ECO_TOP_LAYER ?= M5

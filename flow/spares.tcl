@@ -97,6 +97,12 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
         }
     }
     if {!$placed} { lassign [nearest_clear $weight_x $weight_y $spare_lane_box $spare_macro_clearance] x y }
+    # Where the registers sit far from the read data, the clear place on the line can lie beyond the reach that
+    # a change needs, so a level with a reach takes the clear place nearest the read data instead.
+    set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$::env(SPARE_LANE_REACH) ne "" && $reach > $::env(SPARE_LANE_REACH)} {
+        lassign [nearest_clear $pin_x $pin_y $spare_lane_box $spare_macro_clearance] x y
+    }
     dict set centres lane$lane [list $x $y]
 }
 foreach {group pattern} {apb {^u_apb_regs\.} sync {^u_cfg_sync\.}} {
