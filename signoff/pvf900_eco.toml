@@ -26,11 +26,11 @@ figure = "eco_cells_removed"
 value = "cells_removed"
 max = 0
 
-# At most 10 ps of setup at SS given away against the grade's sign-off (54.8 ps)
+# At most 10 ps of setup at SS given away against the grade's sign-off (40.8 ps, run 27)
 [[goal]]
 figure = "eco_setup_slack_ns"
 value = "setup_slack_ns"
-min = 0.0448
+min = 0.0308
 
 [[crossing]]
 scheme = "qualified"

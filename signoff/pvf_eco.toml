@@ -29,11 +29,11 @@ figure = "eco_cells_removed"
 value = "cells_removed"
 max = 0
 
-# At most 10 ps of setup at SS given away against the base revision's sign-off (80.5 ps)
+# At most 10 ps of setup at SS given away against the base revision's sign-off (80.4 ps, run 27)
 [[goal]]
 figure = "eco_setup_slack_ns"
 value = "setup_slack_ns"
-min = 0.0705
+min = 0.0704
 
 [[crossing]]
 scheme = "qualified"
