@@ -26,11 +26,11 @@ figure = "eco_cells_removed"
 value = "cells_removed"
 max = 0
 
-# At most 10 ps of setup at SS given away against the base revision's sign-off (80.2 ps)
+# At most 10 ps of setup at SS given away against the base revision's sign-off (74.8 ps, run 27)
 [[goal]]
 figure = "eco_setup_slack_ns"
 value = "setup_slack_ns"
-min = 0.0702
+min = 0.0648
 
 [[crossing]]
 scheme = "qualified"
