@@ -2,10 +2,10 @@
 # A check passes only on exit 0. No answer within the budget (exit 2) fails like a difference.
 # The default goal is restored at the end, so this file can be included ahead of the flow's rules.
 EQUIV_DEFAULT_GOAL := $(.DEFAULT_GOAL)
-EQUIV_DESIGN_JSON ?= $(or $(DESIGN_JSON),design.json)
-EQUIV_DIR ?= $(or $(BUILD),build/base)/equiv
-EQUIV_DB ?= $(or $(BUILD),build/base)/place.odb
-EQUIV_SYNTH_DIR ?= $(or $(SYNTH_DIR),$(or $(BUILD),build/base)/synth)
+EQUIV_DESIGN_JSON = $(or $(DESIGN_JSON),design.json)
+EQUIV_DIR = $(or $(BUILD),build/base)/equiv
+EQUIV_DB = $(or $(BUILD),build/base)/place.odb
+EQUIV_SYNTH_DIR = $(or $(SYNTH_DIR),$(or $(BUILD),build/base)/synth)
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 300
 EQUIV_SCAN_OUTPUTS = scan_out

@@ -1,6 +1,8 @@
 # SIMULATION CHECKS
 # A run passes only when the simulator exits 0 and the bench printed its PASS line.
-XPROP_DESIGN_JSON ?= $(or $(DESIGN_JSON),design.json)
+# A level's files are set here and not taken from the environment, because the settings export every variable, so
+# a level's own checks run by make signoff from the block's make would otherwise read the block's design file.
+XPROP_DESIGN_JSON = $(or $(DESIGN_JSON),design.json)
 XPROP_DIR ?= build/checks/xprop
 XPROP_THREADS ?= 2
 CHECK_SIM = poppy sim --timescale 1ns/1ps --seed 1 --threads $(XPROP_THREADS) --build-threads $(XPROP_THREADS) $(XPROP_DEFINES)
@@ -37,7 +39,7 @@ unexport cell_aliases check_run xprop_run scan_plusargs scan_run crossing_run
 
 # FOUR-STATE RESET CHECK
 XPROP_BENCH = tests/xprop/pvf_xprop_tb.sv
-XPROP_NETLIST ?= $(or $(NETLIST),$(BUILD)/synth/pvf_top.v)
+XPROP_NETLIST = $(or $(NETLIST),$(BUILD)/synth/pvf_top.v)
 xprop_run = $(call check_run,pvf_xprop_tb,xprop,$(1),$(2),$(3))
 
 xprop:
@@ -105,9 +107,9 @@ scan-shift-selftest: scan-netlist
 # CLOCK-CROSSING CHECK
 # The bench reads the level's core_clk period for its bound. An ECO level sets CROSSING_SATURATION, so that the
 # snapshot's saturation enable is watched as well.
-CROSSING_DIR ?= $(dir $(XPROP_DIR))crossing
+CROSSING_DIR = $(dir $(XPROP_DIR))crossing
 CROSSING_BENCH = tests/crossing/pvf_crossing_tb.sv
-CROSSING_DEFINES ?= $(if $(CROSSING_SATURATION),-DPVF_SATURATION)
+CROSSING_DEFINES = $(if $(CROSSING_SATURATION),-DPVF_SATURATION)
 CROSSING_PLUSARGS ?=
 CROSSING_OPTIONS = $(CROSSING_DEFINES) +core_period_ps=$(or $(CORE_PERIOD_PS),1250) $(CROSSING_PLUSARGS)
 crossing_run = $(call check_run,pvf_crossing_tb,crossing,$(1),$(2) tb/models/*.v $(CROSSING_BENCH),$(CROSSING_OPTIONS))
