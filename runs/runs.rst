@@ -452,3 +452,91 @@ is the worst hold slack over SS and FF. Records of the runs are beside this file
      - 10,227.8
      - 65,987
      - 26-memory-derivative
+   * - crossing mend, first sign-off of the block
+     - 0b710c3
+     - SIGNOFF FAIL pvf-base: crossings, slack in shift, constrained and sdc, all from the APB reset pin
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27-crossings-around-resets
+   * - run 27, base revision
+     - c318917
+     - SIGNOFF PASS pvf-base, recorded
+     - +80.4
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 10,221.6
+     - 65,837
+     - 27-crossings-around-resets
+   * - run 27, ECO revision
+     - c318917
+     - SIGNOFF PASS pvf-eco, recorded
+     - +78.7
+     - 0
+     - +13.7
+     - 
+     - 0
+     - 10,221.6
+     - 65,837
+     - 27-crossings-around-resets
+   * - run 27, 900 MHz grade
+     - c318917
+     - SIGNOFF PASS pvf900, recorded
+     - +40.8
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 10,298.5
+     - 66,538
+     - 27-crossings-around-resets
+   * - run 27, grade ECO revision
+     - c318917, goal of 81e51ea
+     - SIGNOFF FAIL pvf900-eco on its goal, then SIGNOFF PASS, recorded
+     - +40.8
+     - 0
+     - +14.0
+     - 
+     - 0
+     - 10,298.5
+     - 66,538
+     - 27-crossings-around-resets
+   * - run 27, two-lane derivative
+     - c318917
+     - SIGNOFF PASS pvf2lane, recorded
+     - +74.8
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 6,837.2
+     - 43,541
+     - 27-crossings-around-resets
+   * - run 27, derivative ECO revision
+     - c318917
+     - SIGNOFF PASS pvf2lane-eco, recorded
+     - +73.8
+     - 0
+     - +14.5
+     - 
+     - 0
+     - 6,837.2
+     - 43,541
+     - 27-crossings-around-resets
+   * - run 27, 32-bit memory derivative
+     - c318917 with af6c948's reach
+     - SIGNOFF PASS pvf32, recorded
+     - +81.2
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 10,214.8
+     - 65,778
+     - 27-crossings-around-resets
