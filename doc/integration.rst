@@ -28,8 +28,8 @@ revision already holds (specification, floorplan section).
      - ``make`` (``VARIANT=base``)
      - ``make eco``: the base build, then the patch in ``eco/`` and the ECO stage on the base's routed database
    * - cells after layout (taps and fill aside)
-     - 65,525, of them 618 spares
-     - the same 65,525; 102 spare gates and 5 spare flops now carry the change
+     - 65,837, of them 618 spares
+     - the same 65,837; 108 spare gates and 5 spare flops now carry the change
    * - scan chains
      - eight, as below
      - the same eight, with the same flops in the same order
@@ -38,14 +38,14 @@ revision already holds (specification, floorplan section).
      - ``build/eco/views``
 
 Masks. Both revisions share every base layer (wells, diffusion, poly and the cells' own layers), the supply mesh on
-M8 and M9, the via layer V8 between them and V7 below them. The ECO revision rewires 218 nets on M1 to M7 and
-the via layers V1 to V6, all of them nets of the change, and reroutes no other net (run 19). The release record
+M8 and M9, the via layer V8 between them and V7 below them. The ECO revision rewires 233 nets on M1 to M7 and
+the via layers V1 to V6, all of them nets of the change, and reroutes no other net (run 27). The release record
 gives the shapes changed on each layer.
 
-The ECO revision takes 16, 27 and 24 spares from the three lane groups, 20 from the APB group, 4 from the
-synchronizer's, 1 and 2 from the two vertex output groups and 13 from the spread points. A later metal-only fix
-uses the spares that it leaves: 86, 75 and 78 in the lane groups, 34 in the APB group and 23 in the synchronizer's,
-one flop among each of these, 33 and 32 in the vertex output groups, and 77 at the 15 spread points. The ECO stage
+The ECO revision takes 25, 26 and 24 spares from the three lane groups, 19 from the APB group, 6 from the
+synchronizer's, 1 and 2 from the two vertex output groups and 10 from the spread points. A later metal-only fix
+uses the spares that it leaves: 77, 76 and 78 in the lane groups, 35 in the APB group and 21 in the synchronizer's,
+one flop among each of these, 33 and 32 in the vertex output groups, and 80 at the 15 spread points. The ECO stage
 takes such a fix from a patch of the ECO revision's RTL, with the ECO revision's build as its base; that use of the
 stage has not been tried. A spare flop is already on an ungated leaf of its unit's clock and in a scan chain, so
 such a fix leaves the clock tree and the chains as they are.
@@ -83,8 +83,8 @@ spares, so it takes the base revision's place on the chip. Its cells and wiring 
      - 1.25 ns
      - 1.111 ns
    * - power on the workload, static IR drop
-     - 63.1 mW, 1.60%
-     - 70.8 mW, 1.79%
+     - 63.2 mW, 1.60%
+     - 71.0 mW, 1.79%
 
 The outside logic keeps its own delay at 900 MHz, so the link receiver must deliver the track bus and take
 ``trk_ready`` 88 ps sooner, and the global trigger must take the vertex output 60 ps sooner, than at 800 MHz. APB,
@@ -93,11 +93,11 @@ scan and the reset rules are unchanged.
 The grade has an ECO revision as the block has (``make grade-eco`` into ``build/pvf900_eco``, level
 ``pvf900-eco``): the same weight-saturation change and ``CTRL`` bit 0, made in metal from the grade's spares. It
 keeps the grade's cells, places, clock tree, pins and pin order, and changes wiring on M1 to M7 and V1 to V6 of
-215 nets, with V7, M8, V8 and M9 shared with the grade (run 24). Its setup at SS is +51.4 ps against the grade's
-+54.8 ps, and every port budget of the table above is met. The grade ships in its base revision, as the block
+218 nets, with V7, M8, V8 and M9 shared with the grade (run 27). Its setup at SS is +40.8 ps, the grade's own,
+and every port budget of the table above is met. The grade ships in its base revision, as the block
 does: the ECO revision's masks replace the grade's M1 to M7 and V1 to V6 only if the cap is approved, and
-``CTRL`` read after an APB reset tells the two apart (0 and 1). It leaves 74 spares at the spread points and 22
-to 82 in each group, with one spare flop in each lane, APB and synchronizer group.
+``CTRL`` read after an APB reset tells the two apart (0 and 1). It leaves 74 spares at the spread points and 21
+to 83 in each group, with one spare flop in each lane, APB and synchronizer group.
 
 Two-lane derivative
 -------------------
@@ -129,8 +129,8 @@ pin order file, so it does not drop into the block's place. What differs at its 
      - 15 of each rail
      - 12 of VDD, 8 of VSS
    * - power on the workload, static IR drop
-     - 63.1 mW, 1.60%
-     - 42.4 mW, 1.65%
+     - 63.2 mW, 1.60%
+     - 42.3 mW, 1.65%
 
 ``core_clk``, ``apb_clk``, the port budgets, APB, scan and the reset rules are those of the block.
 
@@ -141,7 +141,7 @@ The 32-bit memory derivative is the block built from the kit's 32-bit memories: 
 ``fakeram7_256x32`` macros, so the block has 21 macros instead of 12. It drops into the block's place. It is built
 by ``make memory-derivative`` into ``build/pvf32``, and its pin order file equals the block's line for line (``make
 VARIANT=pvf32 pin-order-base``), and its abstract LEF has the block's size and the block's 238 pin entries, text
-for text (run 26). What stays the same:
+for text (run 27). What stays the same:
 
 - the outline (226.80 x 144.72 um), every pin's layer, shape and place, and the pin order
 - the function, registers, clocks, modes, port budgets, scan chains and reset rules
@@ -162,24 +162,23 @@ What differs:
      - 1,092
      - 1,182
    * - hold buffers, routed
-     - 4,053
-     - 4,421
+     - 4,561
+     - 4,537
    * - cells, routed
-     - 65,525
-     - 65,987
+     - 65,837
+     - 65,778
    * - specified macro power
      - 21 mW (2.0 mW for each store macro)
      - 21 mW (1.0 mW for each half)
    * - power on the workload, static IR drop
-     - 63.1 mW, 1.60%
-     - 83.8 mW, 1.75%
+     - 63.2 mW, 1.60%
+     - 83.7 mW, 1.75%
    * - setup at SS, hold at FF (sign-off)
-     - +80.5 ps, +14.2 ps
-     - +53.0 ps, +14.8 ps
+     - +80.4 ps, +13.7 ps
+     - +81.2 ps, +14.3 ps
 
 The macros' own Liberty power counts a clock edge of a half as the same energy as one of the whole 256x64 macro,
-so the derivative draws more power than the block from the same function. The derivative's figures are those of
-run 26. Power and drop rest on the macros' abstract, typical-only views and are estimates.
+so the derivative draws more power than the block from the same function. The figures are those of run 27. Power and drop rest on the macros' abstract, typical-only views and are estimates.
 
 Views
 -----

@@ -58,6 +58,11 @@ a48b50c runs CI in five branches, one for each layout level's early pass: ``.ci/
 minutes with nothing else running, against 37.2 minutes in two branches at 9af9c65. Release 1.6, a clean ``make
 signoff`` of the seven levels, has not run yet.
 
+Every release up to 1.5 has the crossing fault of design review rows X1 and X2: around a reset the configuration
+snapshot or the status hold could be taken as a mixture of old and new bits. The mend (a8ca23d, f19153d, c318917)
+changed the RTL of every level, and all seven levels were laid out again and passed the sign-off command in run 27,
+with ``--record`` rather than as a release. No release has been made with the mend.
+
 Release 1.5
 -----------
 

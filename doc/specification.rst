@@ -701,8 +701,8 @@ Known gaps
 
 These were found by the bench's authors, by the mutant draw or by reasoning, and are not yet closed.
 
-- Six mutants of the sign-off's draw survive. None changes a port output under the interface's rules, for the
-  reasons in the table below.
+- Seven mutants of the sign-off's draw survive with the bench of 24be0d4 (run 27). None changes a port output under
+  the interface's rules, for the reasons in the table below.
 - The bench checks the dropped count of tracks after the 256th or after the deadline as a range, since the
   hand-off time is not seen at the ports. The reference model counts them exactly from the hand-off cycle, and the
   vector run checks that count bit-exactly for one event whose late tracks straddle its hand-off.
@@ -750,6 +750,12 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
      - the clock of lane 0's header word gate in ``pvf_vtx_out`` inverted
      - The word takes the same header half a cycle earlier. The difference shows only for a core reset shorter
        than two clock periods, below the interface's minimum.
+   * - 14
+     - ``both_reset`` stuck at 0 in ``pvf_status_sync``'s capture, so the core captures on a request while both
+       domains are in reset
+     - The APB side copies the hold only for a request that it sent outside its own reset, and the core sees the
+       APB reset end about 8 ``core_clk`` cycles before such a request arrives, so that request is captured as
+       before and overwrites all three fields. A capture made in both resets is never copied.
    * - 31
      - ``scatter_word[6]`` of lane 1 in ``pvf_zsort`` stuck at 1
      - Bit 6 is an MVA bit, written to the sorted store and never read. Synthesis keeps the flop
@@ -769,8 +775,9 @@ These were found by the bench's authors, by the mutant draw or by reasoning, and
        fields' D inputs.
 
 All runs of the bench, the ``test_mode`` run and the first millisecond of both long status runs were repeated on
-the sign-off's mutated netlist with each of the six selected, and ``status_truncated`` in full (65,546 cut events)
-with 96, 100 and 109. No run failed that passes on the unmutated netlist.
+the sign-off's mutated netlist with each of the six other than 14 selected, and ``status_truncated`` in full
+(65,546 cut events) with 96, 100 and 109. Draw 14 was run on a copy of the RTL with the mutation, in the twelve
+bench runs and both long status runs in full. No run failed that passes without the mutation.
 
 900 MHz speed grade
 -------------------
