@@ -14,7 +14,7 @@ The crossing check
 Two-state simulation takes whole words, so the sign-off bench could show only the timing of each case. The new
 four-state check (``make crossing``, tests/crossing) watches both crossings inside the RTL and puts X on the bits
 that change within the crossing's bound of a load. On the RTL of ca94cc7, before the mend, it fails both cases
-with the defect report's times:
+with the times of design review rows X1 and X2:
 
 .. code-block:: text
 
