@@ -212,15 +212,38 @@ Mutants
 
 Two survivors are in the mend's logic on every level's draw: 18, the core's view of the APB reset held inactive,
 and 14, the status capture's term for both resets held at 0. For 18 the bench gained a case (24be0d4): overlapping
-resets after settled windows and a probe on the first edge that ``trk_ready`` allows. The block's function checks
-at 24be0d4 then gave 27 of 30 and 16 of 20, and a copy of the RTL with 18 failed ``both_resets`` (4 vertices where
-6 were expected). 14 is argued in the specification's known gaps. The new case has not run on the netlists or on
-the other levels' draws.
+resets after settled windows and a probe on the first edge that ``trk_ready`` allows. A copy of the RTL with 18
+failed ``both_resets`` (4 vertices where 6 were expected). Each level's function checks (``--only
+lock,design,bench,coverage,mutants``) at 24be0d4 then caught 18 on every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+     - Survivors
+   * - pvf-base, pvf-eco, pvf900, pvf900-eco
+     - 27/30
+     - 16/20
+     - 11, 14, 31; 93, 96, 100, 109
+   * - pvf2lane, pvf2lane-eco
+     - 27/30
+     - 16/20
+     - 10, 14, 31; 93, 94, 96, 102
+   * - pvf32
+     - 28/30
+     - 16/20
+     - 10, 14; 93, 96, 100, 109
+
+14 is argued in the specification's known gaps and was run on a copy of the RTL in the twelve bench runs and both
+long status runs without being caught. The new case has not run on the netlists.
 
 Not done
 --------
 
 - No release was made; the levels were recorded with ``--record``.
-- The new bench case and the crossing check came after the run's commit and ran on the RTL only.
+- The new bench case and the crossing check came after the run's commit and ran on the RTL only; the sign-off's
+  gate-level runs of run 27 used the bench before 24be0d4.
 - The overlap figure of 40 ns rests on the RTL sweep outside the project, not on a check in the project.
 

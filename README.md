@@ -60,7 +60,7 @@ Each column gives the figures of run 27 at c318917 (the 32-bit memory derivative
 | Hold buffers | no limit | 4,561 | the same | 4,351 | the same | 2,555 | the same | 4,537 |
 | Spare cells | the specification's plan | 618 in 22 groups | 113 used (108 gates, 5 flops), 432 left | 618 in 22 groups | 107 used (102 gates, 5 flops), 438 left | 468 in 16 groups | 70 used (66 gates, 4 flops), 343 left | 618 in 22 groups |
 | ECO | metal only, frozen items unchanged |  | 0 cells added, moved, resized or removed; 233 nets rewired, 0 others |  | 0 cells changed; 218 nets rewired, 0 others |  | 0 cells changed; 148 nets rewired, 0 others |  |
-| Bench, coverage, mutants | all runs, 90% lines and branches | 12 runs, 100%, 99.5%, 26/30 and 16/20 (27/30 with the bench of 24be0d4) | 26/30, 16/20 | 12 runs at 1.111 ns, 26/30, 16/20 | 26/30, 16/20 | 12 runs at two lanes, 26/30, 16/20 | 26/30, 16/20 | 12 runs, 27/30, 16/20 |
+| Bench, coverage, mutants | all runs, 90% lines and branches | 12 runs, 100%, 99.5%, 26/30 and 16/20; 27/30 and 16/20 with the bench of 24be0d4 | 26/30, 16/20; 27/30, 16/20 | 12 runs at 1.111 ns, 26/30, 16/20; 27/30, 16/20 | 26/30, 16/20; 27/30, 16/20 | 12 runs at two lanes, 26/30, 16/20; 27/30, 16/20 | 26/30, 16/20; 27/30, 16/20 | 12 runs, 27/30, 16/20; 28/30, 16/20 |
 | Equivalence | netlists equal to the RTL | pass (155 points of the rtl check rest on random cycles) | pass (156) | pass (166) | pass (157) | pass (105) | pass (103) | pass (156) |
 
 Power and drop rest on the macros' abstract, typical-only views, with the specification's 2.0 and 1.0 mW a macro
@@ -76,10 +76,11 @@ Open, and listed in the specification's known gaps, the run records and `signoff
   (design review GE3).
 - In run 27 four mutants of each level's draw of 30 survive (three in the 32-bit memory derivative's) and four of
   the 20 in control logic. Two are in the crossing mend's logic. The core's view of the APB reset held inactive is
-  caught by the bench of 24be0d4, which came after the run: the block's function checks at 24be0d4 gave 27 of 30.
-  The status capture's term for both resets held at 0 is argued to change no port output (run 27). The others are
-  the kinds that earlier runs argued or ran alone on the mutated netlist (runs 20, 24 and 26). The new bench case has
-  not run on the netlists, nor on the other levels' draws.
+  caught by the bench of 24be0d4, which came after the run: every level's function checks at 24be0d4 gave 27 of 30
+  (28 in the 32-bit memory derivative) and 16 of 20. The status capture's term for both resets held at 0 survives on
+  every level and is argued to change no port output (specification, known gaps). The others are the kinds that
+  earlier runs argued or ran alone on the mutated netlist (runs 20, 24 and 26). The new bench case has not run on
+  the netlists.
 - The bench's random runs play other events at each period (run 18).
 - The routed repair's take-back has not been seen followed by a pass (run 15).
 - In the 900 MHz grade the worst setup path is now lane 1's divider remainder step (+40.8 ps, was +54.8 ps at
