@@ -623,7 +623,8 @@ The project's own checks cover what the command does not measure:
    * - data crossings hold their values while they cross, around resets too
      - four-state simulation of the RTL that watches the configuration snapshot and the status hold: data changes
        only with its toggle and stays still until taken, loads answer a toggle and come at least one ``core_clk``
-       period after a change, through both reported cases and sweeps of overlapping resets in 10 ps steps
+       period after a change, through both reported cases and sweeps of overlapping resets in 10 ps steps, and
+       the reset windows when ``trk_ready`` rises after resets that overlap by 40 to 50 ns
      - ``crossing``
    * - scan chains
      - a pattern shifted through each of the eight chains of the placed netlist

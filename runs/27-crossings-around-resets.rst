@@ -34,7 +34,12 @@ on them (base and ECO revisions).
 We read the overlap of the two resets from an RTL sweep outside the project: ECO revision, ``CTRL`` written 0, the
 core reset 80 ns, the APB reset 40 ns and falling 0 to 60 ns before the core reset's end in 0.5 ns steps with a
 random ``apb_clk`` phase. The core held the enable's reset value when ``trk_ready`` rose from 18.5 ns on, and not
-below 12 ns. The documents give 40 ns.
+below 12 ns. The documents give 40 ns. After the run the crossing check gained an overlap sweep: ``apb_rst_n``
+falls 40 to 49.99 ns before ``core_rst_n`` rises, in 10 ps steps, and stays low until 100 ns after it, and the
+core's windows must be the reset values when ``trk_ready`` first rises. It passes on all seven levels' RTL. On a
+copy whose core does not take the reset values itself while it sees both resets, that sweep fails at every point
+(1000 violations, for example ``core windows are zwin 0x0c00, twin 0x0d00 as trk_ready rises after overlapping
+resets``) while every other scenario passes.
 
 The first sign-off
 ------------------
@@ -245,5 +250,6 @@ Not done
 - No release was made; the levels were recorded with ``--record``.
 - The new bench case and the crossing check came after the run's commit and ran on the RTL only; the sign-off's
   gate-level runs of run 27 used the bench before 24be0d4.
-- The overlap figure of 40 ns rests on the RTL sweep outside the project, not on a check in the project.
+- The smallest overlap that works, about 18.5 ns, rests on the RTL sweep outside the project. The documented 40 ns
+  is checked by the crossing check's overlap sweep, added after the run.
 

@@ -39,6 +39,9 @@ module pvf_crossing_tb;
   localparam real RISE_CORE_RESET_NS = 50.0;
   localparam real RISE_FIRST_NS = -45.0;     // the APB reset ends up to this long before the core reset
   localparam real RISE_LAST_NS = 5.0;        // and up to this long after it
+  localparam real OVERLAP_CORE_RESET_NS = 80.0;
+  localparam real OVERLAP_FIRST_NS = 40.0;   // apb_rst_n falls at least this long before core_rst_n rises
+  localparam real OVERLAP_TAIL_NS = 100.0;   // the APB reset outlasts the core reset by this much
 
   // ADDRESS MAP
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -1042,6 +1045,60 @@ module pvf_crossing_tb;
     check_registers(new_windows);
   endtask
 
+  // One overlap of the two resets by the interface's rule: apb_rst_n falls offset_ns before core_rst_n rises and
+  // stays low until well after trk_ready rises, so the APB side sends nothing new in between. The core must then
+  // hold the reset windows when trk_ready first rises, so that the first event after the resets uses them.
+  task automatic overlap_point(int index, real offset_ns);
+    logic [CFG_BITS-1:0] old_windows;
+    scenario = $sformatf("overlap sweep, APB reset %0.3f ns before the core reset's end", offset_ns);
+    old_windows = windows(16'h0C00 + 16'(index), 16'h0D00 + 16'(index), 1'b0);
+
+    apb_write(ADDR_ZWIN, 32'(old_windows[31:16]));
+    apb_write(ADDR_TWIN, 32'(old_windows[15:0]));
+`ifdef PVF_SATURATION
+    apb_write(ADDR_CTRL, 32'h0);
+`endif
+    wait_windows(old_windows);
+
+    allow_windows('{old_windows, CFG_RESET});
+    @(posedge apb_clk);
+    fork
+      begin
+        core_rst_n = 1'b0;
+        #(OVERLAP_CORE_RESET_NS);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(OVERLAP_CORE_RESET_NS - offset_ns);
+        apb_rst_n = 1'b0;
+        #(offset_ns + OVERLAP_TAIL_NS);
+        apb_rst_n = 1'b1;
+      end
+      begin
+        #(OVERLAP_CORE_RESET_NS);
+        @(posedge trk_ready);
+        if (cfg_taken !== CFG_RESET)
+          violation(VALUE, $realtime, $sformatf("core windows are %s as trk_ready rises after overlapping resets, not %s",
+                                                cfg_text(cfg_taken), cfg_text(CFG_RESET)));
+      end
+    join
+
+    wait_core_settled();
+    wait_windows(CFG_RESET);
+    repeat (CORE_SETTLE_EDGES) @(posedge core_clk);
+    cfg_allowed_on = 1'b0;
+    check_registers(CFG_RESET);
+  endtask
+
+  task automatic run_overlap_sweep(int points);
+    begin_family("overlap sweep");
+    restart();
+    for (int i = 0; i < points; i++) overlap_point(i, OVERLAP_FIRST_NS + i * sweep_step);
+    scenario = family;
+    end_family($sformatf("%0d falls of the APB reset from %0.3f to %0.3f ns before the core reset's end", points,
+                         OVERLAP_FIRST_NS, OVERLAP_FIRST_NS + (points - 1) * sweep_step));
+  endtask
+
   task automatic run_fall_sweep(int points);
     begin_family("fall sweep");
     restart();
@@ -1086,7 +1143,7 @@ module pvf_crossing_tb;
     if (!$value$plusargs("scenario=%s", only)) only = "all";
     points = $rtoi(APB_PERIOD_NS / sweep_step + 0.5);
     rise_points = $rtoi((RISE_LAST_NS - RISE_FIRST_NS) / sweep_step + 0.5);
-    watchdog_ns = 20000.0 + points * 4000.0 + rise_points * 1000.0;
+    watchdog_ns = 20000.0 + points * 5000.0 + rise_points * 1000.0;
 
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -1102,7 +1159,8 @@ module pvf_crossing_tb;
     if (only inside {"all", "case2"}) run_case2();
     if (only inside {"all", "fall"}) run_fall_sweep(points);
     if (only inside {"all", "rise"}) run_rise_sweep(rise_points);
-    if (!(only inside {"all", "case1", "case2", "fall", "rise"}))
+    if (only inside {"all", "overlap"}) run_overlap_sweep(points);
+    if (!(only inside {"all", "case1", "case2", "fall", "rise", "overlap"}))
       violation(STALL, $realtime, $sformatf("no scenario named %s", only));
 
     $display("crossing: %s, %s", loads_text("snapshot loads", cfg_loads, cfg_closest),
