@@ -29,12 +29,12 @@ a clone of c318917, with the 32-bit memory derivative's lane group reach of af6c
 built (it changes no other level's placement). `pvf900-eco` first failed its own goal, whose reference was still the
 grade's earlier +54.8 ps, and passed when judged again with the goal of 81e51ea (30.8 ps, the grade's +40.8 ps less
 10 ps); its layout is the same. Every own check passes on each level, the new four-state crossing check (`make
-crossing`, added at 644a514 after the run's commit) on all seven levels' RTL, and the reset check on each level's own
+crossing`, added at 644a514 with its overlap sweep at c917b1e, after the run's commit) on all seven levels' RTL, and the reset check on each level's own
 RTL (run again by hand, since `make signoff` had given every level's reset check the block's RTL until 59db442).
 
 Release 1.5 (06d6556) is the latest release and has the crossing fault. No release has been made since; the 32-bit
-memory derivative is in none. `.ci/run` passed on a clean clone of 81e51ea with an empty HOME in 7.7 minutes on four
-threads a branch, beside run 27.
+memory derivative is in none. `.ci/run` passed on a clean clone of c917b1e with an empty HOME in 7.5 minutes on four
+threads a branch, with nothing else running on the 15-core machine (on 81e51ea in 7.7 minutes beside run 27).
 
 Each column gives the figures of run 27 at c318917 (the 32-bit memory derivative with af6c948's reach).
 
