@@ -527,12 +527,12 @@ bench-long: eco-src
 # CONTINUOUS INTEGRATION
 # Five branches, each running its steps one at a time. The sign-off command's early passes take about eight minutes
 # each, so each layout level has a branch of its own. The block's: its flow through placement with its checks,
-# equivalence of the placed netlist, the reset and crossing checks and the early pass on the placed DEF. The 900 MHz grade's and
-# the 32-bit memory derivative's, whose pins come from the block's floorplan, which the three branches wait for: each
-# level's placement with its floorplan check and early pass, and the memory derivative's bench, whose design file
-# only its branch writes. The two-lane derivative's, which shares no build folder with the others: its bench,
-# placement and early pass, then the bench of the three ECO revisions on the patched sources. The block's function,
-# coverage and mutants, which read only the sources.
+# equivalence of the placed netlist, the reset and crossing checks and the early pass on the placed DEF. The 900 MHz
+# grade's and the 32-bit memory derivative's, whose pins come from the block's floorplan, which the three branches
+# wait for: each level's placement with its floorplan check and early pass, and the memory derivative's bench, whose
+# design file only its branch writes. The two-lane derivative's, which shares no build folder with the others: its
+# bench, placement and early pass, then the bench of the three ECO revisions on the patched sources. The block's
+# function, coverage and mutants, which read only the sources.
 .PHONY: ci-floorplan ci-block ci-grade ci-memory-derivative ci-derivative ci-function
 ci:
 	$(MAKE) -j 5 ci-block ci-grade ci-memory-derivative ci-derivative ci-function

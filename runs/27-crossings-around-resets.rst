@@ -183,6 +183,30 @@ The ECO revisions, each made by the ECO stage on its base's new routed database:
      - 0
      - V7, M8, V8, M9
 
+The block's ECO stage and its layer comparison, from the run's log:
+
+.. code-block:: text
+
+   cells_added 0
+   cells_moved 0
+   cells_resized 0
+   cells_removed 0
+   spare_gates_used 108
+   spare_flops_used 5
+   nets_rerouted 233
+   base slow setup_wns_ps 71.9 setup_tns_ps 0.0 hold_wns_ps 38.5
+   eco slow setup_wns_ps 70.1 setup_tns_ps 0.0 hold_wns_ps 38.5
+   layer shapes_removed shapes_added nets
+   M6 44 154 38
+   M7 6 15 5
+   V5 25 92 38
+   V6 4 10 5
+   held_unchanged V7 M8 V8 M9
+   untouched_nets_rerouted 0
+
+The grade's ECO revision changes M6 on 60 nets and M7 on 8, the derivative's M6 on 33 and M7 on 5, so the masks
+aim (V5 and above shared) is missed on all three as before; ``signoff/pending`` gives these figures.
+
 The 32-bit memory derivative
 ----------------------------
 
@@ -197,8 +221,15 @@ Lane 0's weight registers were placed around (37, 88) um, south-west of the nort
 by 30 um put lane 0 at 40.0 um and lane 2 at 40.9 um. af6c948 lets a level bound that distance: a lane group that
 the line puts farther than ``SPARE_LANE_REACH`` from the read data takes the clear place nearest the read data.
 The level sets 36 um, which moved lanes 0 and 1 to (44.6, 111.9) and (117.3, 111.9) um, and the check passed all
-seven items. The setting is empty for the other levels, and the block's placed DEF came out byte for byte the same
-with the changed script. In run 27 the two-lane derivative was placed again by its own checks after the script
+seven items, in run 27 as well:
+
+.. code-block:: text
+
+   floorplan spare_cells        PASS  22 groups, 15 spread points, nearest to a macro 8.5 um
+   pin-order-base: PASS, build/pvf32/views/pvf_top.pins equals build/base/views/pvf_top.pins
+
+The setting is empty for the other levels, and the block's placed DEF came out byte for byte the same with the
+changed script. In run 27 the two-lane derivative was placed again by its own checks after the script
 changed in the clone, and its clock-tree stage did not run again, so that placement too was the same.
 
 Own checks
