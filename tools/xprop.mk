@@ -110,6 +110,8 @@ scan-shift-selftest: scan-netlist
 CROSSING_DIR = $(dir $(XPROP_DIR))crossing
 CROSSING_BENCH = tests/crossing/pvf_crossing_tb.sv
 CROSSING_DEFINES = $(if $(CROSSING_SATURATION),-DPVF_SATURATION)
+# Set by an ECO level for itself alone, so a level that an ECO level's make calls does not take it
+unexport CROSSING_SATURATION
 CROSSING_PLUSARGS ?=
 CROSSING_OPTIONS = $(CROSSING_DEFINES) +core_period_ps=$(or $(CORE_PERIOD_PS),1250) $(CROSSING_PLUSARGS)
 crossing_run = $(call check_run,pvf_crossing_tb,crossing,$(1),$(2) tb/models/*.v $(CROSSING_BENCH),$(CROSSING_OPTIONS))
