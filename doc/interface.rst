@@ -416,8 +416,9 @@ Each clock must run during its reset.
        taken use the reset values. A transfer in progress is abandoned.
 
 The resets overlap when ``apb_rst_n`` falls at least 40 ns before ``core_rst_n`` rises. The core then takes the
-reset values before its own reset ends, so the first event after the resets uses them. Resets with less overlap
-act one after the other, as the rows above say, so at power-up both resets must overlap.
+reset values before its own reset ends, so the first event after the resets uses them. With less overlap the
+core takes the reset values either then or only after the APB reset, as the rows above say, so at power-up both
+resets must overlap.
 
 Timing of a core reset at the ports:
 
@@ -455,8 +456,9 @@ Where requests meet
      - The core takes the snapshot on the write's toggle, in its reset or after it, and ends with the new values.
    * - Snapshot in an APB reset
      - APB reset while a write's snapshot crosses
-     - The core holds the old or the written values until the reset values arrive after the APB reset, or takes
-       the reset values at once when both resets overlap. It never holds a mixture.
+     - The core holds the old or the written values until the reset values arrive after the APB reset. When both
+       resets are low together it may take the reset values at once, and it does so when they overlap. It never
+       holds a mixture.
    * - Status capture
      - Status read while the core resets
      - The read completes at once with the last captured values. A capture in flight is finished or ignored, and

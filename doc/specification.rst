@@ -1545,8 +1545,8 @@ Resets
    * - both resets, overlapping
      - The core sets its copy to 1 while it sees both resets, and loads 1 again on the toggle that follows the APB
        reset, so the first event after the resets is saturated. The resets overlap when ``apb_rst_n`` falls at
-       least 40 ns before ``core_rst_n`` rises. Resets with less overlap act one after the other as the rows above
-       say, so at power-up both resets must overlap.
+       least 40 ns before ``core_rst_n`` rises. With less overlap the first event after the resets uses either
+       value.
 
 Test
 ~~~~

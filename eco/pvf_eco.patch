@@ -108,8 +108,8 @@ index 78f1642..7b746a1 100644
 +       saturated. An event already in progress uses either value.
 +   * - both, overlapping
 +     - ``CTRL`` returns to 1 and the first event after the resets is saturated. The resets overlap when
-+       ``apb_rst_n`` falls at least 40 ns before ``core_rst_n`` rises. Resets with less overlap act one after the
-+       other, as the rows above say.
++       ``apb_rst_n`` falls at least 40 ns before ``core_rst_n`` rises. With less overlap the first event after
++       the resets uses either value.
 +
  Status reads
  ~~~~~~~~~~~~
