@@ -25,7 +25,7 @@ index 5c4470a..f5153dc 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 78f1642..7b746a1 100644
+index 798bf4b..95f08d2 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -215,7 +215,8 @@ at once, and the rest of the event is taken at full rate and dropped.
@@ -736,10 +736,10 @@ index 6ac05ea..d13bc08 100644
          end
      endfunction
 diff --git a/tb/pvf_tb.sv b/tb/pvf_tb.sv
-index af7e9bf..4035683 100644
+index b051cd3..27518a3 100644
 --- a/tb/pvf_tb.sv
 +++ b/tb/pvf_tb.sv
-@@ -181,6 +181,7 @@ module pvf_tb;
+@@ -183,6 +183,7 @@ module pvf_tb;
    pvf_history history = new();
    int apb_zwin = ZWIN_RESET;
    int apb_twin = TWIN_RESET;
@@ -747,7 +747,7 @@ index af7e9bf..4035683 100644
  
    function automatic longint write_settle_edges();
      return longint'($ceil(2.0 * APB_PERIOD_NS / core_period)) + 8 + 1;
-@@ -316,9 +317,10 @@ module pvf_tb;
+@@ -318,9 +319,10 @@ module pvf_tb;
        string problems[$];
        int zwins[$];
        int twins[$];
@@ -760,7 +760,7 @@ index af7e9bf..4035683 100644
        foreach (problems[i])
          fail($sformatf("event %0d started at edge %0d: %s", receiving.number, receiving.start, problems[i]));
        if (problems.size() != 0 && errors <= ERROR_LIMIT)
-@@ -444,6 +446,7 @@ module pvf_tb;
+@@ -446,6 +448,7 @@ module pvf_tb;
      apb_fall_edges = 0;
      apb_zwin = ZWIN_RESET;
      apb_twin = TWIN_RESET;
@@ -768,7 +768,7 @@ index af7e9bf..4035683 100644
      history.config_change(cycle, ZWIN_RESET, TWIN_RESET, 64'h7FFF_FFFF_FFFF_FFFF);
      history.apb_reset();
    end
-@@ -544,8 +547,9 @@ module pvf_tb;
+@@ -546,8 +549,9 @@ module pvf_tb;
        if (reply_done && request_write && !reply_error && !apb_in_reset) begin
          if (request_address[11:2] == ADDR_ZWIN[11:2]) apb_zwin = int'(request_wdata[15:0]);
          if (request_address[11:2] == ADDR_TWIN[11:2]) apb_twin = int'(request_wdata[15:0]);
@@ -780,7 +780,7 @@ index af7e9bf..4035683 100644
        end
        apb_request = 1'b0;
      end
-@@ -589,7 +593,7 @@ module pvf_tb;
+@@ -591,7 +595,7 @@ module pvf_tb;
  
    task automatic check_registers();
      apb_read_check(ADDR_ID, ID_VALUE);
@@ -789,7 +789,7 @@ index af7e9bf..4035683 100644
      apb_read_check(ADDR_ZWIN, 32'(apb_zwin));
      apb_read_check(ADDR_TWIN, 32'(apb_twin));
    endtask
-@@ -716,6 +720,8 @@ module pvf_tb;
+@@ -718,6 +722,8 @@ module pvf_tb;
      send_event(tracks);
    endfunction
  
@@ -798,7 +798,7 @@ index af7e9bf..4035683 100644
    // TESTS
    // Reference workload at the full input rate, also the activity for power
    task automatic test_workload();
-@@ -1086,7 +1092,7 @@ module pvf_tb;
+@@ -1088,7 +1094,7 @@ module pvf_tb;
  
      // reserved bits and the ignored address bits
      apb_write(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0, 0);
@@ -807,7 +807,7 @@ index af7e9bf..4035683 100644
      wait_edges(40);
      apb_write(ADDR_ZWIN, 32'hFFFF_1234, 1'b0, 0);
      apb_read_check(ADDR_ZWIN, 32'h0000_1234);
-@@ -1447,14 +1453,18 @@ module pvf_tb;
+@@ -1449,14 +1455,18 @@ module pvf_tb;
    endtask
  
    // Bit-exact comparison with the reference model's vectors
@@ -829,7 +829,7 @@ index af7e9bf..4035683 100644
      file = $fopen(tracks_name, "r");
      if (file == 0) begin
        fail({tracks_name, " not found"});
-@@ -1473,7 +1483,7 @@ module pvf_tb;
+@@ -1475,7 +1485,7 @@ module pvf_tb;
      $readmemh(expect_name, vector_expect);
      vector_mode = 1'b1;
  
@@ -838,7 +838,7 @@ index af7e9bf..4035683 100644
      events = 0;
      tracks = {};
      for (int i = 0; i < 8192 && track_words[i][65]; i++) begin
-@@ -1576,6 +1586,7 @@ module pvf_tb;
+@@ -1578,6 +1588,7 @@ module pvf_tb;
        end
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();
