@@ -33,7 +33,7 @@ crossing`, added at 644a514 with its overlap sweep at c917b1e, after the run's c
 RTL (run again by hand, since `make signoff` had given every level's reset check the block's RTL until 59db442).
 
 Release 1.5 (06d6556) is the latest release and has the crossing fault. No release has been made since; the 32-bit
-memory derivative is in none. `.ci/run` passed on a clean clone of 6b732b8 with an empty HOME in 7.3 minutes on four
+memory derivative is in none. `.ci/run` passed on a clean clone of f754d69 with an empty HOME in 8.0 minutes on four
 threads a branch, with nothing else running on the 15-core machine (on 81e51ea in 7.7 minutes beside run 27).
 
 Each column gives the figures of run 27 at c318917 (the 32-bit memory derivative with af6c948's reach).
